@@ -65,12 +65,12 @@ place: pdn
 		$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc'
 
 cts: place
-	@$(STAGE) cts $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl" \
+	@$(STAGE) cts $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl" \
 		"$(RESULTS)/4_cts.odb" \
 		$(ORFS_BACKEND) do-4_1_cts do-4_cts
 
 grt: cts
-	@$(STAGE) grt $(BUILD)/stamps "$(RESULTS)/4_cts.odb $(FLOW_LIBRARY) flow/backend.mk" \
+	@$(STAGE) grt $(BUILD)/stamps "$(RESULTS)/4_cts.odb $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl" \
 		"$(RESULTS)/5_1_grt.odb" \
 		$(ORFS_BACKEND) do-5_1_grt
 

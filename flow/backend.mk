@@ -12,6 +12,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none -buf_list BUFx12_ASAP7_75t_SL
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 # the stock repair after global routing times the whole block at every step, as after the tree,
 # so timing is repaired once more only on the extracted routed design (eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1

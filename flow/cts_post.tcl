@@ -112,12 +112,16 @@ estimate_parasitics -placement
 # steps to go from -97 to -25 ps with most of the failing endpoints untouched. The repair here
 # is capped, and the rest is left to the repair on the routed design (eco.tcl).
 repair_timing_helper -max_iterations 150
+source flow/cts_hold.tcl
 detailed_placement
 check_placement -verbose
 
 # clock wiring rule
-# every clock net gets twice the minimum spacing, which keeps coupling off the tree.
-create_ndr -name clock_spacing -spacing {M2:M7 *2}
+# every clock net gets twice the minimum spacing on M4 to M7, where its long runs lie, which
+# keeps coupling off the tree. M2 and M3 keep the default spacing: they carry the short drops
+# to the register pins, and r12's first detailed-routing pass had most of its 75,066
+# violations there (eolKeepOut, spacing and shorts on M2 and M3).
+create_ndr -name clock_spacing -spacing {M4:M7 *2}
 assign_ndr -ndr clock_spacing -all_clocks
 
 global_connect

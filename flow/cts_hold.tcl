@@ -1,0 +1,148 @@
+# hold at register and SRAM data inputs in every sign-off mode
+# The repair above times the flow's SDC, which is the func_hi mode with the scan enable free.
+# In r13 it left the SRAMs' write data from the fabric ports at -59.4 ps (func_hi) and
+# -99.9 ps (shift, which the flow's SDC does not describe) at the fast corner: the SRAM view
+# asks 50 ps of hold, and repair stopped adding buffers there (RSZ-0064). Here every mode is
+# timed in a session of its own (hold_probe.tcl), and each input that is under the margin in
+# any mode gets a chain of buffers in front of it, as long as its setup slack in every mode
+# leaves room. Two rounds; the second tops up what the first left.
+namespace eval yerres {}
+
+set yerres::hold_modes {func_hi func_lo shift}
+set yerres::hold_margin_ps 20.0
+# a chain buffer's delay, measured on r13's tree database: 9.1 ps at the fast corner and
+# 20.7 ps at the slow one for BUFx2 (LVT) driving the next; the setup step is rounded up
+set yerres::hold_cell BUFx2_ASAP7_75t_L
+set yerres::hold_step_ps 9.0
+set yerres::setup_step_ps 23.0
+set yerres::setup_keep_ps 50.0
+
+# worst hold and setup slack of each pin over the modes, from one probe session a mode
+proc yerres::hold_probe {round} {
+  set db $::env(RESULTS_DIR)/4_1_cts_hold_probe.odb
+  write_db $db
+  set jobs {}
+  foreach mode $yerres::hold_modes {
+    set out $::env(RESULTS_DIR)/hold_probe_${round}_$mode.txt
+    set log $::env(LOG_DIR)/hold_probe_${round}_$mode.log
+    file delete -force $out
+    lappend jobs [list $mode $out $log]
+  }
+  set command ""
+  foreach job $jobs {
+    lassign $job mode out log
+    append command "MODE=$mode HOLD_PROBE_DB=$db HOLD_PROBE_OUT=$out HOLD_PROBE_LIMIT=$yerres::hold_margin_ps \
+      $::env(OPENROAD_EXE) -no_init -no_splash -exit flow/hold_probe.tcl > $log 2>&1 & "
+  }
+  append command "wait"
+  exec sh -c $command
+  set outs {}
+  foreach job $jobs {
+    lassign $job mode out log
+    if { ![file exists $out] } {
+      error "cts_hold: the $mode probe wrote no result (see $log)"
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if { ![regexp {hold_probe: \S+, (\d+) pins checked, (\d+) under} $text -> checked under] } {
+      error "cts_hold: the $mode probe did not finish (see $log)"
+    }
+    puts "cts_hold: round $round, $mode: $checked pins, $under under $yerres::hold_margin_ps ps"
+    lappend outs $out
+  }
+  set worst [yerres::hold_read $outs]
+  file delete -force $db
+  return $worst
+}
+
+# pin, hold and setup slack a line; names keep their backslashes, so no list parsing
+proc yerres::hold_read {outs} {
+  set worst [dict create]
+  foreach out $outs {
+    set stream [open $out]
+    foreach line [split [read $stream] "\n"] {
+      if { [string trim $line] == "" } {
+        continue
+      }
+      set fields [regexp -all -inline {\S+} $line]
+      if { [llength $fields] != 3 || ![string is double [lindex $fields 1]] || ![string is double [lindex $fields 2]] } {
+        error "cts_hold: unparsed line in $out: $line"
+      }
+      set pin [lindex $fields 0]
+      set hold [lindex $fields 1]
+      set setup [lindex $fields 2]
+      if { [dict exists $worst $pin] } {
+        set old [dict get $worst $pin]
+        set hold [expr { min($hold, [lindex $old 0]) }]
+        set setup [expr { min($setup, [lindex $old 1]) }]
+      }
+      dict set worst $pin [list $hold $setup]
+    }
+    close $stream
+  }
+  return $worst
+}
+
+proc yerres::hold_chains {round worst} {
+  set block [yerres::block]
+  set added 0
+  set pins 0
+  set short 0
+  dict for {pin slacks} $worst {
+    lassign $slacks hold setup
+    set need [expr { $yerres::hold_margin_ps - $hold }]
+    set count [expr { int(ceil($need / $yerres::hold_step_ps)) }]
+    set room [expr { int(floor(($setup - $yerres::setup_keep_ps) / $yerres::setup_step_ps)) }]
+    if { $room < $count } {
+      puts [format "cts_hold: %s hold %.1f ps, setup %.1f ps: room for %d of %d buffers" \
+        $pin $hold $setup [expr { max($room, 0) }] $count]
+      set count [expr { max($room, 0) }]
+      incr short
+    }
+    if { $count <= 0 } {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [$inst getLocation] x y
+    }
+    # a macro's pins sit on its edge: the chain goes just outside it
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      if { abs($x - [$box xMin]) <= abs($x - [$box xMax]) } {
+        set x [expr { [$box xMin] - [yerres::dbu 2.0] }]
+      } else {
+        set x [expr { [$box xMax] + [yerres::dbu 2.0] }]
+      }
+    }
+    for { set k 0 } { $k < $count } { incr k } {
+      insert_buffer -buffer_cell $yerres::hold_cell -load_pins [get_pins $pin] \
+        -location [list [yerres::um $x] [yerres::um $y]] \
+        -buffer_name hold_mode_${round}_ -net_name hold_mode_net_${round}_
+      incr added
+    }
+    incr pins
+  }
+  puts "cts_hold: round $round, $added buffers in front of $pins pins, $short pins short of room"
+  return $added
+}
+
+for { set round 1 } { $round <= 2 } { incr round } {
+  set worst [yerres::hold_probe $round]
+  if { [yerres::hold_chains $round $worst] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+set worst [yerres::hold_probe final]
+set misses 0
+dict for {pin slacks} $worst {
+  if { [lindex $slacks 0] < 0 } {
+    incr misses
+  }
+}
+puts "cts_hold: after the chains, [dict size $worst] pins under $yerres::hold_margin_ps ps in some mode, $misses of them under 0"
