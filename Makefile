@@ -91,7 +91,7 @@ eco: final
 	@$(STAGE) eco $(BUILD)/stamps "$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_LIBRARY) flow/backend.mk flow/eco.tcl" \
 		"$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds" \
 		sh -c 'mkdir -p $(ECO_RESULTS) && ECO_BASE_DIR=$(RESULTS) $(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco && \
-		$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_report do-gds'
+		$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds'
 
 # picture of the routed block, committed as runs/route.png
 route-image: final
@@ -101,42 +101,47 @@ route-image: final
 # sign-off of the routed design
 # make signoff runs the sign-off command and every own check, and fails if any of them fails.
 # Each own check writes build/checks/NAME.log and ends on a PASS or FAIL line.
+# VARIANT names the routed database that is judged: base (make final) or eco (make eco, the
+# timing ECO on base)
+VARIANT ?= base
+SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
+SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)
 SIGNOFF_OUT := build/signoff/yerres_sched
 CHECKS := build/checks
-FINAL_DB := $(RESULTS)/6_final.odb
+FINAL_DB := $(SIGNED_RESULTS)/6_final.odb
 OWN_CHECKS := check-cells check-outline check-clock-tree scan-flush reset-xcheck bench-targets
 OPENROAD_CHECK = openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: route-image stage-timing supply-sources signoff signoff-run own-checks $(OWN_CHECKS)
-signoff: final
+signoff: $(SIGNED_STAGE)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-signoff-run: final
-	signoff run signoff/yerres_sched.toml --out $(SIGNOFF_OUT) -j 6
+signoff-run: $(SIGNED_STAGE)
+	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j 6
 
 own-checks: $(OWN_CHECKS)
 
-check-cells: final
+check-cells: $(SIGNED_STAGE)
 	@mkdir -p $(CHECKS)
 	@CHECK_ODB=$(FINAL_DB) $(OPENROAD_CHECK) scripts/check_cells.tcl > $(CHECKS)/cells.log 2>&1; \
 	status=$$?; grep "^check_cells" $(CHECKS)/cells.log; exit $$status
 
 # outline, pins, macros and chains at the floorplan and on the routed design
-check-outline: final
+check-outline: $(SIGNED_STAGE)
 	@mkdir -p $(CHECKS)
-	@status=0; for stage in 2_floorplan 6_final; do \
-		CHECK_ODB=$(RESULTS)/$$stage.odb FLOW_CONFIG=flow/config.mk SCAN_EXCLUDE=$(OBJECTS)/scan_exclude.txt \
+	@status=0; for db in $(RESULTS)/2_floorplan.odb $(FINAL_DB); do stage=$$(basename $$db .odb); \
+		CHECK_ODB=$$db FLOW_CONFIG=flow/config.mk SCAN_EXCLUDE=$(OBJECTS)/scan_exclude.txt \
 		$(OPENROAD_CHECK) scripts/check_floorplan.tcl > $(CHECKS)/outline_$$stage.log 2>&1 || status=1; \
 		grep "^check_floorplan\|^Error" $(CHECKS)/outline_$$stage.log; done; exit $$status
 
 # insertion delay and skew in both functional modes at both corners, on the flow's extraction
-check-clock-tree: final
+check-clock-tree: $(SIGNED_STAGE)
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in func_hi func_lo; do for corner in slow fast; do \
-		MODE=$$mode CORNER=$$corner CHECK_ODB=$(FINAL_DB) CHECK_SPEF=$(RESULTS)/6_final.spef \
+		MODE=$$mode CORNER=$$corner CHECK_ODB=$(FINAL_DB) CHECK_SPEF=$(SIGNED_RESULTS)/6_final.spef \
 		$(OPENROAD_CHECK) scripts/clock_tree_report.tcl > $(CHECKS)/clock_tree_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep "^clock_tree_report\|^Error" $(CHECKS)/clock_tree_$${mode}_$$corner.log || status=1; done; done; exit $$status
 

@@ -1,8 +1,8 @@
 .PHONY: scan-flush reset-xcheck
 
-# gate-level runs on the routed netlist, unless NETLIST and ODB name another stage
-NETLIST ?= $(RESULTS)/6_final.v
-ODB ?= $(RESULTS)/6_final.odb
+# gate-level runs on the routed netlist of VARIANT, unless NETLIST and ODB name another stage
+NETLIST ?= $(SIGNED_RESULTS)/6_final.v
+ODB ?= $(SIGNED_RESULTS)/6_final.odb
 
 # a netlist of another stage is written from its database, without taps, fill and decaps
 build/gate/%.v: $(RESULTS)/%.odb scripts/gate_netlist.tcl

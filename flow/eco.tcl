@@ -28,8 +28,28 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 400 -verbose
+# each repair step times the whole block again (about 7 s at this size), so the steps are
+# capped to keep the stage near 20 minutes
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -verbose
+
+# only new and resized cells move in legalization: the others are locked around it, so that
+# few routed nets lose their wires
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] \
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: $locked cells held in place while the new and resized ones were legalized"
 check_placement -verbose
 
 # wires of every net on a new, resized or moved cell are removed, so that the router takes them again
