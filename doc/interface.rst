@@ -565,4 +565,4 @@ Scan
 
 With ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` running, each of the 16 chains shifts from ``scan_in[i]`` to ``scan_out[i]``. Every functional flop is on a chain. The flops of the reset and clock-mux synchronizers are not.
 
-While ``test_mode`` is 1, every clock root of the block takes ``scan_clk``. ``clk_mc_out`` then follows ``scan_clk`` whether ``clk_hi`` and ``clk_lo`` run or are stopped, and the fabric and register ports are clocked by ``scan_clk``.
+While ``test_mode`` is 1, every clock root of the block takes ``scan_clk``. ``clk_mc_out`` then follows ``scan_clk`` whether ``clk_hi`` and ``clk_lo`` run or are stopped, and the fabric and register ports are clocked by ``scan_clk``. Shifting leaves chain data in every functional flop, so after test mode the block needs a power-on reset (all three reset pins low together) before functional use, and its outputs mean nothing until that reset.

@@ -1156,7 +1156,8 @@ module yerres_sched_tb;
   // test_mode changes only while every functional clock is stopped. The fabric and register clocks
   // stay stopped in test mode, so those ports can move only on scan_clk. Capture (scan_en 0) comes
   // first, while the flops still hold functional state, then shift with clk_hi and clk_lo running
-  // and stopped in turn.
+  // and stopped in turn. The register port is judged again only after the power-on reset that
+  // follows: on a netlist with scan chains, shift leaves chain data in the read-data flops.
   task automatic test_mode_episode();
     longint beats;
     wait_drained(20000);
@@ -1201,7 +1202,6 @@ module yerres_sched_tb;
     wait (!scan_clk);
     scan_en = 1'b0;
     test_mode = 1'b0;
-    registers.judging = 1'b1;
     functional_clocks(1'b1, 1'b1, 1'b1, 1'b1);
   endtask
 
@@ -1254,7 +1254,10 @@ module yerres_sched_tb;
       #(1000.0);
       stop_traffic();
       test_mode_episode();
+      // after shift the flops hold chain data, and the ports mean nothing until the power-on
+      // reset that test mode ends with (interface, Scan)
       reset_all();
+      registers.judging = 1'b1;
       reg_expect(R_MODE, 32'h0, "after test mode and a power-on reset");
     end
     settle_after_power_on();
