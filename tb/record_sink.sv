@@ -14,6 +14,7 @@ module record_sink (
   import bench_log::*;
 
   int ready_percent = 100;
+  bit judging = 1'b1;
   int reset_edges;
   bit held;
   logic [45:0] held_record;
@@ -31,6 +32,8 @@ module record_sink (
       held = 1'b0;
       if (reset_edges >= 6 && valid)
         fail(name, "valid high while rst_fab_n has been low for five clk_fab cycles");
+    end else if (!judging) begin
+      held = 1'b0;
     end else begin
       if (held && !valid)
         fail(name, $sformatf("valid fell without a transfer (record 0x%012h)", held_record));

@@ -286,6 +286,8 @@ module yerres_sched_tb;
     rst_mc_n = 1'b1;
     protocol.power_on_request = 1'b1;
     pass_through.judging = 1'b1;
+    issue_sink.judging = 1'b1;
+    completion_sink.judging = 1'b1;
     repeat (8) @(posedge clk_mc_out);
     mc_clock.judging = 1'b1;
     mc_clock.steady = 1'b1;
@@ -1156,8 +1158,9 @@ module yerres_sched_tb;
   // test_mode changes only while every functional clock is stopped. The fabric and register clocks
   // stay stopped in test mode, so those ports can move only on scan_clk. Capture (scan_en 0) comes
   // first, while the flops still hold functional state, then shift with clk_hi and clk_lo running
-  // and stopped in turn. The register port is judged again only after the power-on reset that
-  // follows: on a netlist with scan chains, shift leaves chain data in the read-data flops.
+  // and stopped in turn. The register and record ports are judged again only after the power-on
+  // reset that follows: on a netlist with scan chains, shift leaves chain data in their output
+  // flops, and a record taken then would stay in the scoreboard across the reset.
   task automatic test_mode_episode();
     longint beats;
     wait_drained(20000);
@@ -1184,6 +1187,8 @@ module yerres_sched_tb;
       fail("test mode", "no pass-through beat checked on scan_clk");
     pass_through.judging = 1'b0;
     registers.judging = 1'b0;
+    issue_sink.judging = 1'b0;
+    completion_sink.judging = 1'b0;
 
     // shift
     scan_en = 1'b1;
