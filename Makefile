@@ -107,6 +107,8 @@ VARIANT ?= base
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)
 SIGNOFF_OUT := build/signoff/yerres_sched
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against
+SIGNOFF_FLAGS ?=
 CHECKS := build/checks
 FINAL_DB := $(SIGNED_RESULTS)/6_final.odb
 OWN_CHECKS := check-cells check-outline check-clock-tree scan-flush reset-xcheck bench-targets
@@ -120,7 +122,7 @@ signoff: $(SIGNED_STAGE)
 	exit $$status
 
 signoff-run: $(SIGNED_STAGE)
-	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j 6
+	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 

@@ -1,5 +1,4 @@
-# hold at register and SRAM data inputs in every sign-off mode, and the clock-mux gates'
-# test enables
+# hold at register and SRAM data inputs in every sign-off mode
 # The repair above times the flow's SDC, which is the func_hi mode with the scan enable free.
 # In r13 it left the SRAMs' write data from the fabric ports at -59.4 ps (func_hi) and
 # -99.9 ps (shift, which the flow's SDC does not describe) at the fast corner: the SRAM view
@@ -8,48 +7,6 @@
 # any mode gets a chain of buffers in front of it, as long as its setup slack in every mode
 # leaves room. Two rounds; the second tops up what the first left.
 namespace eval yerres {}
-
-# clock-mux gates off the scan enable
-# The RTL ties the test enable of the clock mux's three gates low: test mode closes the
-# clk_hi and clk_lo gates and opens the scan_clk gate (specification, Clocks). Scan insertion
-# (scan_insert.tcl) ties every clock gate whose test enable was tied low to scan_en, these
-# three too, so in shift clk_hi and clk_lo passed the mux beside scan_clk. The gate-level
-# bench of r13's tree netlist failed its test-mode run on it ("clk_mc_out 1 while scan_clk
-# is 0"). Here the three gates get a tie-low cell of their own again. The step stands after
-# the tree rather than in scan insertion so that the databases up to placement stay as they
-# were built.
-set yerres_mux_gates {}
-foreach inst [[yerres::block] getInsts] {
-  if { [yerres::is_clock_gate [$inst getMaster]] && [regexp {^u_clk_mux\.} [$inst getName]] } {
-    lappend yerres_mux_gates $inst
-  }
-}
-if { [llength $yerres_mux_gates] != 3 } {
-  error "cts_hold: [llength $yerres_mux_gates] clock-mux gates found, 3 expected"
-}
-set yerres_tie_net ""
-foreach inst $yerres_mux_gates {
-  set enable [$inst findITerm SE]
-  set net [$enable getNet]
-  if { $net != "NULL" } {
-    set driver [yerres::driver $net]
-    if { $driver != "NULL" && [regexp {^TIELO} [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
-  }
-  if { $yerres_tie_net == "" } {
-    set tie [odb::dbInst_create [yerres::block] [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] u_clk_mux_se_tie]
-    set yerres_tie_net [odb::dbNet_create [yerres::block] u_clk_mux_se_tie_net]
-    [$tie findITerm L] connect $yerres_tie_net
-    lassign [$inst getLocation] x y
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-  }
-  set old [expr { $net == "NULL" ? "nothing" : [$net getName] }]
-  $enable disconnect
-  $enable connect $yerres_tie_net
-  puts "cts_hold: [$inst getName]/SE taken off $old and tied low"
-}
 
 set yerres::hold_modes {func_hi func_lo shift}
 set yerres::hold_margin_ps 20.0

@@ -8,6 +8,11 @@ set core_width [yerres::um [$core dx]]
 set core_height [yerres::um [$core dy]]
 set site_width 0.054
 set row_height 0.27
+# the SRAMs' pins sit on the M4 tracks (0.048 um) only when the macro's bottom edge is a
+# multiple of 0.048 um from the die origin, and rows of 0.27 um meet that every 2.16 um. In
+# r14 the payload SRAMs stood at 17.010 um, 18 nm off the tracks, and detailed routing
+# stalled at about 2,900 violations at their pins.
+set macro_pitch 2.16
 
 # macro plan, in fractions of the core. The FIFOs sit on the north edge beside their fabric
 # pins and the payload SRAMs just below the middle beside their queues. Every SRAM has its pins
@@ -34,7 +39,7 @@ foreach {unit master anchor x top orientation} $plan {
     set left [expr { $left - $width }]
   }
   set left [expr { $core_x + [yerres::snap $left $site_width] }]
-  set bottom [expr { $core_y + [yerres::snap [expr { $top * $core_height - $height }] $row_height] }]
+  set bottom [yerres::snap [expr { $core_y + $top * $core_height - $height }] $macro_pitch]
   $inst setOrient $orientation
   $inst setLocation [yerres::dbu $left] [yerres::dbu $bottom]
   $inst setPlacementStatus FIRM

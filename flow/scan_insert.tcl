@@ -57,12 +57,14 @@ if { [llength $refused] > 0 } {
 }
 
 # clock gates from synthesis have SE tied low. Tie it to scan_en so shift reaches every flop behind them.
+# The clock mux's three gates keep theirs low: test mode alone chooses the clock there, and on
+# scan_en they would let clk_hi and clk_lo through beside scan_clk in shift.
 set gates 0
 foreach inst [$block getInsts] {
   if { ![yerres::is_clock_gate [$inst getMaster]] } {
     continue
   }
-  if { [dict exists $excluded [yerres::plain [$inst getName]]] } {
+  if { [dict exists $excluded [yerres::plain [$inst getName]]] || [regexp {^u_clk_mux\.} [$inst getName]] } {
     continue
   }
   set enable [$inst findITerm SE]

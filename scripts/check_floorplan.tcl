@@ -178,6 +178,26 @@ foreach inst $macros {
     }
   }
 
+  # pins on the M4 tracks
+  set grid [$block findTrackGrid [$tech findLayer M4]]
+  set track_ys [lsort -integer -unique [$grid getGridY]]
+  set origin [lindex $track_ys 0]
+  set pitch [expr { [lindex $track_ys 1] - $origin }]
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set centre [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    if { ($centre - $origin) % $pitch != 0 } {
+      incr off_track
+    }
+  }
+  if { $off_track > 0 } {
+    fail [format "%s: %d pins off the M4 tracks (bottom edge at %.3f um)" $name $off_track [um [$box yMin]]]
+  }
+
   # pin side from the pin shapes, in the placed orientation
   set pin_x 0.0
   set count 0
