@@ -165,8 +165,19 @@ with the real ports and macros while the RTL was written.
      -
      - 61,766
      - r13_gate_clusters.rst
+   * - r14
+     - RTL at freeze, hold chains in every mode, lighter M2 and M3
+     - detailed route, stopped after pass 8
+     - -27.4 (repair's own figure)
+     - not measured
+     - 0 or better at every input, every mode (placement parasitics)
+     - 0 (global route)
+     - 2,927, stalled at the payload SRAMs' pins
+     -
+     - about 65,000
+     - r14_first_route.rst
 
-``runs/place.png`` is the placement of r12 and r13, at the frozen RTL. r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/place.png`` is the placement of r12, r13 and r14, at the frozen RTL. r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
