@@ -176,6 +176,17 @@ with the real ports and macros while the RTL was written.
      -
      - about 65,000
      - r14_first_route.rst
+   * - r15
+     - RTL at freeze, SRAMs on the M4 tracks, mux gates off ``scan_en`` in scan insertion
+     - building (clock tree) when this table was last written
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``runs/place.png`` is the placement of r12, r13 and r14, at the frozen RTL. r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
