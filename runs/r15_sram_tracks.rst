@@ -16,5 +16,19 @@ The payload SRAMs moved from 17.010 to 15.120 um; the FIFO SRAMs stayed at 71.28
 
 The placement has 53,905 cells, 2,402 taps and 11.3% SLVT cells, with 8.6 um density bins
 at 53.4% on average and 72.5% at the peak. CI placed the same design byte for byte from a
-fresh clone. The clock tree, routing and sign-off of r15 follow in this record once they
-have run.
+fresh clone.
+
+The tree and its repair took 4,607 s. Setup after repair is 4.6 ps better than r14's, with
+16 failing endpoints, again at the open-row gate enables:
+
+.. code-block:: text
+
+   final | 0 | 528 | 40 | 3 | 39 | +0.1% | -20.868 | -5797.3 | -120.8 | 16 | _95502_/ENA
+   [INFO RSZ-0032] Inserted 6414 hold buffers.
+   cts_hold: round 1, 3491 buffers in front of 1439 pins, 12 pins short of room
+   cts_hold: round 2, 6 buffers in front of 6 pins, 0 pins short of room
+   cts_hold: after the chains, 5 pins under 20.0 ps in some mode, 0 of them under 0
+   stage cts: done in 4607 s
+
+Global routing was running when this record was last written. Not yet run on r15: routing,
+the clock-tree report, the logic checks on its tree database and sign-off.

@@ -178,8 +178,8 @@ with the real ports and macros while the RTL was written.
      - r14_first_route.rst
    * - r15
      - RTL at freeze, SRAMs on the M4 tracks, mux gates off ``scan_en`` in scan insertion
-     - placement; clock tree building when this table was last written
-     - -3.7, -41 (placement, ideal clocks)
+     - clock tree with repair and hold chains; global route running when this table was last written
+     - -3.7, -41 (placement, ideal clocks); -20.9 after the tree (repair's own figure)
      - +97.5
      - -41.3 (before the tree)
      -
