@@ -111,7 +111,7 @@ SIGNOFF_OUT := build/signoff/yerres_sched
 SIGNOFF_FLAGS ?=
 CHECKS := build/checks
 FINAL_DB := $(SIGNED_RESULTS)/6_final.odb
-OWN_CHECKS := check-cells check-outline check-clock-tree scan-flush reset-xcheck bench-targets
+OWN_CHECKS := check-cells check-outline check-clock-tree scan-flush reset-xcheck reset-xcheck-mutant bench-targets
 OPENROAD_CHECK = openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: route-image stage-timing supply-sources signoff signoff-run own-checks $(OWN_CHECKS)

@@ -1,4 +1,4 @@
-.PHONY: scan-flush reset-xcheck
+.PHONY: scan-flush reset-xcheck reset-xcheck-mutant
 
 # gate-level runs on the routed netlist of VARIANT, unless NETLIST and ODB name another stage
 NETLIST ?= $(SIGNED_RESULTS)/6_final.v
@@ -14,3 +14,14 @@ scan-flush: $(filter build/gate/%,$(NETLIST))
 
 reset-xcheck: $(filter build/gate/%,$(NETLIST))
 	@NETLIST=$(NETLIST) scripts/reset_xcheck.sh
+
+# the clock mux's clk_hi side reset only in test mode, a mutant that the sign-off bench leaves
+# alive because its two-state runs start from reset values: the four-state run must fail on it
+reset-xcheck-mutant: $(filter build/gate/%,$(NETLIST))
+	@mkdir -p build/gate/mutant
+	@python3 scripts/mutate_hi_reset.py $(NETLIST) build/gate/mutant/netlist.v
+	@if NETLIST=build/gate/mutant/netlist.v RESET_XCHECK_OUT=build/gate/mutant/reset_xcheck scripts/reset_xcheck.sh \
+		> build/gate/mutant/reset_xcheck.log; then cat build/gate/mutant/reset_xcheck.log; \
+		echo "reset-xcheck-mutant: FAIL the four-state run passed on the mutant"; exit 1; fi
+	@tail -n 1 build/gate/mutant/reset_xcheck.log
+	@echo "reset-xcheck-mutant: PASS the four-state run fails on the mutant"

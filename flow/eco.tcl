@@ -27,10 +27,12 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source flow/grt_pre.tcl
 global_route -start_incremental
 # each repair step times the whole block again (about 7 s at this size), so the steps are
-# capped to keep the stage near 20 minutes
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -verbose
+# capped to keep the stage near 20 minutes. Buffers are not removed, because a removed buffer
+# joins two routed nets whose old wires no pin list here would name.
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -skip_buffer_removal -verbose
 
 # only new and resized cells move in legalization: the others are locked around it, so that
 # few routed nets lose their wires
@@ -76,7 +78,14 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                     DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    lappend route_args $flag $::env($name)
+  }
+}
+detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
