@@ -30,5 +30,31 @@ The tree and its repair took 4,607 s. Setup after repair is 4.6 ps better than r
    cts_hold: after the chains, 5 pins under 20.0 ps in some mode, 0 of them under 0
    stage cts: done in 4607 s
 
-Global routing was running when this record was last written. Not yet run on r15: routing,
-the clock-tree report, the logic checks on its tree database and sign-off.
+Global routing with the layer reductions of r14 (0.45 on M2, 0.35 on M3, 0.2 above) did not
+converge. After 30 rounds of rip-up it took the spacing rule off two clock nets and started
+again twice, and stopped after 48 minutes with 38 overflows:
+
+.. code-block:: text
+
+   M2              264454        183807           69.50%             1 /  0 /  8
+   M4              404270        290636           71.89%             1 /  0 / 15
+   M6              296926        165964           55.89%             1 /  0 / 13
+   Total          2087871       1158174           55.47%             3 /  2 / 38
+   [WARNING GRT-0704] Try reduce the layer adjustment from 20% to 11%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion reports put most of the overflow on horizontal edges at x 7.4 to 8.6 um,
+y 53 to 89 um, where the pass-through inputs enter on M4 every third track and meet their
+flops and hold chains. Each edge was over by one or two tracks. A first trial added region
+reductions there, which the router applies on top of the layer reduction, so capacity fell
+and the first rounds were far worse; it was stopped. With 0.40 on M2, 0.30 on M3 and 0.15
+above, global routing met every edge after 10 rounds in 681 s:
+
+.. code-block:: text
+
+   M2              288992        196655           68.05%             0 /  0 /  0
+   M4              446508        279164           62.52%             0 /  0 /  0
+   Total          2243995       1075152           47.91%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 757552 um
+
+Detailed routing started from that database.
