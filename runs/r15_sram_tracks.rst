@@ -48,7 +48,7 @@ y 53 to 89 um, where the pass-through inputs enter on M4 every third track and m
 flops and hold chains. Each edge was over by one or two tracks. A first trial added region
 reductions there, which the router applies on top of the layer reduction, so capacity fell
 and the first rounds were far worse; it was stopped. With 0.40 on M2, 0.30 on M3 and 0.15
-above, global routing met every edge after 10 rounds in 681 s:
+above, global routing met every edge after 12 rounds, in 681 s for the whole step:
 
 .. code-block:: text
 
