@@ -178,17 +178,17 @@ with the real ports and macros while the RTL was written.
      - r14_first_route.rst
    * - r15
      - RTL at freeze, SRAMs on the M4 tracks, mux gates off ``scan_en`` in scan insertion
-     - clock tree with repair and hold chains; global route running when this table was last written
-     - -3.7, -41 (placement, ideal clocks); -20.9 after the tree (repair's own figure)
-     - +97.5
-     - -41.3 (before the tree)
-     -
-     -
-     - 7,651
-     - 53,905
+     - GDS and ``make signoff``
+     - -3.7, -41 (placement, ideal clocks); -20.9 after the tree (repair's own figure); -428.2, -222,700 extracted (sign-off)
+     - +97.5 (placement)
+     - -81.2 in ``shift`` at FF, extracted; functional modes met
+     - 0 (global route, after layer reductions of 0.40, 0.30, 0.15)
+     - 0
+     - 8,658 routed
+     - 65,222 routed
      - r15_sram_tracks.rst
 
-``runs/place.png`` is the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed r15 and ``runs/place.png`` its placement, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
