@@ -127,8 +127,16 @@ The setup miss is a wire-model miss. On the routed database, OpenROAD with the p
 placement estimate reads -21.8 ps for ``func_hi`` (what the flow repaired against), and with
 the flow's own extracted SPEF it reads -428.2 ps, the sign-off figure. Along the worst path
 the last net into ``_95502_/ENA`` takes 61.7 ps with a 191 ps slew estimated and 122.7 ps with
-a 369 ps slew extracted, and the arrival at its driver is 1,325 ps against 1,651 ps. Every
-timing-driven step of r15 therefore optimized wires that are slower once routed. The
+a 369 ps slew extracted, and the arrival at its driver is 1,325 ps against 1,651 ps. Over every
+25th signal net of the routed database, the extracted wire capacitance is 1.42 times the
+estimate in total and 1.23 times at the median (``scripts/wire_load_probe.tcl`` once with
+the SPEF and once with the estimate, compared by ``scripts/wire_load_compare.py``):
+
+.. code-block:: text
+
+   wire_load_compare: 1196 nets, extracted over estimated wire capacitance 1.42 in total, median 1.23
+
+Every timing-driven step of r15 therefore optimized wires that are slower once routed. The
 slew misses come from the same gap, plus the ``test_mode`` net, which the flow never buffered
 because the functional constraints hold it at 0.
 
