@@ -121,7 +121,14 @@ command on the routed database (31 minutes at six jobs) and every own check:
    reset-xcheck: PASS 13 outputs known, checked 120.0 to 2000.0 ns, 1504 clk_mc_out, 1880 clk_fab and 376 clk_cfg edges
 
 The electrical, clocks and slack misses were not yet on the pending list when that run
-started, so it ended in FAIL; they are listed now with their figures.
+started, so it ended in FAIL. With them listed, a second ``make signoff`` at commit a184482
+judged the same database with the same figures, and its record check compared them with
+``runs/signoff.csv``, which the first run had written:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN yerres_sched (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The setup miss is a wire-model miss. On the routed database, OpenROAD with the platform's
 placement estimate reads -21.8 ps for ``func_hi`` (what the flow repaired against), and with
