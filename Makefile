@@ -14,6 +14,9 @@ OBJECTS := $(BUILD)/objects/asap7/$(DESIGN)/base
 
 # thread count is fixed so that placement and repair repeat exactly between runs.
 NUM_CORES := 8
+# detailed routing takes 3 h at 8 threads (r15) and nothing else runs beside it, so it has its
+# own fixed count
+ROUTE_CORES := 14
 
 RTL_FILES ?= rtl/yerres_pkg.sv $(filter-out rtl/yerres_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -22,15 +25,16 @@ RTL_FILES ?= rtl/yerres_pkg.sv $(filter-out rtl/yerres_pkg.sv,$(sort $(wildcard 
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) $(FLOW_ARGS) \
-	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+	WORK_HOME=$(BUILD) NUM_CORES=$(if $(2),$(2),$(NUM_CORES)) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ORFS = $(call orfs,flow/config.mk)
 TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
-STAGE = STAGE_KEY="$(TOOLS) $(NUM_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_ARGS)" flow/stage.sh
+STAGE = STAGE_KEY="$(TOOLS) $(NUM_CORES) $(ROUTE_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_ARGS)" flow/stage.sh
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_LIBRARY := flow/config.mk flow/lib.tcl
+FLOW_LIBRARY := flow/config.mk flow/lib.tcl flow/wire_rc.tcl
 # the clock tree and later stages read their own settings on top of config.mk, so that a change
 # there leaves synthesis and placement as they are.
 ORFS_BACKEND = $(call orfs,flow/backend.mk)
+ORFS_ROUTE = $(call orfs,flow/backend.mk,$(ROUTE_CORES))
 
 .PHONY: all model place synth scan floorplan pdn cts grt route final eco place-report ci ci-place check-place check-floorplan signoff-early clean-flow
 all: place
@@ -59,7 +63,7 @@ pdn: floorplan
 # the pins are placed with the floorplan, so the stock steps before global placement
 # would only copy the database.
 place: pdn
-	@$(STAGE) place $(BUILD)/stamps "$(RESULTS)/2_floorplan.odb $(FLOW_LIBRARY) flow/place_pre.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/place_supply.tcl" \
+	@$(STAGE) place $(BUILD)/stamps "$(RESULTS)/2_floorplan.odb $(FLOW_LIBRARY) flow/place_pre.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/place_resize.tcl flow/place_supply.tcl" \
 		"$(RESULTS)/3_place.odb" \
 		sh -c 'cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb && \
 		$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc'
@@ -77,7 +81,7 @@ grt: cts
 route: grt
 	@$(STAGE) route $(BUILD)/stamps "$(RESULTS)/5_1_grt.odb $(FLOW_LIBRARY) flow/backend.mk" \
 		"$(RESULTS)/5_route.odb" \
-		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
 	@$(STAGE) final $(BUILD)/stamps "$(RESULTS)/5_route.odb $(FLOW_LIBRARY) flow/backend.mk" \

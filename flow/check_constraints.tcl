@@ -14,7 +14,7 @@ set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} $text]
 if { $warnings > 0 } {
   error "check: $warnings timer warnings while reading constraints/$mode.sdc"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 # OpenSTA passes no clock edge through an ICG whose enable is held at 1, so in shift it would

@@ -44,17 +44,27 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PIN_KEEPOUT_UM = 5.0
 export REMOVE_ABC_BUFFERS = 1
 
+# wire estimate
+# wire resistance and capacitance fitted to r15's routed and extracted design, which had 1.42
+# times the wire capacitance that the platform's placement estimate gave (scripts/wire_rc_fit.py)
+export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
+
 # power grid
 export PDN_TCL = flow/pdn.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = flow/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/place_post.tcl
+export PRE_RESIZE_TCL = flow/place_resize.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_supply.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 20
+# electrical repair keeps 20% from the slew and load limits, since the fitted wire estimate
+# still scatters by 16% (RMS) per net about the extracted capacitance
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export ENABLE_DPO = 0
 export SKIP_REPORT_METRICS = 1
 

@@ -10,7 +10,7 @@ set base [yerres::env ECO_BASE_DIR]
 read_db $base/6_final.odb
 set ::clock_tree_built 1
 read_sdc [yerres::env YERRES_SDC]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $base/6_final.spef

@@ -11,7 +11,7 @@ read_db [yerres::env HOLD_PROBE_DB]
 set mode [yerres::env MODE]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

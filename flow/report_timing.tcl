@@ -12,7 +12,7 @@ if { $stage != "3_place" } {
   set ::clock_tree_built 1
 }
 read_sdc constraints/$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 if { $stage != "3_place" } {
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]

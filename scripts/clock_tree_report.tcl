@@ -29,7 +29,7 @@ read_db $::env(CHECK_ODB)
 # extracted parasitics, or with CHECK_SPEF=placement an estimate for a database before routing
 set parasitics $::env(CHECK_SPEF)
 if { $parasitics == "placement" } {
-  source /opt/orfs/flow/platforms/asap7/setRC.tcl
+  source flow/wire_rc.tcl
   set_wire_rc -clock -layer M5
 } else {
   read_spef $parasitics
