@@ -200,8 +200,11 @@ check-floorplan: $(PLACE_DEP)
 		openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$$stage.log 2>&1; \
 		status=$$?; grep "^check_floorplan\|^Error" $(LOGS)/check_floorplan_$$stage.log; test $$status -eq 0 || exit 1; done
 
-ci-place: place
-	@$(MAKE) --no-print-directory -j2 check-place check-floorplan PLACE_DEP=
+# CI places without the setup repair (flow/place_quick.tcl)
+CI_FLOW_ARGS := POST_DETAIL_PLACE_TCL=flow/place_quick.tcl
+ci-place:
+	@$(MAKE) --no-print-directory place FLOW_ARGS="$(CI_FLOW_ARGS)"
+	@$(MAKE) --no-print-directory -j2 check-place check-floorplan PLACE_DEP= FLOW_ARGS="$(CI_FLOW_ARGS)"
 
 # constraints and taps of the placed design against the locked limits
 signoff-early: $(PLACE_DEP)
