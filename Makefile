@@ -211,6 +211,15 @@ ci:
 ci-function:
 	signoff run signoff/yerres_sched.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
+# logic depth of the synthesized netlist at SS in func_hi, ideal clocks and no wires
+.PHONY: logic-timing rtl-equiv
+logic-timing: synth
+	openroad -no_init -no_splash -threads 3 -exit scripts/logic_timing.tcl
+
+# sequential equivalence of the RTL with the frozen RTL
+rtl-equiv:
+	scripts/rtl_equiv.sh
+
 # model, bench and sim
 include bench.mk
 include gate.mk

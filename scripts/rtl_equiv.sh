@@ -1,0 +1,77 @@
+#!/bin/sh
+# Sequential equivalence of the RTL against a reference commit, at every register and output of
+# yerres_sched. Exits non-zero unless every equivalence point is proven.
+#   scripts/rtl_equiv.sh [reference commit] [tree]
+# The reference defaults to fcdf330 and the tree, a directory holding rtl/ and design.json, to the
+# working tree. EQUIV_OUT names the run directory (build/equiv).
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+reference=${1:-fcdf330}
+tree=${2:-.}
+out=${EQUIV_OUT:-build/equiv}
+rm -rf "$out"
+mkdir -p "$out/gold" "$out/gate"
+
+# both sides are copied first, so that an edit during the run can't reach the proof
+git archive "$reference" rtl design.json | tar -x -C "$out/gold"
+cp -r "$tree/rtl" "$tree/design.json" "$out/gate"
+
+# sources in design.json order. The kit cells that the RTL instantiates (clock gates, clock mux
+# gates, synchronizer flops, payload macros) are black boxes from their Liberty views, identical in
+# both designs, so equiv_make pairs them by name and proves their inputs.
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+cells=""
+for family in AO INVBUF OA SEQ SIMPLE; do
+  cells="$cells $(ls $kit/asap7sc7p5t_${family}_RVT_SS_nldm_*.lib*)"
+done
+cells="$cells $kit/fakeregfile_32x46.lib $kit/fakeregfile_64x64.lib"
+sources() {
+  tree=$1
+  jq -r '.files[]' "$tree/design.json" | sed "s|^|$tree/|" | tr '\n' ' '
+}
+read_design() {
+  tree=$1
+  for lib in $cells; do
+    echo "read_liberty -lib $lib"
+  done
+  echo "read_slang -I $tree/rtl --top yerres_sched $(sources "$tree")"
+  echo "hierarchy -top yerres_sched"
+  echo "proc"
+  echo "flatten"
+  echo "opt_clean"
+  echo "rename yerres_sched $2"
+  echo "design -stash $2"
+}
+
+cat > "$out/equiv.ys" <<EOF
+$(read_design "$out/gold" gold)
+$(read_design "$out/gate" gate)
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+async2sync
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_struct
+equiv_simple -short
+equiv_simple
+equiv_status -assert
+EOF
+
+# Each point is proven on its cone back to the registers and ports, which are paired by name, so
+# one cycle of every next-state function is compared. A register without a namesake leaves its
+# consumers unproven. From equal register contents the equality carries over every later cycle,
+# so no induction is run. equiv_simple -short settles most points on small cones and the full
+# cone takes the rest. An unproven point ends yosys with an error and a time-out counts as
+# unproven, so the exit status carries the result.
+if timeout 1800 yosys -q -l "$out/equiv.log" -s "$out/equiv.ys" > "$out/yosys.out" 2>&1; then
+  grep -h "Found [0-9]* \$equiv cells\|Of those cells" "$out/equiv.log" | tail -n 2
+  echo "rtl_equiv: PASS against $reference"
+else
+  status=$?
+  grep -h "Found [0-9]* \$equiv cells\|Of those cells\|Unproven \$equiv\|ERROR" "$out/equiv.log" | head -n 20
+  echo "rtl_equiv: FAIL against $reference (yosys exit $status)"
+  exit 1
+fi
