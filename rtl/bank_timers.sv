@@ -8,8 +8,7 @@ module bank_timers
   input  logic freeze,
   input  logic rescale_up,
   input  logic rescale_down,
-  input  logic issue_valid,
-  input  logic [3:0] issue_op,
+  input  issue_select_t issue_select,
   input  logic [BANK_W-1:0] issue_bank,
   input  logic [ROW_W-1:0] issue_row,
   output logic [NUM_BANKS-1:0] open_valid,
@@ -49,8 +48,7 @@ module bank_timers
   assign half_tick_next = freeze ? ((half_tick || rescale_down) && !rescale_up) : half_tick;
   assign double_count = freeze && rescale_up && !half_tick;
 
-  // issue decode
-  logic fire;
+  // issue by type
   logic issue_act;
   logic issue_rd;
   logic issue_wr;
@@ -59,25 +57,34 @@ module bank_timers
   logic issue_refresh;
   logic issue_column;
   logic issue_act_class;
-  logic [NUM_BANKS-1:0] bank_select;
-  logic [NUM_GROUPS-1:0] group_select;
+  logic [NUM_BANKS-1:0] act_banks;
+  logic [NUM_BANKS-1:0] rd_banks;
+  logic [NUM_BANKS-1:0] wr_banks;
+  logic [NUM_BANKS-1:0] pre_banks;
+  logic [NUM_BANKS-1:0] refresh_banks;
+  logic [NUM_GROUPS-1:0] column_groups;
+  logic [NUM_GROUPS-1:0] wr_groups;
+  logic [NUM_GROUPS-1:0] act_class_groups;
 
-  assign fire = issue_valid && !freeze;
-  assign issue_act = fire && issue_op == OP_ACT;
-  assign issue_rd = fire && issue_op == OP_RD;
-  assign issue_wr = fire && issue_op == OP_WR;
-  assign issue_pre = fire && issue_op == OP_PRE;
-  assign issue_prea = fire && issue_op == OP_PREA;
-  assign issue_refresh = fire && (issue_op == OP_REFPB || issue_op == OP_RFM);
+  assign issue_act = !freeze && issue_select.activate;
+  assign issue_rd = !freeze && issue_select.read;
+  assign issue_wr = !freeze && issue_select.write;
+  assign issue_pre = !freeze && issue_select.precharge;
+  assign issue_prea = !freeze && issue_select.precharge_all;
+  assign issue_refresh = !freeze && issue_select.refresh;
   assign issue_column = issue_rd || issue_wr;
   assign issue_act_class = issue_act || issue_refresh;
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_select
-    assign bank_select[b] = issue_bank == BANK_W'(b);
-  end
+  assign act_banks = issue_select.activate_banks & {NUM_BANKS{!freeze}};
+  assign rd_banks = issue_select.read_banks & {NUM_BANKS{!freeze}};
+  assign wr_banks = issue_select.write_banks & {NUM_BANKS{!freeze}};
+  assign pre_banks = issue_select.precharge_banks & {NUM_BANKS{!freeze}};
+  assign refresh_banks = issue_select.refresh_banks & {NUM_BANKS{!freeze}};
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group_select
-    assign group_select[g] = issue_bank[3:2] == 2'(g);
+    assign column_groups[g] = |(rd_banks[4*g +: 4] | wr_banks[4*g +: 4]);
+    assign wr_groups[g] = |wr_banks[4*g +: 4];
+    assign act_class_groups[g] = |(act_banks[4*g +: 4] | refresh_banks[4*g +: 4]);
   end
 
   // the command taken at the previous edge, which the counters apply in this cycle
@@ -370,7 +377,7 @@ module bank_timers
       .double_count(double_count),
       .half_tick(half_tick),
       .half_tick_next(half_tick_next),
-      .load(issue_column && group_select[g]),
+      .load(column_groups[g]),
       .load_expired(ccd_l_one),
       .last_load(last_column && last_group_select[g]),
       .last_count(ccd_l_ticks),
@@ -388,7 +395,7 @@ module bank_timers
       .double_count(double_count),
       .half_tick(half_tick),
       .half_tick_next(half_tick_next),
-      .load(issue_wr && group_select[g]),
+      .load(wr_groups[g]),
       .load_expired(1'b0),
       .last_load(last_wr && last_group_select[g]),
       .last_count(larger(read_held, turn_long_ticks)),
@@ -406,7 +413,7 @@ module bank_timers
       .double_count(double_count),
       .half_tick(half_tick),
       .half_tick_next(half_tick_next),
-      .load(issue_act_class && group_select[g]),
+      .load(act_class_groups[g]),
       .load_expired(rrd_l_one),
       .last_load(last_act_class && last_group_select[g]),
       .last_count(rrd_l_ticks),
@@ -454,11 +461,11 @@ module bank_timers
     logic precharge_next;
     logic [LONG_W-1:0] precharge_held;
 
-    assign act_here = issue_act && bank_select[b];
-    assign rd_here = issue_rd && bank_select[b];
-    assign wr_here = issue_wr && bank_select[b];
-    assign refresh_here = issue_refresh && bank_select[b];
-    assign close_here = (issue_pre && bank_select[b]) || issue_prea;
+    assign act_here = act_banks[b];
+    assign rd_here = rd_banks[b];
+    assign wr_here = wr_banks[b];
+    assign refresh_here = refresh_banks[b];
+    assign close_here = pre_banks[b] || issue_prea;
     assign last_act_here = last_act && last_bank_select[b];
     assign last_rd_here = last_rd && last_bank_select[b];
     assign last_wr_here = last_wr && last_bank_select[b];

@@ -66,6 +66,7 @@ module pick
   output logic [3:0] issue_op,
   output logic [BANK_W-1:0] issue_bank,
   output logic [ROW_W-1:0] issue_row,
+  output issue_select_t issue_select,
 
   output logic issued_valid,
   output logic [3:0] issued_op,
@@ -334,6 +335,30 @@ module pick
       issue_bank = quick_bank;
     end
   end
+
+  // the same command by type for the timers and the refresh. Each bank vector is taken from the
+  // queue's bank or the class grant before the issue mux, because the mux and the decode behind it
+  // were the deepest part of the pick. The selects are exclusive and a selected grant is one-hot,
+  // so every bit equals its decode of issue_op and issue_bank.
+  logic select_refresh;
+  logic select_precharge;
+
+  assign select_refresh = select_urgent || select_postponed;
+  assign select_precharge = select_forced || select_idle;
+
+  assign issue_select.read = read_column_issue;
+  assign issue_select.write = write_column_issue;
+  assign issue_select.activate = select_activate;
+  assign issue_select.precharge = select_precharge;
+  assign issue_select.precharge_all = select_prea;
+  assign issue_select.refresh = select_refresh;
+  assign issue_select.refpb = select_refresh && refresh_is_refpb;
+  assign issue_select.read_banks = decode(read_column_bank) & {NUM_BANKS{read_column_issue}};
+  assign issue_select.write_banks = decode(write_column_bank) & {NUM_BANKS{write_column_issue}};
+  assign issue_select.activate_banks = (decode(read_activate_bank) & {NUM_BANKS{read_activate_issue}})
+                                     | (decode(write_activate_bank) & {NUM_BANKS{write_activate_issue}});
+  assign issue_select.precharge_banks = precharge_grant & {NUM_BANKS{select_precharge}};
+  assign issue_select.refresh_banks = refresh_grant & {NUM_BANKS{select_refresh}};
 
   // issued command, also broadcast stage 1
   always_ff @(posedge clk) begin

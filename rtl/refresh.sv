@@ -12,9 +12,7 @@ module refresh
   input  logic freeze,
   input  logic rescale_up,
   input  logic rescale_down,
-  input  logic issue_valid,
-  input  logic [3:0] issue_op,
-  input  logic [BANK_W-1:0] issue_bank,
+  input  issue_select_t issue_select,
   output logic [NUM_BANKS-1:0] ref_due,
   output logic [NUM_BANKS-1:0] ref_urgent,
   output logic [NUM_BANKS-1:0] rfm_due,
@@ -31,21 +29,14 @@ module refresh
   assign start = timing_valid && !started;
   assign management_on = rfm_en && (started || timing_valid);
 
-  // issue decode
-  logic fire;
-  logic issue_act;
-  logic issue_refpb;
-  logic issue_management;
-  logic [NUM_BANKS-1:0] bank_select;
+  // issue by type
+  logic [NUM_BANKS-1:0] act_banks;
+  logic [NUM_BANKS-1:0] refpb_banks;
+  logic [NUM_BANKS-1:0] management_banks;
 
-  assign fire = issue_valid && !freeze;
-  assign issue_act = fire && issue_op == OP_ACT;
-  assign issue_refpb = fire && issue_op == OP_REFPB;
-  assign issue_management = fire && (issue_op == OP_REFPB || issue_op == OP_RFM);
-
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_select
-    assign bank_select[b] = issue_bank == BANK_W'(b);
-  end
+  assign act_banks = issue_select.activate_banks & {NUM_BANKS{!freeze}};
+  assign refpb_banks = issue_select.refresh_banks & {NUM_BANKS{!freeze && issue_select.refpb}};
+  assign management_banks = issue_select.refresh_banks & {NUM_BANKS{!freeze}};
 
   // rescale
   logic half_tick;
@@ -157,9 +148,9 @@ module refresh
     logic urgent_paid;
 
     assign accrue_here = accrue && pointer == BANK_W'(b);
-    assign act_here = issue_act && bank_select[b];
-    assign refpb_here = issue_refpb && bank_select[b];
-    assign management_here = issue_management && bank_select[b];
+    assign act_here = act_banks[b];
+    assign refpb_here = refpb_banks[b];
+    assign management_here = management_banks[b];
 
     always_comb begin
       if (start)

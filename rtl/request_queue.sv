@@ -284,9 +284,10 @@ module request_queue
 
   assign held_release = held_valid && fresh_valid && fresh_link_index == held_index;
 
+  // each link is compared with both class winners, and the class picks a result afterwards
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
-      link_release[i] = (column_issue && link_index[i] == column_index)
+      link_release[i] = (column_issue && (column_high ? link_index[i] == high_index : link_index[i] == low_index))
                      || (held_release && fresh_index == INDEX_W'(i));
   end
 

@@ -42,6 +42,22 @@ package yerres_pkg;
   localparam int CMD_COL_LSB = 14;
   localparam int CMD_TARGET_BIT = 0;
 
+  // issued command by type, with the banks of each type one-hot
+  typedef struct packed {
+    logic read;
+    logic write;
+    logic activate;
+    logic precharge;
+    logic precharge_all;
+    logic refresh;
+    logic refpb;
+    logic [NUM_BANKS-1:0] read_banks;
+    logic [NUM_BANKS-1:0] write_banks;
+    logic [NUM_BANKS-1:0] activate_banks;
+    logic [NUM_BANKS-1:0] precharge_banks;
+    logic [NUM_BANKS-1:0] refresh_banks;
+  } issue_select_t;
+
   // operating modes
   localparam logic MODE_HI = 1'b0;
   localparam logic MODE_LO = 1'b1;

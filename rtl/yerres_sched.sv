@@ -346,6 +346,7 @@ module yerres_sched
   logic [3:0] issue_op;
   logic [BANK_W-1:0] issue_bank;
   logic [ROW_W-1:0] issue_row;
+  issue_select_t issue_select;
   logic [NUM_BANKS-1:0] open_valid;
   logic [NUM_BANKS-1:0][ROW_W-1:0] open_row;
   logic [NUM_BANKS-1:0] act_ok;
@@ -415,8 +416,7 @@ module yerres_sched
     .freeze(freeze),
     .rescale_up(rescale_up),
     .rescale_down(rescale_down),
-    .issue_valid(issue_valid),
-    .issue_op(issue_op),
+    .issue_select(issue_select),
     .issue_bank(issue_bank),
     .issue_row(issue_row),
     .open_valid(open_valid),
@@ -441,9 +441,7 @@ module yerres_sched
     .freeze(freeze),
     .rescale_up(rescale_up),
     .rescale_down(rescale_down),
-    .issue_valid(issue_valid),
-    .issue_op(issue_op),
-    .issue_bank(issue_bank),
+    .issue_select(issue_select),
     .ref_due(ref_due),
     .ref_urgent(ref_urgent),
     .rfm_due(rfm_due),
@@ -726,6 +724,7 @@ module yerres_sched
     .issue_op(issue_op),
     .issue_bank(issue_bank),
     .issue_row(issue_row),
+    .issue_select(issue_select),
     .issued_valid(issued_valid),
     .issued_op(issued_op),
     .issued_bank(issued_bank),
