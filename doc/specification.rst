@@ -89,7 +89,7 @@ The pick chooses one command per cycle, in this order:
 5. a precharge of an open bank that has no eligible hit and is needed by another row;
 6. a postponable refresh or refresh management command of a closed bank.
 
-Within a class, the preferred direction (writes while draining, otherwise reads) goes first, then the other. Each queue offers its oldest candidate per class from its age matrix, and a final stage arbitrates between the two queues. The winner's one-hot drives an AND-OR field mux into the command register and the timer reloads.
+Within a class, the preferred direction (writes while draining, otherwise reads) goes first, then the other. Each queue offers its oldest candidate per class from its age matrix, and a final stage arbitrates between the two queues. The winner's one-hot drives an AND-OR field mux into the command register and the timer reloads. The bank timers and the refresh do not decode the command's opcode and bank. The pick gives them one bank vector per command type, decoded from each queue's class winners and taken from the class grants ahead of the issue mux.
 
 An entry is an eligible hit when it is valid, its row-hit bit is set, its link is clear, and its bank does not block column commands. It is ready for a column command when, in addition, its bank's column-ready bit for its direction is set. A hit that waits only for tCCD or tWTR is still eligible and keeps its bank open. The bank's open-row register and ready bits are the bank table's, which change at the pick edge. A bank takes no command at the two pick edges after an activate, precharge or refresh, and its column-ready bit is set only while it is open.
 

@@ -35,6 +35,8 @@ module pick
   input  logic read_column_high,
   input  logic read_column_valid,
   input  logic [BANK_W-1:0] read_column_bank,
+  input  logic [BANK_W-1:0] read_column_high_bank,
+  input  logic [BANK_W-1:0] read_column_low_bank,
   input  logic read_activate_valid,
   input  logic [BANK_W-1:0] read_activate_bank,
   input  logic [ROW_W-1:0] read_activate_row,
@@ -46,6 +48,8 @@ module pick
   input  logic write_column_high,
   input  logic write_column_valid,
   input  logic [BANK_W-1:0] write_column_bank,
+  input  logic [BANK_W-1:0] write_column_high_bank,
+  input  logic [BANK_W-1:0] write_column_low_bank,
   input  logic write_activate_valid,
   input  logic [BANK_W-1:0] write_activate_bank,
   input  logic [ROW_W-1:0] write_activate_row,
@@ -337,9 +341,9 @@ module pick
   end
 
   // the same command by type for the timers and the refresh. Each bank vector is taken from the
-  // queue's bank or the class grant before the issue mux, because the mux and the decode behind it
-  // were the deepest part of the pick. The selects are exclusive and a selected grant is one-hot,
-  // so every bit equals its decode of issue_op and issue_bank.
+  // queues' class winners or the class grants ahead of the issue mux, because the muxes and the
+  // decode behind them were the deepest part of the pick. The selects are exclusive and a
+  // selected grant is one-hot, so every bit equals its decode of issue_op and issue_bank.
   logic select_refresh;
   logic select_precharge;
 
@@ -353,12 +357,16 @@ module pick
   assign issue_select.precharge_all = select_prea;
   assign issue_select.refresh = select_refresh;
   assign issue_select.refpb = select_refresh && refresh_is_refpb;
-  assign issue_select.read_banks = decode(read_column_bank) & {NUM_BANKS{read_column_issue}};
-  assign issue_select.write_banks = decode(write_column_bank) & {NUM_BANKS{write_column_issue}};
+  assign issue_select.read_banks = (decode(read_column_high_bank) & {NUM_BANKS{read_column_issue && read_column_high}})
+                                 | (decode(read_column_low_bank) & {NUM_BANKS{read_column_issue && !read_column_high}});
+  assign issue_select.write_banks = (decode(write_column_high_bank) & {NUM_BANKS{write_column_issue && write_column_high}})
+                                  | (decode(write_column_low_bank) & {NUM_BANKS{write_column_issue && !write_column_high}});
   assign issue_select.activate_banks = (decode(read_activate_bank) & {NUM_BANKS{read_activate_issue}})
                                      | (decode(write_activate_bank) & {NUM_BANKS{write_activate_issue}});
-  assign issue_select.precharge_banks = precharge_grant & {NUM_BANKS{select_precharge}};
-  assign issue_select.refresh_banks = refresh_grant & {NUM_BANKS{select_refresh}};
+  assign issue_select.precharge_banks = (forced_grant & {NUM_BANKS{select_forced}})
+                                      | (idle_grant & {NUM_BANKS{select_idle}});
+  assign issue_select.refresh_banks = (urgent_grant & {NUM_BANKS{select_urgent}})
+                                    | (postponed_grant & {NUM_BANKS{select_postponed}});
 
   // issued command, also broadcast stage 1
   always_ff @(posedge clk) begin

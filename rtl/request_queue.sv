@@ -39,6 +39,8 @@ module request_queue
   output logic column_high,
   output logic column_valid,
   output logic [BANK_W-1:0] column_bank,
+  output logic [BANK_W-1:0] column_high_bank,
+  output logic [BANK_W-1:0] column_low_bank,
   output logic activate_valid,
   output logic [BANK_W-1:0] activate_bank,
   output logic [ROW_W-1:0] activate_row,
@@ -242,6 +244,8 @@ module request_queue
 
   assign column_index = column_high ? high_index : low_index;
   assign column_bank = column_high ? high_bank : low_bank;
+  assign column_high_bank = high_bank;
+  assign column_low_bank = low_bank;
 
   // issue
   logic [DEPTH-1:0] issuing;

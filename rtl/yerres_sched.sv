@@ -512,6 +512,8 @@ module yerres_sched
   logic read_column_high;
   logic read_column_valid;
   logic [BANK_W-1:0] read_column_bank;
+  logic [BANK_W-1:0] read_column_high_bank;
+  logic [BANK_W-1:0] read_column_low_bank;
   logic read_activate_valid;
   logic [BANK_W-1:0] read_activate_bank;
   logic [ROW_W-1:0] read_activate_row;
@@ -528,6 +530,8 @@ module yerres_sched
   logic write_column_high;
   logic write_column_valid;
   logic [BANK_W-1:0] write_column_bank;
+  logic [BANK_W-1:0] write_column_high_bank;
+  logic [BANK_W-1:0] write_column_low_bank;
   logic write_activate_valid;
   logic [BANK_W-1:0] write_activate_bank;
   logic [ROW_W-1:0] write_activate_row;
@@ -574,6 +578,8 @@ module yerres_sched
     .column_high(read_column_high),
     .column_valid(read_column_valid),
     .column_bank(read_column_bank),
+    .column_high_bank(read_column_high_bank),
+    .column_low_bank(read_column_low_bank),
     .activate_valid(read_activate_valid),
     .activate_bank(read_activate_bank),
     .activate_row(read_activate_row),
@@ -636,6 +642,8 @@ module yerres_sched
     .column_high(write_column_high),
     .column_valid(write_column_valid),
     .column_bank(write_column_bank),
+    .column_high_bank(write_column_high_bank),
+    .column_low_bank(write_column_low_bank),
     .activate_valid(write_activate_valid),
     .activate_bank(write_activate_bank),
     .activate_row(write_activate_row),
@@ -696,6 +704,8 @@ module yerres_sched
     .read_column_high(read_column_high),
     .read_column_valid(read_column_valid),
     .read_column_bank(read_column_bank),
+    .read_column_high_bank(read_column_high_bank),
+    .read_column_low_bank(read_column_low_bank),
     .read_activate_valid(read_activate_valid),
     .read_activate_bank(read_activate_bank),
     .read_activate_row(read_activate_row),
@@ -706,6 +716,8 @@ module yerres_sched
     .write_column_high(write_column_high),
     .write_column_valid(write_column_valid),
     .write_column_bank(write_column_bank),
+    .write_column_high_bank(write_column_high_bank),
+    .write_column_low_bank(write_column_low_bank),
     .write_activate_valid(write_activate_valid),
     .write_activate_bank(write_activate_bank),
     .write_activate_row(write_activate_row),
