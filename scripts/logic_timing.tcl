@@ -63,7 +63,7 @@ proc path_levels {path_end} {
 }
 
 proc path_line {label path_end} {
-  return [format "logic_timing: %-14s slack %7.1f ps  arrival %7.1f ps  %2d levels  %s -> %s" $label \
+  return [format "logic_timing: %-22s slack %7.1f ps  arrival %7.1f ps  %2d levels  %s -> %s" $label \
     [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end data_arrival_time]] [path_levels $path_end] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
@@ -122,6 +122,20 @@ foreach {label pattern} $sources {
   }
   set from [find_timing_paths -path_delay max -from $cells -group_path_count 1 -endpoint_path_count 1]
   puts [path_line $label [lindex $from 0]]
+}
+
+# worst arrival from the refresh urgency into each unit that it reaches through the pick
+set urgency [get_cells {u_refresh.ref_urgent* u_refresh.rfm_urgent*}]
+set units [list bank_timers [get_cells u_bank_timers.*] refresh [get_cells u_refresh.*] \
+  rdq [get_cells u_rdq.*] wrq [get_cells u_wrq.*] pick [get_cells u_pick.*] \
+  clock_gates [get_cells -filter "ref_name =~ ICGx*" *]]
+foreach {label cells} $units {
+  set to [find_timing_paths -path_delay max -from $urgency -to $cells -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $to] == 0 } {
+    puts "logic_timing: FAIL, no path from the urgency into $label"
+    exit 1
+  }
+  puts [path_line "urgency>$label" [lindex $to 0]]
 }
 
 puts "logic_timing: endpoints under $margin ps by start point"
