@@ -68,7 +68,7 @@ paired registers and ports. The deliberate faults were made in copies of the fin
      - result
    * - issue bundle and link compare (first commit)
      - 17,938 of 17,938
-     - pass, 529 s
+     - pass, 587 s
    * - class winner banks (second commit)
      - 17,938 of 17,938
      - pass, 496 s
