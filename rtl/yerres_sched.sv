@@ -346,6 +346,7 @@ module yerres_sched
   logic [3:0] issue_op;
   logic [BANK_W-1:0] issue_bank;
   logic [ROW_W-1:0] issue_row;
+  issue_select_t issue_select;
   logic [NUM_BANKS-1:0] open_valid;
   logic [NUM_BANKS-1:0][ROW_W-1:0] open_row;
   logic [NUM_BANKS-1:0] act_ok;
@@ -415,8 +416,7 @@ module yerres_sched
     .freeze(freeze),
     .rescale_up(rescale_up),
     .rescale_down(rescale_down),
-    .issue_valid(issue_valid),
-    .issue_op(issue_op),
+    .issue_select(issue_select),
     .issue_bank(issue_bank),
     .issue_row(issue_row),
     .open_valid(open_valid),
@@ -441,9 +441,7 @@ module yerres_sched
     .freeze(freeze),
     .rescale_up(rescale_up),
     .rescale_down(rescale_down),
-    .issue_valid(issue_valid),
-    .issue_op(issue_op),
-    .issue_bank(issue_bank),
+    .issue_select(issue_select),
     .ref_due(ref_due),
     .ref_urgent(ref_urgent),
     .rfm_due(rfm_due),
@@ -514,6 +512,8 @@ module yerres_sched
   logic read_column_high;
   logic read_column_valid;
   logic [BANK_W-1:0] read_column_bank;
+  logic [BANK_W-1:0] read_column_high_bank;
+  logic [BANK_W-1:0] read_column_low_bank;
   logic read_activate_valid;
   logic [BANK_W-1:0] read_activate_bank;
   logic [ROW_W-1:0] read_activate_row;
@@ -530,6 +530,8 @@ module yerres_sched
   logic write_column_high;
   logic write_column_valid;
   logic [BANK_W-1:0] write_column_bank;
+  logic [BANK_W-1:0] write_column_high_bank;
+  logic [BANK_W-1:0] write_column_low_bank;
   logic write_activate_valid;
   logic [BANK_W-1:0] write_activate_bank;
   logic [ROW_W-1:0] write_activate_row;
@@ -576,6 +578,8 @@ module yerres_sched
     .column_high(read_column_high),
     .column_valid(read_column_valid),
     .column_bank(read_column_bank),
+    .column_high_bank(read_column_high_bank),
+    .column_low_bank(read_column_low_bank),
     .activate_valid(read_activate_valid),
     .activate_bank(read_activate_bank),
     .activate_row(read_activate_row),
@@ -638,6 +642,8 @@ module yerres_sched
     .column_high(write_column_high),
     .column_valid(write_column_valid),
     .column_bank(write_column_bank),
+    .column_high_bank(write_column_high_bank),
+    .column_low_bank(write_column_low_bank),
     .activate_valid(write_activate_valid),
     .activate_bank(write_activate_bank),
     .activate_row(write_activate_row),
@@ -698,6 +704,8 @@ module yerres_sched
     .read_column_high(read_column_high),
     .read_column_valid(read_column_valid),
     .read_column_bank(read_column_bank),
+    .read_column_high_bank(read_column_high_bank),
+    .read_column_low_bank(read_column_low_bank),
     .read_activate_valid(read_activate_valid),
     .read_activate_bank(read_activate_bank),
     .read_activate_row(read_activate_row),
@@ -708,6 +716,8 @@ module yerres_sched
     .write_column_high(write_column_high),
     .write_column_valid(write_column_valid),
     .write_column_bank(write_column_bank),
+    .write_column_high_bank(write_column_high_bank),
+    .write_column_low_bank(write_column_low_bank),
     .write_activate_valid(write_activate_valid),
     .write_activate_bank(write_activate_bank),
     .write_activate_row(write_activate_row),
@@ -726,6 +736,7 @@ module yerres_sched
     .issue_op(issue_op),
     .issue_bank(issue_bank),
     .issue_row(issue_row),
+    .issue_select(issue_select),
     .issued_valid(issued_valid),
     .issued_op(issued_op),
     .issued_bank(issued_bank),
