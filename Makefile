@@ -223,7 +223,7 @@ ci-function:
 logic-timing: synth
 	openroad -no_init -no_splash -threads 3 -exit scripts/logic_timing.tcl
 
-# sequential equivalence of the RTL with the frozen RTL
+# equivalence of the RTL with the frozen RTL at every register and port (register correspondence)
 rtl-equiv:
 	scripts/rtl_equiv.sh
 

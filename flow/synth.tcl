@@ -47,6 +47,12 @@ opt -purge
 
 # latches and clock gates
 techmap -map $::env(LATCH_MAP_FILE)
+# the bank table's open-row registers and the read queue's row and bank fields load on the
+# pick's own decision. Behind a clock gate that decision must arrive a gate setup and the gate's
+# clock lead earlier than at a flop, and 48 of r15's failing endpoints were such enables. These
+# registers take their enable as a mux in front of the flop instead (40 of 121 gates fewer).
+select -set ungated {*}[lmap pattern {u_bank_timers.open_row* u_rdq.row* u_rdq.bank*} { string cat $::env(DESIGN_NAME)/$pattern }]
+dffunmap -ce-only @ungated
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # flops and logic

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Sequential equivalence of the RTL against a reference commit, at every register and output of
+# Equivalence of the RTL against a reference commit by register correspondence, at every register and output of
 # yerres_sched. Exits non-zero unless every equivalence point is proven.
 #   scripts/rtl_equiv.sh [reference commit] [tree]
 # The reference defaults to fcdf330 and the tree, a directory holding rtl/ and design.json, to the
