@@ -11,10 +11,12 @@ namespace eval yerres {}
 set yerres::hold_modes {func_hi func_lo shift}
 set yerres::hold_margin_ps 20.0
 # a chain buffer's delay, measured on r13's tree database: 9.1 ps at the fast corner and
-# 20.7 ps at the slow one for BUFx2 (LVT) driving the next; the setup step is rounded up
+# 20.7 ps at the slow one for BUFx2 (LVT) driving the next. With the fitted wire estimate
+# (r16) the slow figure is 28 to 31 ps, and r16's chains of 18 buffers into the write FIFO's
+# SRAM took 90 ps of setup more than the step allowed, so the setup step is 31 ps.
 set yerres::hold_cell BUFx2_ASAP7_75t_L
 set yerres::hold_step_ps 9.0
-set yerres::setup_step_ps 23.0
+set yerres::setup_step_ps 31.0
 set yerres::setup_keep_ps 50.0
 
 # worst hold and setup slack of each pin over the modes, from one probe session a mode
