@@ -33,6 +33,8 @@ export SCAN_CHAINS = 16
 
 # floorplan
 export PRE_FLOORPLAN_TCL = flow/floorplan_size.tcl
+# core of the frozen RTL at 54% (specification, Sizes)
+export FROZEN_CORE_UM = 172.098 86.130
 export TARGET_UTILIZATION = 54
 export CORE_ASPECT = 2
 export CORE_MARGIN_UM = 2.16

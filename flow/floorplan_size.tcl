@@ -36,11 +36,20 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 }
 set height [expr { round(ceil($height / $row_height)) * $row_height }]
 set width [expr { round(ceil($width / $site_width)) * $site_width }]
+puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um at %.0f%% utilization" $width $height [expr { 100 * $utilization }]]
+
+# outline fixed at RTL freeze
+# the size derived above moves with every change of the netlist (r17 came out 0.27 um larger
+# each way), so the core is the frozen outline whenever one is given
+if { [info exists ::env(FROZEN_CORE_UM)] && $::env(FROZEN_CORE_UM) != "" } {
+  lassign $::env(FROZEN_CORE_UM) width height
+}
 
 set margin [yerres::env CORE_MARGIN_UM]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $margin + $width }] [expr { $margin + $height }]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr { 2 * $margin + $width }] [expr { 2 * $margin + $height }]]
 
 puts [format "floorplan: cells %.1f um2 (buffers %.1f um2 left out), macros %.1f um2, taps about %.1f um2" $cell_area $buffer_area $macro_area $tap_estimate]
-puts [format "floorplan: core %.3f x %.3f um (%.0f um2) for %.0f%% utilization" $width $height [expr { $width * $height }] [expr { 100 * $utilization }]]
+puts [format "floorplan: core %.3f x %.3f um (%.0f um2), %.1f%% utilization" $width $height [expr { $width * $height }] \
+  [expr { 100.0 * ($cell_area + $macro_area + $tap_estimate) / ($width * $height) }]]
 puts "floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"
