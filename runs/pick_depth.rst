@@ -158,5 +158,6 @@ Not checked
 
 No placement, tree or routing ran on the new RTL, so the setup at sign-off is not known. The
 table has no wire delay, and ``ref_urgent`` drives loads in both queues across the block, so
-the wires will keep their share of the miss. The sign-off bench, coverage and mutant runs and
-the gate-level simulation did not run on the new RTL.
+the wires will keep their share of the miss. The sign-off command's bench, coverage and mutant
+checks later passed on the new RTL in a CI run at commit 33f5943 (19, 3 and 2 items), and the
+gate-level simulation has not run on it. Placement and the tree are in r17 and r18.

@@ -187,6 +187,39 @@ with the real ports and macros while the RTL was written.
      - 8,658 routed
      - 65,222 routed
      - r15_sram_tracks.rst
+   * - r16
+     - r15's RTL, wire estimate fitted to r15's extraction, port buffers, ``test_mode`` repaired
+     - global route, not routed
+     - -65.6, -16,739 (placement, after repair); -149.3, -35,817 after the tree (fitted estimate)
+     - -90.6 after the tree
+     - -6.6 in ``shift`` after the tree
+     - 0 (global route, 16 rounds)
+     -
+     - after the tree: 67.5% utilization
+     - 71,453 after the tree
+     - r16_fitted_wires.rst
+   * - r17
+     - pick-depth RTL, open-row and read-queue fields without clock gates; core 0.27 um too large
+     - global route, not routed
+     - +0.3 (placement, after repair); -48.2, -4,046 after the tree (fitted estimate)
+     - +11.2 after the tree
+     - -7.4 in ``shift`` after the tree
+     - 0 (global route, 16 rounds)
+     -
+     - 7,762 synthesized; 65.5% after the tree
+     - 68,653 after the tree
+     - r17_pick_depth.rst
+   * - r18
+     - r17 on the outline fixed at freeze
+     - tree
+     - +0.0 (placement, after repair)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r17_pick_depth.rst
 
 ``runs/route.png`` is the routed r15 and ``runs/place.png`` its placement, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,

@@ -1,0 +1,83 @@
+r17 and r18: the pick-depth RTL and fewer clock gates
+======================================================
+
+r16 showed, with the fitted wire estimate, that the tree's repair ends at -145.6 ps, most of it
+on paths from the refresh urgency through the pick and at the open-row clock-gate enables. r17
+adds two changes to r16's flow:
+
+- the RTL change of the run record Pick depth, which takes the issue decode out of the timer and
+  refresh paths (92 ps less from the urgency on the synthesized netlist without wires, proven
+  equivalent to fcdf330 at every register and port),
+- no clock gates on the open-row registers of the bank table and on the read queue's row and
+  bank fields (``flow/synth.tcl``). An enable behind a clock gate must arrive a gate setup and
+  the gate's clock lead before the flop's edge, and 48 of r15's failing endpoints were such
+  enables. These registers take a mux in front of the flop instead. Synthesis keeps 81 of its
+  121 gates, and the cell area grows by 0.9% (7,762 um2 against 7,694 um2).
+
+The first way of leaving them out, a selection handed to ``clockgate``, removed every inferred
+gate, because the pass only works on whole modules. The registers' enables are now unmapped
+(``dffunmap -ce-only``) just before the pass.
+
+r17
+---
+
+Setup repair at placement starts from -210.7 ps with ideal clocks, against r16's -344.8 ps, and
+meets timing (+0.3 ps) in 242 s. After the tree the repair starts from -86.2 ps and ends at
+-46.7 ps, with 330 failing endpoints, against r16's -145.6 ps and 565:
+
+.. code-block:: text
+
+   4_cts func_hi setup_wns_ps -48.2 setup_tns_ps -4045.9 hold_wns_ps 18.0
+   4_cts func_lo setup_wns_ps 11.2 setup_tns_ps 0.0 hold_wns_ps 18.0
+   4_cts shift setup_wns_ps 622.0 setup_tns_ps 0.0 hold_wns_ps -7.4
+
+The tree stage took 3,609 s (r16: 6,462 s), with 5,564 hold buffers and chain setup steps of
+31 ps. Global routing met every edge after 16 rounds with 727,693 um of wire (r16: 792,657 um).
+After the tree r17 has 68,653 instances and 65.5% utilization.
+
+r17's floorplan took the core size that its netlist asks for at 54%, 172.368 x 86.400 um,
+0.27 um larger each way than the outline fixed at RTL freeze, and CI's floorplan check failed
+on it. From commit b1fd6a3 the core is the frozen outline (``FROZEN_CORE_UM``), on which the
+new netlist sits at 54.1%. r17 is therefore a trial and was not routed.
+
+r18
+---
+
+r18 is r17's flow on the frozen outline (commit b1fd6a3). Setup repair at placement starts
+from -190.7 ps and meets timing (+0.0 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r16
+     - r17
+     - r18
+   * - placement repair, start and end (ps, ideal clocks)
+     - -344.8, -65.6
+     - -210.7, +0.3
+     - -190.7, +0.0
+   * - setup after the tree's repair (ps)
+     - -145.6
+     - -46.7
+     -
+   * - ``func_hi``, ``func_lo`` after the tree (ps)
+     - -149.3, -90.6
+     - -48.2, +11.2
+     -
+   * - hold after the tree, ``shift`` (ps)
+     - -6.6
+     - -7.4
+     -
+   * - global routing overflow, wire
+     - 0, 792,657 um
+     - 0, 727,693 um
+     -
+   * - instances, utilization after the tree
+     - 71,453, 67.5%
+     - 68,653, 65.5%
+     -
+
+All timing figures here rest on the fitted placement estimate, which read r15's routed design
+100 ps better than its extraction. Not run on r17 or r18: detailed routing, extraction and
+sign-off.
