@@ -26,8 +26,13 @@ script reads (``LAYER_PARASITICS_FILE``).
 The layer values are close to the platform's. The placement values are 1.42 times the platform's
 capacitance and 1.52 times its resistance, so the gap was in the Steiner estimate rather than in
 the layers. On r15's routed database the new estimate reads -328.3 ps, against -21.8 ps with the
-platform's and -428.2 ps extracted. It is still 100 ps optimistic on the worst path, which is
-not explained yet. A truncated SPEF makes the fit fail (``no net in bad.spef``).
+platform's and -428.2 ps extracted. It is still 100 ps optimistic on the worst path, and TNS
+reads -117.1 ns against -222.7 ns. On the path from ``u_refresh.ref_urgent[5]`` into
+``_95502_/ENA`` the clock arrivals agree within 3 ps, and the data arrival at the last buffer
+is 1,457 ps estimated against 1,614 ps extracted. The extracted path runs through nets the
+estimate puts lower, such as the output of ``_54205_`` (OAI22x1, 22.6 fF and 249 ps of slew
+extracted), so the rest of the gap is the per-net scatter of the fit rather than a wrong
+layer value. The repair on the extracted design (``make eco``) is meant for it. A truncated SPEF makes the fit fail (``no net in bad.spef``).
 
 Electrical fixes
 ----------------

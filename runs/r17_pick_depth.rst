@@ -44,7 +44,25 @@ r18
 ---
 
 r18 is r17's flow on the frozen outline (commit b1fd6a3). Setup repair at placement starts
-from -190.7 ps and meets timing (+0.0 ps).
+from -190.7 ps and meets timing (+0.0 ps). After the tree the repair starts from -122.6 ps and
+ends at -26.7 ps with 70 failing endpoints. The tree stage took 3,420 s:
+
+.. code-block:: text
+
+   4_cts func_hi setup_wns_ps -35.7 setup_tns_ps -841.2 hold_wns_ps 18.8
+   4_cts func_lo setup_wns_ps -35.7 setup_tns_ps -167.1 hold_wns_ps 18.8
+   4_cts shift setup_wns_ps 629.8 setup_tns_ps 0.0 hold_wns_ps -5.2
+   cts_hold: round 2, 439 buffers in front of 95 pins, 12 pins short of room
+   cts_hold: after the chains, 20 pins under 20.0 ps in some mode, 12 of them under 0
+
+The worst paths in both functional modes now run from the fabric write port
+(``fab_wr_addr``) into the write FIFO's SRAM data inputs, through the hold chains that the SRAM's
+50 ps hold asks for, and the worst ``clk_mc`` path is -27.0 ps, from ``u_pick.issued_op`` to
+an open-row register. With the 31 ps setup step the chains stop earlier, so 12 pins stay
+under 0 of hold in some mode on the placement estimate. Global routing met every edge after
+16 rounds in 334 s, with 748,395 um of wire. After the tree r18 has 68,623 instances and
+65.8% utilization, and the floorplan check also finds the logic of the issue FIFO's SRAM
+centred behind its pin edge.
 
 .. list-table::
    :header-rows: 1
@@ -60,24 +78,25 @@ from -190.7 ps and meets timing (+0.0 ps).
    * - setup after the tree's repair (ps)
      - -145.6
      - -46.7
-     -
+     - -26.7
    * - ``func_hi``, ``func_lo`` after the tree (ps)
      - -149.3, -90.6
      - -48.2, +11.2
-     -
+     - -35.7, -35.7
    * - hold after the tree, ``shift`` (ps)
      - -6.6
      - -7.4
-     -
+     - -5.2
    * - global routing overflow, wire
      - 0, 792,657 um
      - 0, 727,693 um
-     -
+     - 0, 748,395 um
    * - instances, utilization after the tree
      - 71,453, 67.5%
      - 68,653, 65.5%
-     -
+     - 68,623, 65.8%
 
 All timing figures here rest on the fitted placement estimate, which read r15's routed design
 100 ps better than its extraction. Not run on r17 or r18: detailed routing, extraction and
-sign-off.
+sign-off. r18's stages up to global routing are the flow's current database, from which
+detailed routing starts next.

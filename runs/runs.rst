@@ -211,14 +211,14 @@ with the real ports and macros while the RTL was written.
      - r17_pick_depth.rst
    * - r18
      - r17 on the outline fixed at freeze
-     - tree
-     - +0.0 (placement, after repair)
+     - global route, not yet routed
+     - +0.0 (placement, after repair); -35.7, -841 after the tree (fitted estimate)
+     - -35.7 after the tree
+     - -5.2 in ``shift`` after the tree
+     - 0 (global route, 16 rounds)
      -
-     -
-     -
-     -
-     -
-     -
+     - after the tree: 65.8% utilization
+     - 68,623 after the tree
      - r17_pick_depth.rst
 
 ``runs/route.png`` is the routed r15 and ``runs/place.png`` its placement, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
