@@ -28,7 +28,8 @@ orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	WORK_HOME=$(BUILD) NUM_CORES=$(if $(2),$(2),$(NUM_CORES)) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ORFS = $(call orfs,flow/config.mk)
 TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
-STAGE = STAGE_KEY="$(TOOLS) $(NUM_CORES) $(ROUTE_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_ARGS)" flow/stage.sh
+STAGE_TEXT = $(TOOLS) $(NUM_CORES) $(ROUTE_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_ARGS)
+STAGE = STAGE_KEY="$(STAGE_TEXT)" flow/stage.sh
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIBRARY := flow/config.mk flow/lib.tcl flow/wire_rc.tcl
 # the clock tree and later stages read their own settings on top of config.mk, so that a change
@@ -73,8 +74,11 @@ cts: place
 		"$(RESULTS)/4_cts.odb" \
 		$(ORFS_BACKEND) do-4_1_cts do-4_cts
 
+# GRT_REPAIR=1 on the command line joins the stage's key, so that the stage runs again when it
+# is switched
+GRT_KEY = $(if $(filter command line,$(origin GRT_REPAIR)),GRT_REPAIR=$(GRT_REPAIR))
 grt: cts
-	@$(STAGE) grt $(BUILD)/stamps "$(RESULTS)/4_cts.odb $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl" \
+	@STAGE_KEY="$(STAGE_TEXT)$(if $(GRT_KEY), $(GRT_KEY))" flow/stage.sh grt $(BUILD)/stamps "$(RESULTS)/4_cts.odb $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_rc.tcl" \
 		"$(RESULTS)/5_1_grt.odb" \
 		$(ORFS_BACKEND) do-5_1_grt
 
@@ -174,8 +178,8 @@ place-report: place
 		$(RUN)=flow/report_place.tcl RUN_LOG_NAME_STEM=place_summary && \
 		QT_QPA_PLATFORM=offscreen timeout 300 $(RUN)=flow/place_image.tcl RUN_LOG_NAME_STEM=place_image'
 
-# timing of a later database on placement parasitics, the three modes side by side:
-# make stage-timing TIMING_STAGE=4_cts
+# timing of a later database on placement parasitics, or 5_1_grt on the router's parasitics,
+# the three modes side by side: make stage-timing TIMING_STAGE=4_cts
 TIMING_STAGE ?= 4_cts
 stage-timing:
 	@for mode in $(MODES); do \

@@ -13,6 +13,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
-# the stock repair after global routing times the whole block at every step, as after the tree,
-# so timing is repaired once more only on the extracted routed design (eco.tcl).
+export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
+# the stock repair after global routing runs on the layer resistance of wire_rc.tcl, which reads
+# r15's worst paths 62 ps better than its extraction, and times the whole block at every step.
+# grt_post.tcl repairs instead, on the corrected resistance of grt_rc.tcl and with capped steps,
+# when GRT_REPAIR is 1.
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPAIR ?= 0

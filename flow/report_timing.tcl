@@ -17,7 +17,14 @@ if { $stage != "3_place" } {
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# after global routing, the router's parasitics from the guides held in the database, with the
+# resistance of grt_rc.tcl. read_guides would leave the router nothing to estimate from.
+if { $stage == "5_1_grt" } {
+  source flow/grt_rc.tcl
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # worst paths, setup at the slow corner and hold at the fast one
 set report $::env(REPORTS_DIR)/${stage}_$mode.rpt

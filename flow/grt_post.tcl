@@ -1,0 +1,28 @@
+# timing on the router's parasitics
+# the stage has estimated with the layer values of wire_rc.tcl. The reading is taken again with
+# the resistance of grt_rc.tcl, which follows r15's extraction.
+source flow/grt_rc.tcl
+estimate_parasitics -global_routing
+
+proc grt_timing {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "grt: %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $label $setup $total $hold]
+}
+grt_timing "router's parasitics"
+
+# repair on the router's parasitics, GRT_REPAIR=1
+# each step times the whole block again, so the steps are capped as after the tree. Moved and
+# new cells are legalized and their nets routed again before the guides are written.
+if { [env_var_equals GRT_REPAIR 1] } {
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  estimate_parasitics -global_routing
+  grt_timing "after repair"
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
