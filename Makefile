@@ -186,6 +186,20 @@ stage-timing:
 		MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) $(RUN)=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$$mode NUM_CORES=2 > /dev/null & \
 	done; wait; cat $(foreach mode,$(MODES),$(REPORTS)/$(TIMING_STAGE)_$(mode).summary)
 
+# setup of a routed run's worst endpoints under the placement estimate, the global router's
+# parasitics and the extraction, path by path and net by net:
+# make estimate-correlation AREA=band CORRELATION_RUN=r15
+CORRELATION_RUN ?= $(AREA)
+CORRELATION_RESULTS = build/$(CORRELATION_RUN)/results/asap7/$(DESIGN)/base
+CORRELATION_DB ?= $(CORRELATION_RESULTS)/6_final.odb
+CORRELATION_SPEF ?= $(CORRELATION_RESULTS)/6_final.spef
+.PHONY: estimate-correlation
+estimate-correlation:
+	@CORRELATION_DB=$(CORRELATION_DB) CORRELATION_SPEF=$(CORRELATION_SPEF) \
+		CORRELATION_OUT=$(abspath $(REPORTS))/estimate_correlation_$(CORRELATION_RUN).txt \
+		$(ORFS_BACKEND) run RUN_SCRIPT=scripts/estimate_correlation.tcl RUN_LOG_NAME_STEM=estimate_correlation_$(CORRELATION_RUN) NUM_CORES=4 \
+		| grep "^estimate_correlation:"
+
 # the checks rebuild the placement when it is stale, except under ci-place, which has just
 # built it and must not pick up sources that change while it runs.
 PLACE_DEP ?= place
