@@ -200,6 +200,20 @@ estimate-correlation:
 		$(ORFS_BACKEND) run RUN_SCRIPT=scripts/estimate_correlation.tcl RUN_LOG_NAME_STEM=estimate_correlation_$(CORRELATION_RUN) NUM_CORES=4 \
 		| grep "^estimate_correlation:"
 
+# tracks of the pass-through bus, from a routed run and its global route:
+# make pass-through-tracks AREA=band TRACKS_RUN=r15
+TRACKS_RUN ?= $(AREA)
+TRACKS_RESULTS = build/$(TRACKS_RUN)/results/asap7/$(DESIGN)/base
+TRACKS_OUT = $(REPORTS)/pass_through_tracks_$(TRACKS_RUN).txt
+.PHONY: pass-through-tracks
+pass-through-tracks:
+	@mkdir -p $(REPORTS)
+	@TRACKS_DB=$(TRACKS_RESULTS)/6_final.odb TRACKS_PART=routed TRACKS_OUT=$(TRACKS_OUT) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/pass_through_tracks.tcl | grep "^pass_through_tracks:"
+	@TRACKS_DB=$(TRACKS_RESULTS)/5_1_grt.odb TRACKS_PART=global TRACKS_OUT=$(TRACKS_OUT) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/pass_through_tracks.tcl | grep "^pass_through_tracks:"
+	@cat $(TRACKS_OUT)
+
 # the checks rebuild the placement when it is stale, except under ci-place, which has just
 # built it and must not pick up sources that change while it runs.
 PLACE_DEP ?= place
