@@ -1,7 +1,7 @@
 # targets
 set targets [dict create \
   utilization 54.0 utilization_tolerance 2.0 placed_utilization_max 62.0 \
-  aspect 2.0 aspect_tolerance 0.01 chains 16 top_layer M7 macros 6 mux_distance 10.0 \
+  aspect 2.0 aspect_tolerance 0.01 chains 16 top_layer M7 macros 6 mux_distance 10.0 stage_distance 10.0 \
   core_width 172.098 core_height 86.130]
 
 # pin sides by prefix
@@ -146,6 +146,38 @@ foreach pair {{data[%d] 256} {side[%d] 24}} {
     set bus [format $format $bit]
     if { [dict exists $pin_y in,$bus] && [dict exists $pin_y out,$bus] && [dict get $pin_y in,$bus] != [dict get $pin_y out,$bus] } {
       fail "pt_in_$bus and pt_out_$bus are not level"
+    }
+  }
+}
+
+# pass-through stages: stage 1 beside the west edge and stage 2 beside the east edge
+if { $stage == "placed" } {
+  set core_left [$core xMin]
+  set core_right [$core xMax]
+  set astray [dict create west 0 east 0]
+  set examples [dict create west {} east {}]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if { [regexp {^u_pass_through\.west_(data|side)\[} $name] } {
+      set edge west
+      set distance [expr { [[$inst getBBox] xMin] - $core_left }]
+    } elseif { [regexp {^u_pass_through\.out_(data|side)\[} $name] } {
+      set edge east
+      set distance [expr { $core_right - [[$inst getBBox] xMax] }]
+    } else {
+      continue
+    }
+    if { [um $distance] > [dict get $targets stage_distance] } {
+      dict incr astray $edge
+      if { [llength [dict get $examples $edge]] < 3 } {
+        dict lappend examples $edge [format "%s %.1f um" $name [um $distance]]
+      }
+    }
+  }
+  dict for {edge count} $astray {
+    if { $count > 0 } {
+      fail [format "%d pass-through flops of the %s stage lie more than %.0f um from the %s edge (%s)" $count \
+        [expr { $edge == "west" ? "first" : "second" }] [dict get $targets stage_distance] $edge [join [dict get $examples $edge] ", "]]
     }
   }
 }
