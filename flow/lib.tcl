@@ -234,6 +234,7 @@ proc yerres::place_near {inst x y taken_name} {
   set width [[$inst getMaster] getWidth]
   set rows [yerres::row_map]
   set target_row [expr { round(double($y) / $row_height) * $row_height }]
+  set reach [expr { 40 * 4 * $site }]
   for { set step 0 } { $step < 200 } { incr step } {
     foreach row_y [list [expr { $target_row + $step * $row_height }] [expr { $target_row - $step * $row_height }]] {
       if { ![dict exists $rows $row_y] } {
@@ -243,6 +244,12 @@ proc yerres::place_near {inst x y taken_name} {
         lassign $segment row_left row_right orient
         set slot [expr { $row_left + round(double($x - $row_left) / $site) * $site }]
         set slot [expr { max($row_left, min($slot, $row_right - $width)) }]
+        # a segment on the far side of a macro is skipped, since the rows above and below are
+        # nearer. Taking it put 120 stage 2 flops of the pass-through beside the west pins in
+        # r15 and r18.
+        if { abs($slot - $x) > $reach } {
+          continue
+        }
         set used {}
         if { [dict exists $taken $row_y] } {
           set used [dict get $taken $row_y]
