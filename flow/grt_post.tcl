@@ -13,16 +13,27 @@ proc grt_timing {label} {
 grt_timing "router's parasitics"
 
 # repair on the router's parasitics, GRT_REPAIR=1
-# each step times the whole block again, so the steps are capped as after the tree. Moved and
-# new cells are legalized and their nets routed again before the guides are written.
+# the order is the stock one: electrical repair, legalization and routing of the touched nets,
+# then capped timing repair and the same again. An electrical repair inside an incremental
+# route stopped on a clock net of r18 (GRT-0183, heap underflow in maze routing).
+# The limits are the ones r15's worst paths ask for: 120 ps of slew on data nets, at which a
+# stage took two to three times the average one, and 100 um of wire, the resizer's own
+# optimum for the fitted wire values, which repair otherwise leaves unlimited.
 if { [env_var_equals GRT_REPAIR 1] } {
+  set_max_transition 120 [current_design]
+  repair_design -max_wire_length 100 -slew_margin 0 -cap_margin $::env(CAP_MARGIN) -verbose
   global_route -start_incremental
-  repair_design_helper
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -verbose
   detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   estimate_parasitics -global_routing
-  grt_timing "after repair"
+  grt_timing "after electrical repair"
+
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  grt_timing "after timing repair"
   write_guides $::env(RESULTS_DIR)/route.guide
 }
