@@ -249,7 +249,7 @@ if { [catch {
           }
           foreach cut $cuts {
             if { [yerres::um [$box xMin]] <= $cut && [yerres::um [$box xMax]] >= $cut } {
-              dict lappend blocked $layer $cut [list [yerres::um [$box yMin]] [yerres::um [$box yMax]]]
+              dict lappend blocked "$layer $cut" [list [yerres::um [$box yMin]] [yerres::um [$box yMax]]]
             }
           }
         }
@@ -260,7 +260,7 @@ if { [catch {
       foreach layer {M2 M4} {
         foreach cut $cuts {
           if { [yerres::um [$box xMin]] <= $cut && [yerres::um [$box xMax]] >= $cut } {
-            dict lappend blocked $layer $cut [list [yerres::um [$box yMin]] [yerres::um [$box yMax]]]
+            dict lappend blocked "$layer $cut" [list [yerres::um [$box yMin]] [yerres::um [$box yMax]]]
           }
         }
       }
@@ -287,8 +287,8 @@ if { [catch {
       foreach cut $cuts {
         set counts [dict create band_free 0 band_used 0 south_free 0 south_used 0 bus 0]
         set spans {}
-        if { [dict exists $blocked $layer $cut] } {
-          set spans [dict get $blocked $layer $cut]
+        if { [dict exists $blocked "$layer $cut"] } {
+          set spans [dict get $blocked "$layer $cut"]
         }
         foreach y $tracks {
           if { $y >= $low - 0.5 && $y <= $high + 0.5 } {
@@ -366,7 +366,7 @@ if { [catch {
     puts $out "gcells of [format %.2f [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]] um, stored usage over capacity (%), the layer adjustment and blockages counted as used"
     puts $out [format "%-6s %-24s %7s %7s %7s %7s %7s" layer region gcells mean max ">=90%" ">100%"]
     set regions [list \
-      "west pins, x < 10" [list $core_left [expr { $core_left + 10 }] $low $high] \
+      "west pins, first 10 um" [list $core_left [expr { $core_left + 10 }] $low $high] \
       "east pins, last 10 um" [list [expr { $core_right - 10 }] $core_right $low $high] \
       "band, middle third" [list $middle_left $middle_right $low $high] \
       "band, all of it" [list $core_left $core_right $low $high] \
