@@ -29,6 +29,12 @@ set count 20
 if { [info exists ::env(CORRELATION_ENDPOINTS)] } {
   set count $::env(CORRELATION_ENDPOINTS)
 }
+# resistance factors tried on the router's parasitics, over the worst 200 endpoints
+set factors {1.0 1.2 1.25 1.3 1.35}
+if { [info exists ::env(CORRELATION_FACTORS)] } {
+  set factors $::env(CORRELATION_FACTORS)
+}
+set sample_count 200
 # a net is listed when its stage delay differs by this much between two readings
 set listed_ps 5.0
 
@@ -202,6 +208,30 @@ proc wire_cap {name} {
   return $value
 }
 
+# highest pin of a net and highest point of its global route, in um
+proc reach {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net == "NULL" } {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $net == "NULL" } {
+    error "net $name not found in the database"
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_top -1e9
+  foreach iterm [$net getITerms] {
+    set pin_top [expr { max($pin_top, [[[$iterm getInst] getBBox] yMax]) }]
+  }
+  foreach bterm [$net getBTerms] {
+    set pin_top [expr { max($pin_top, [[$bterm getBBox] yMax]) }]
+  }
+  set route_top $pin_top
+  foreach guide [$net getGuides] {
+    set route_top [expr { max($route_top, [[$guide getBox] yMax]) }]
+  }
+  return [list [expr { double($pin_top) / $micron }] [expr { double($route_top) / $micron }]]
+}
+
 proc net_of {pin_name} {
   set pin [sta::find_pin $pin_name]
   if { $pin == "NULL" } {
@@ -216,25 +246,22 @@ if { [catch {
   # the extraction chooses the endpoints
   use extracted
   set whole(extracted) [design_slack]
-  set ends [sta::find_timing_paths -path_delay max -corner slow -group_path_count [expr { $count * 4 }] \
+  set ends [sta::find_timing_paths -path_delay max -corner slow -group_path_count [expr { $sample_count * 4 }] \
     -endpoint_path_count 1 -sort_by_slack]
-  set endpoints {}
-  set seen [dict create]
+  set sample {}
   foreach end $ends {
-    set pin [$end pin]
-    set name [get_full_name $pin]
-    if { [dict exists $seen $name] } {
-      continue
+    set name [get_full_name [$end pin]]
+    if { ![dict exists $sample $name] } {
+      dict set sample $name [ps [$end slack]]
     }
-    dict set seen $name 1
-    lappend endpoints $name
-    if { [llength $endpoints] == $count } {
+    if { [dict size $sample] == $sample_count } {
       break
     }
   }
-  if { [llength $endpoints] < $count } {
-    fail "only [llength $endpoints] endpoints in $mode"
+  if { [dict size $sample] < max($count, $sample_count) } {
+    fail "only [dict size $sample] endpoints in $mode"
   }
+  set endpoints [lrange [dict keys $sample] 0 [expr { $count - 1 }]]
 
   # the same path under every reading: from the start point through every driver pin and
   # edge of the extracted path
@@ -291,6 +318,47 @@ if { [catch {
       dict set caps($reading) $name [wire_cap $name]
     }
   }
+
+  # router's parasitics with the layer resistance of the wire estimate scaled, against the
+  # extraction at each of the worst endpoints
+  set layer_values {}
+  set stream [open $::env(LAYER_PARASITICS_FILE)]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance] } {
+      lappend layer_values $layer $resistance $capacitance
+    } elseif { [string match "set_layer_rc*" $line] } {
+      fail "unparsed layer value in $::env(LAYER_PARASITICS_FILE): $line"
+    }
+  }
+  close $stream
+  if { [llength $layer_values] == 0 } {
+    fail "no layer values in $::env(LAYER_PARASITICS_FILE)"
+  }
+  set sweep {}
+  foreach factor $factors {
+    foreach {layer resistance capacitance} $layer_values {
+      set_layer_rc -layer $layer -resistance [expr { $factor * $resistance }] -capacitance $capacitance
+    }
+    estimate_parasitics -global_routing
+    set offsets {}
+    dict for {name slack} $sample {
+      set end [lindex [sta::find_timing_paths -path_delay max -corner slow -to [sta::find_pin $name]] 0]
+      if { $end == "" } {
+        fail "no path to $name with resistance factor $factor"
+      }
+      lappend offsets [expr { [ps [$end slack]] - $slack }]
+    }
+    set mean [expr { [tcl::mathop::+ {*}$offsets] / [llength $offsets] }]
+    set spread 0.0
+    foreach offset $offsets {
+      set spread [expr { $spread + ($offset - $mean) ** 2 }]
+    }
+    set spread [expr { sqrt($spread / [llength $offsets]) }]
+    set head [lrange $offsets 0 [expr { $count - 1 }]]
+    lappend sweep [list $factor {*}[design_slack] $mean $spread [tcl::mathfunc::min {*}$head] [tcl::mathfunc::max {*}$head]]
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+  puts "estimate_correlation: resistance factors done after [expr { [clock seconds] - $::started }] s"
 
   # the extraction once more, which must give the first reading back
   use extracted
@@ -384,8 +452,9 @@ if { [catch {
 
   puts $out "nets whose stage delay (driver cell and wire to the path's load) differs by $listed_ps ps or more between the readings"
   puts $out "lengths in um, Steiner from the placement estimate's wire capacitance at [format %.4f $signal_c] fF/um"
+  puts $out "pins y the highest pin of the net, north how far its global route reaches above it (um)"
   puts $out "c wire capacitance (fF), s slew at the driver, d stage delay, w its wire part (ps)"
-  set line [format "%-30s %-22s %3s %7s %7s %7s %6s" net driver fo Steiner grt routed detour]
+  set line [format "%-30s %-22s %3s %7s %7s %7s %6s %6s %6s" net driver fo Steiner grt routed detour "pins y" north]
   foreach key {c s d w} {
     foreach tag {P G C X} {
       if { $key == "c" && $tag == "C" } {
@@ -416,8 +485,9 @@ if { [catch {
     set global_length [lindex [dict get $lengths $name grt:] 0]
     set routed_length [lindex [dict get $lengths $name drt:] 0]
     set detour [expr { $steiner > 0.5 ? $routed_length / $steiner : 0.0 }]
-    set line [format "%-30s %-22s %3d %7.1f %7.1f %7.1f %6.2f" [string range $name end-29 end] $cell $fanout \
-      $steiner $global_length $routed_length $detour]
+    lassign [reach $name] pin_top route_top
+    set line [format "%-30s %-22s %3d %7.1f %7.1f %7.1f %6.2f %6.1f %6.1f" [string range $name end-29 end] $cell $fanout \
+      $steiner $global_length $routed_length $detour $pin_top [expr { $route_top - $pin_top }]]
     foreach reading {placement global extracted} {
       append line [format " %6.1f" [dict get $caps($reading) $name]]
     }
@@ -432,11 +502,19 @@ if { [catch {
     puts $out [lindex $row 1]
   }
 
+  puts $out ""
+  puts $out "router's parasitics with the layer resistance of the wire estimate times a factor, slack less the extraction's (ps)"
+  puts $out [format "%-7s %8s %11s %12s %10s %14s %14s" factor WNS TNS "mean $sample_count" "sd $sample_count" "min $count" "max $count"]
+  foreach row $sweep {
+    puts $out [format "%-7s %8.1f %11.1f %12.1f %10.1f %14.1f %14.1f" {*}$row]
+  }
+
   # totals over the paths
   puts $out ""
   foreach reading $readings {
     set wire 0.0
     set cell 0.0
+    set drivers 0
     foreach path $paths($reading) {
       foreach point [dict get $path points] {
         lassign $point pin edge fanout cap slew delay
@@ -444,10 +522,11 @@ if { [catch {
           set wire [expr { $wire + $delay }]
         } else {
           set cell [expr { $cell + $delay }]
+          incr drivers
         }
       }
     }
-    puts $out [format "%-10s cell delay %9.1f ps, wire delay %9.1f ps over the %d paths" $reading $cell $wire $count]
+    puts $out [format "%-10s cell delay %9.1f ps, wire delay %9.1f ps over the %d paths, %d stages" $reading $cell $wire $count $drivers]
   }
   close $out
   puts "estimate_correlation: wrote $out_file"
