@@ -15,13 +15,11 @@ grt_timing "router's parasitics"
 # repair on the router's parasitics, GRT_REPAIR=1
 # the order is the stock one: electrical repair, legalization and routing of the touched nets,
 # then capped timing repair and the same again. An electrical repair inside an incremental
-# route stopped on a clock net of r18 (GRT-0183, heap underflow in maze routing).
-# The limits are the ones r15's worst paths ask for: 120 ps of slew on data nets, at which a
-# stage took two to three times the average one, and 100 um of wire, the resizer's own
-# optimum for the fitted wire values, which repair otherwise leaves unlimited.
+# route stopped on a clock net of r18 (GRT-0183, heap underflow in maze routing). The
+# electrical limits stay the flow's: with 120 ps of slew and 100 um of wire, r18 took 6,082
+# buffers (+8.1% cell area) and its incremental route was still clearing overflow an hour later.
 if { [env_var_equals GRT_REPAIR 1] } {
-  set_max_transition 120 [current_design]
-  repair_design -max_wire_length 100 -slew_margin 0 -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_design_helper
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
