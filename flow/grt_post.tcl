@@ -13,25 +13,18 @@ proc grt_timing {label} {
 grt_timing "router's parasitics"
 
 # repair on the router's parasitics, GRT_REPAIR=1
-# the order is the stock one: electrical repair, legalization and routing of the touched nets,
-# then capped timing repair and the same again. An electrical repair inside an incremental
-# route stopped on a clock net of r18 (GRT-0183, heap underflow in maze routing). The
-# electrical limits stay the flow's: with 120 ps of slew and 100 um of wire, r18 took 6,082
-# buffers (+8.1% cell area) and its incremental route was still clearing overflow an hour later.
+# timing repair only, capped as after the tree, then legalization and routing of the touched
+# nets. The electrical repair is left out. On r18 it stopped twice in the router's maze routing
+# of a clock net (GRT-0183, heap underflow), once inside an incremental route and once before
+# it, and with limits of 120 ps of slew and 100 um of wire it took 6,082 buffers (+8.1% cell
+# area), after which the incremental route was still clearing overflow an hour later.
 if { [env_var_equals GRT_REPAIR 1] } {
-  repair_design_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-  estimate_parasitics -global_routing
-  grt_timing "after electrical repair"
-
   repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
   check_placement -verbose
   estimate_parasitics -global_routing
-  grt_timing "after timing repair"
+  grt_timing "after repair"
   write_guides $::env(RESULTS_DIR)/route.guide
 }
