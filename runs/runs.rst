@@ -231,3 +231,10 @@ the mode times against ``scan_clk``. The worst ``func_hi`` path runs from
 ``u_refresh.ref_urgent[9]`` to ``u_refresh.rfm_due[1]`` (1,450 ps against 1,176 ps). In
 ``shift`` the worst setup path is ``clk_mc_out`` (-1,965 ps), the unbuffered ``clk_mc`` net
 of 8,100 sinks taken as data before the clock tree.
+
+Two run records study the routed r15 and the global route of r18 rather than make a run of
+their own. Estimate correlation finds why the flow's timing read r15 far better than its
+extraction, and makes the global router's reading follow the extraction within 15 ps on the
+worst paths. Its global-route trials ran in ``build/band_g1``, a copy of r18's stages.
+Pass-through band measures the tracks of the bus and finds 120 stage 2 flops beside the wrong
+edge in r15 and r18.
