@@ -14,12 +14,27 @@ grt_timing "router's parasitics"
 
 # repair on the router's parasitics, GRT_REPAIR=1
 # timing repair only, capped as after the tree, then legalization and routing of the touched
-# nets. The electrical repair is left out. On r18 it stopped twice in the router's maze routing
-# of a clock net (GRT-0183, heap underflow), once inside an incremental route and once before
-# it, and with limits of 120 ps of slew and 100 um of wire it took 6,082 buffers (+8.1% cell
-# area), after which the incremental route was still clearing overflow an hour later.
+# nets. Every repair tried on r18 stopped in the router's maze routing of a clock leaf net
+# (GRT-0183, heap underflow): the electrical repair inside and before an incremental route, and
+# timing repair after 161 steps. The registers and clock gates are therefore held through the
+# repair, so that no clock net is routed again. The electrical repair is left out: with limits
+# of 120 ps of slew and 100 um of wire it took 6,082 buffers (+8.1% cell area) on r18, and the
+# incremental route after it was still clearing overflow an hour later.
 if { [env_var_equals GRT_REPAIR 1] } {
+  source flow/lib.tcl
+  set held {}
+  foreach inst [[yerres::block] getInsts] {
+    set master [$inst getMaster]
+    if { [yerres::is_flop $master] || [yerres::is_latch $master] || [yerres::is_clock_gate $master] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "grt: [llength $held] registers and clock gates held through the repair"
   repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -verbose
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
