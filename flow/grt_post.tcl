@@ -17,7 +17,7 @@ grt_timing "router's parasitics"
 # nets. Every repair tried on r18 stopped in the router's maze routing of a clock leaf net
 # (GRT-0183, heap underflow): the electrical repair inside and before an incremental route, and
 # timing repair after 161 steps. The registers and clock gates are therefore held through the
-# repair, so that no clock net is routed again. The electrical repair is left out: with limits
+# setup repair, so that no clock net is routed again. The electrical repair is left out: with limits
 # of 120 ps of slew and 100 um of wire it took 6,082 buffers (+8.1% cell area) on r18, and the
 # incremental route after it was still clearing overflow an hour later.
 if { [env_var_equals GRT_REPAIR 1] } {
@@ -30,11 +30,16 @@ if { [env_var_equals GRT_REPAIR 1] } {
       lappend held $inst
     }
   }
-  puts "grt: [llength $held] registers and clock gates held through the repair"
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -verbose
+  puts "grt: [llength $held] registers and clock gates held through the setup repair"
+  repair_timing -setup -setup_margin 5 -max_iterations 150 -verbose
+  grt_timing "after setup repair"
+
+  # hold repair buffers behind the register outputs, which a held register refuses (RSZ-3009),
+  # and it resizes no register
   foreach inst $held {
     $inst setDoNotTouch 0
   }
+  repair_timing -hold -hold_margin 10 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
