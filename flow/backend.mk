@@ -16,7 +16,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
 # the stock repair after global routing runs on the layer resistance of wire_rc.tcl, which reads
 # r15's worst paths 62 ps better than its extraction, and times the whole block at every step.
-# grt_post.tcl repairs instead, on the corrected resistance of grt_rc.tcl and with capped steps,
-# when GRT_REPAIR is 1.
+# grt_post.tcl can repair instead on the corrected resistance of grt_rc.tcl (GRT_REPAIR=1). It
+# stays off: on r18 it took func_hi from -102.9 to -79.7 ps once the touched nets were routed
+# again, added 19 minutes to the stage and left 35 gcells over capacity beside the west
+# pass-through pins.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPAIR ?= 0

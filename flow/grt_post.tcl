@@ -13,13 +13,13 @@ proc grt_timing {label} {
 grt_timing "router's parasitics"
 
 # repair on the router's parasitics, GRT_REPAIR=1
-# timing repair only, capped as after the tree, then legalization and routing of the touched
-# nets. Every repair tried on r18 stopped in the router's maze routing of a clock leaf net
-# (GRT-0183, heap underflow): the electrical repair inside and before an incremental route, and
-# timing repair after 161 steps. The registers and clock gates are therefore held through the
-# setup repair, so that no clock net is routed again. The electrical repair is left out: with limits
-# of 120 ps of slew and 100 um of wire it took 6,082 buffers (+8.1% cell area) on r18, and the
-# incremental route after it was still clearing overflow an hour later.
+# setup repair with the registers and clock gates held, hold repair, then legalization and
+# routing of the touched nets. Every repair on r18 that could resize a register stopped in the
+# router's maze routing of a clock leaf net (GRT-0183, heap underflow), and a held register
+# stops hold repair (RSZ-3009), hence the release in between. The electrical repair is left
+# out: with limits of 120 ps of slew and 100 um of wire it took 6,082 buffers (+8.1% cell area)
+# on r18, and the incremental route after it was still clearing overflow an hour later.
+# -max_iterations 150 did not stop the setup repair on r18 before its 751st step.
 if { [env_var_equals GRT_REPAIR 1] } {
   source flow/lib.tcl
   set held {}
