@@ -74,9 +74,9 @@ cts: place
 		"$(RESULTS)/4_cts.odb" \
 		$(ORFS_BACKEND) do-4_1_cts do-4_cts
 
-# GRT_REPAIR=1 on the command line joins the stage's key, so that the stage runs again when it
-# is switched
-GRT_KEY = $(if $(filter command line,$(origin GRT_REPAIR)),GRT_REPAIR=$(GRT_REPAIR))
+# GRT_REPAIR given on the command line or in the environment joins the stage's key, so that the
+# stage runs again when it is switched
+GRT_KEY = $(if $(filter command line environment,$(origin GRT_REPAIR)),GRT_REPAIR=$(GRT_REPAIR))
 grt: cts
 	@STAGE_KEY="$(STAGE_TEXT)$(if $(GRT_KEY), $(GRT_KEY))" flow/stage.sh grt $(BUILD)/stamps "$(RESULTS)/4_cts.odb $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_rc.tcl" \
 		"$(RESULTS)/5_1_grt.odb" \
