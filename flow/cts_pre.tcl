@@ -130,6 +130,13 @@ foreach gate $gates {
 }
 puts "cts: [llength $gates] clock gates on SLVT drives of 2 to 5, $clones clones added"
 
+# gate enables
+# the clones share their gate's enable and test enable nets, which placement repaired for one
+# gate only. On r18 the pass-through's east gate enable reached its 20 clones with 1.1 ns of
+# slew, so the nets are repaired again with the clones in place.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 # the driver that feeds each gate's clock before the tree, to find its root again afterwards
 set ::yerres_gate_roots [dict create]
 foreach inst [$block getInsts] {
