@@ -221,7 +221,7 @@ ci-function:
 # logic depth of the synthesized netlist at SS in func_hi, ideal clocks and no wires
 .PHONY: logic-timing rtl-equiv
 logic-timing: synth
-	openroad -no_init -no_splash -threads 3 -exit scripts/logic_timing.tcl
+	LOGIC_NETLIST=$(RESULTS)/1_2_yosys.v openroad -no_init -no_splash -threads 3 -exit scripts/logic_timing.tcl
 
 # equivalence of the RTL with the frozen RTL at every register and port (register correspondence)
 rtl-equiv:

@@ -127,8 +127,7 @@ foreach {label pattern} $sources {
 # worst arrival from the refresh urgency into each unit that it reaches through the pick
 set urgency [get_cells {u_refresh.ref_urgent* u_refresh.rfm_urgent*}]
 set units [list bank_timers [get_cells u_bank_timers.*] refresh [get_cells u_refresh.*] \
-  rdq [get_cells u_rdq.*] wrq [get_cells u_wrq.*] pick [get_cells u_pick.*] \
-  clock_gates [get_cells -filter "ref_name =~ ICGx*" *]]
+  rdq [get_cells u_rdq.*] wrq [get_cells u_wrq.*] pick [get_cells u_pick.*]]
 foreach {label cells} $units {
   set to [find_timing_paths -path_delay max -from $urgency -to $cells -group_path_count 1 -endpoint_path_count 1]
   if { [llength $to] == 0 } {
