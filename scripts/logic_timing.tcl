@@ -4,6 +4,7 @@
 # LOGIC_NETLIST names another netlist, LOGIC_PATHS the number of worst paths listed. Without
 # wires most endpoints pass, so endpoints are also counted below LOGIC_MARGIN (ps of slack), a
 # stand-in for the wire delay that placement adds.
+# The script fails when a path joins a port and an SRAM pin with no flop between.
 
 set netlist build/flow/results/asap7/yerres_sched/base/1_2_yosys.v
 if { [info exists ::env(LOGIC_NETLIST)] } {
@@ -147,3 +148,74 @@ foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $finishes] {
 }
 
 report_checks -path_delay max -path_group $group -group_path_count $path_count -endpoint_path_count 1 -fields {fanout} -digits 1
+
+# SRAM pins
+# worst path into each input pin group and out of the read data, whatever its clock
+proc pin_group {name} {
+  regsub {\[[0-9]+\]$} $name "" name
+  return $name
+}
+
+set macros [get_cells -filter "ref_name =~ fakeregfile_*" *]
+if { [llength $macros] != 6 } {
+  puts "logic_timing: FAIL, [llength $macros] SRAM macros found instead of 6"
+  exit 1
+}
+set macro_names {}
+foreach macro $macros {
+  lappend macro_names [get_full_name $macro]
+}
+foreach macro [lsort $macro_names] {
+  foreach pin_name {wdata_in waddr_in wen_in raddr_in ren_in} {
+    set pins [get_pins $macro/$pin_name*]
+    set into [find_timing_paths -path_delay max -to $pins -unconstrained -group_path_count 1 -endpoint_path_count 1]
+    if { [llength $into] == 0 } {
+      puts "logic_timing: FAIL, no path into $macro/$pin_name"
+      exit 1
+    }
+    puts [path_line "sram<$pin_name" [lindex $into 0]]
+  }
+  set out [find_timing_paths -path_delay max -through [get_pins $macro/rdata_out*] -unconstrained -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $out] == 0 } {
+    puts "logic_timing: FAIL, no path out of $macro/rdata_out"
+    exit 1
+  }
+  puts [path_line "sram>rdata_out" [lindex $out 0]]
+}
+
+# ports against SRAM pins
+# a port's input or output delay must end on a flop, never on a macro pin, because the macros
+# need 50 ps of hold and the hold buffers then take the setup that the port budget leaves.
+# A later search frees the path ends of the one before, so each search is counted at once.
+set port_groups [dict create]
+set port_paths 0
+proc count_port_paths {path_ends} {
+  global port_groups port_paths
+  foreach path_end $path_ends {
+    set start [pin_group [get_full_name [get_property $path_end startpoint]]]
+    set finish [pin_group [get_full_name [get_property $path_end endpoint]]]
+    set key "$start -> $finish"
+    set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+    set levels [path_levels $path_end]
+    incr port_paths
+    if { [dict exists $port_groups $key] } {
+      lassign [dict get $port_groups $key] count worst deepest
+      dict set port_groups $key [list [incr count] [expr { max($worst, $arrival) }] [expr { max($deepest, $levels) }]]
+    } else {
+      dict set port_groups $key [list 1 $arrival $levels]
+    }
+  }
+}
+count_port_paths [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -to $macros -unconstrained \
+  -group_path_count 100000 -endpoint_path_count 1]
+count_port_paths [find_timing_paths -path_delay max -from $macros -to [all_outputs] -unconstrained \
+  -group_path_count 100000 -endpoint_path_count 1]
+foreach key [lsort [dict keys $port_groups]] {
+  lassign [dict get $port_groups $key] count worst deepest
+  puts [format "logic_timing: port-sram %4d bits  arrival %7.1f ps  %2d levels  %s" $count $worst $deepest $key]
+}
+if { $port_paths > 0 } {
+  puts "logic_timing: FAIL, $port_paths paths join a port and an SRAM pin with no flop between"
+  exit 1
+}
+puts "logic_timing: port-sram none, every port meets a flop before or after each SRAM"
