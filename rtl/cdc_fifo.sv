@@ -1,6 +1,7 @@
 module cdc_fifo #(
   parameter int WIDTH = 46,
-  parameter bit SHOW_AHEAD = 1'b0
+  parameter bit SHOW_AHEAD = 1'b0,
+  parameter bit WRITE_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -47,6 +48,10 @@ module cdc_fifo #(
   logic       wr_live;
   logic       wr_live_next;
   logic       wr_rst_last;
+  logic [5:0] wr_gray_next;
+  logic       wr_write;
+  logic [4:0] wr_address;
+  logic [WIDTH-1:0] wr_payload;
   logic [MACRO_WIDTH-1:0] wr_word;
 
   logic [5:0] rd_pointer;
@@ -103,23 +108,57 @@ module cdc_fifo #(
       wr_free <= '0;
     end else begin
       wr_pointer <= wr_pointer_next;
-      wr_gray <= wr_push ? to_gray(wr_pointer_step) : wr_gray;
+      wr_gray <= wr_gray_next;
       wr_ready <= wr_push ? wr_ready_step : wr_ready_idle;
       wr_free <= wr_push ? wr_free_step : wr_free_idle;
     end
   end
 
+  // write stage
+  // a port-side FIFO writes its SRAM one edge after the transfer, from flops, so that the fabric's
+  // input delay ends on flops and not on the macro pins with their 50 ps of hold. The Gray pointer
+  // is published at the same edge as the SRAM write. Ready and free still count the word at the
+  // transfer edge.
+  if (WRITE_STAGE) begin : g_write_stage
+    logic             stage_write;
+    logic [4:0]       stage_address;
+    logic [WIDTH-1:0] stage_data;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_rst) begin
+        stage_write <= 1'b0;
+      end else begin
+        stage_write <= wr_push;
+      end
+    end
+
+    always_ff @(posedge wr_clk) begin
+      stage_address <= wr_pointer[4:0];
+      stage_data <= wr_data;
+    end
+
+    assign wr_write = stage_write;
+    assign wr_address = stage_address;
+    assign wr_payload = stage_data;
+    assign wr_gray_next = to_gray(wr_pointer);
+  end else begin : g_write_direct
+    assign wr_write = wr_push;
+    assign wr_address = wr_pointer[4:0];
+    assign wr_payload = wr_data;
+    assign wr_gray_next = wr_push ? to_gray(wr_pointer_step) : wr_gray;
+  end
+
   // storage
   if (WIDTH < MACRO_WIDTH) begin : g_pad
-    assign wr_word = {{(MACRO_WIDTH - WIDTH){1'b0}}, wr_data};
+    assign wr_word = {{(MACRO_WIDTH - WIDTH){1'b0}}, wr_payload};
   end else begin : g_full
-    assign wr_word = wr_data;
+    assign wr_word = wr_payload;
   end
 
   sram_32x46 u_sram (
     .wr_clk(wr_clk),
-    .wr_en(wr_push),
-    .wr_addr(wr_pointer[4:0]),
+    .wr_en(wr_write),
+    .wr_addr(wr_address),
     .wr_data(wr_word),
     .rd_clk(rd_clk),
     .rd_en(rd_read),
@@ -163,26 +202,43 @@ module cdc_fifo #(
 
   if (SHOW_AHEAD) begin : g_show_ahead
     logic             staged;
+    logic             skid_valid;
+    logic [WIDTH-1:0] skid_data;
+    logic             output_free;
     logic             output_load;
+    logic             skid_load;
     logic [WIDTH-1:0] output_data;
 
-    // the macro output holds its last word, so it serves as the stage in front of the output register
-    assign output_load = staged & (~rd_valid | rd_ready);
-    assign rd_read = rd_available & (~staged | output_load);
+    // the macro output holds its last word and serves as the stage in front of the output register.
+    // The read is decided from flops alone, so the fabric's ready reaches no macro pin. A skid
+    // register takes the staged word while the output is held, to keep one word per cycle after a
+    // stall.
+    assign output_free = ~rd_valid | rd_ready;
+    assign output_load = output_free & (skid_valid | staged);
+    assign skid_load = staged & (output_free == skid_valid);
+    assign rd_read = rd_available & ~(staged & skid_valid);
 
     always_ff @(posedge rd_clk) begin
       if (rd_rst) begin
         staged <= 1'b0;
+        skid_valid <= 1'b0;
         rd_valid <= 1'b0;
       end else begin
-        staged <= rd_read | (staged & ~output_load);
-        rd_valid <= output_load | (rd_valid & ~rd_ready);
+        staged <= rd_read | (staged & skid_valid & ~output_free);
+        skid_valid <= output_free ? skid_valid & staged : skid_valid | staged;
+        rd_valid <= ~output_free | skid_valid | staged;
       end
     end
 
     always_ff @(posedge rd_clk) begin
       if (output_load) begin
-        output_data <= rd_word[WIDTH-1:0];
+        output_data <= skid_valid ? skid_data : rd_word[WIDTH-1:0];
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (skid_load) begin
+        skid_data <= rd_word[WIDTH-1:0];
       end
     end
 

@@ -161,7 +161,8 @@ module yerres_sched
 
   cdc_fifo #(
     .WIDTH(REQ_W),
-    .SHOW_AHEAD(0)
+    .SHOW_AHEAD(0),
+    .WRITE_STAGE(1)
   ) u_fifo_rd (
     .wr_clk(fab_clk),
     .wr_rst(fab_side_rst),
@@ -180,7 +181,8 @@ module yerres_sched
 
   cdc_fifo #(
     .WIDTH(REQ_W),
-    .SHOW_AHEAD(0)
+    .SHOW_AHEAD(0),
+    .WRITE_STAGE(1)
   ) u_fifo_wr (
     .wr_clk(fab_clk),
     .wr_rst(fab_side_rst),
