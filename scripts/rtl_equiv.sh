@@ -1,9 +1,18 @@
 #!/bin/sh
 # Equivalence of the RTL against a reference commit by register correspondence, at every register and output of
-# yerres_sched. Exits non-zero unless every equivalence point is proven.
+# yerres_sched outside the modules named in EQUIV_BLACKBOX. Exits non-zero unless every equivalence point is proven.
 #   scripts/rtl_equiv.sh [reference commit] [tree]
 # The reference defaults to fcdf330 and the tree, a directory holding rtl/ and design.json, to the
 # working tree. EQUIV_OUT names the run directory (build/equiv).
+#
+# Scope: cdc_fifo is cut out on both sides by default, because the port-side FIFOs write their SRAM
+# one fabric cycle later and read it ahead of the fabric's ready, so the design is not
+# cycle-equivalent with the reference inside them. Each module named in EQUIV_BLACKBOX is replaced
+# by its port list. Its inputs are kept as named nets, so every FIFO input is an equivalence point,
+# and its outputs are left undriven, which equiv_make pairs by name, so they count as equal on both
+# sides. The proof then covers every other unit and the top level. Nothing inside the FIFOs and
+# none of their parameters is compared, and only the bench covers them. EQUIV_BLACKBOX= (empty)
+# proves the whole design.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,12 +21,27 @@ cd "$root"
 reference=${1:-fcdf330}
 tree=${2:-.}
 out=${EQUIV_OUT:-build/equiv}
+boxes=${EQUIV_BLACKBOX-cdc_fifo}
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
 
 # both sides are copied first, so that an edit during the run can't reach the proof
 git archive "$reference" rtl design.json | tar -x -C "$out/gold"
 cp -r "$tree/rtl" "$tree/design.json" "$out/gate"
+
+# each cut module keeps its own side's header, so that both sides' parameters elaborate
+for side in gold gate; do
+  for box in $boxes; do
+    file=$out/$side/rtl/$box.sv
+    if ! grep -q "^module $box" "$file"; then
+      echo "rtl_equiv: FAIL, $file does not hold module $box"
+      exit 1
+    fi
+    sed -n "/^module $box/,/^);/p" "$file" | sed 's/^\( *\)input /\1(* keep *) input /' > "$file.stub"
+    echo "endmodule" >> "$file.stub"
+    mv "$file.stub" "$file"
+  done
+done
 
 # sources in design.json order. The kit cells that the RTL instantiates (clock gates, clock mux
 # gates, synchronizer flops, payload macros) are black boxes from their Liberty views, identical in
@@ -68,10 +92,10 @@ EOF
 # unproven, so the exit status carries the result.
 if timeout 1800 yosys -q -l "$out/equiv.log" -s "$out/equiv.ys" > "$out/yosys.out" 2>&1; then
   grep -h "Found [0-9]* \$equiv cells\|Of those cells" "$out/equiv.log" | tail -n 2
-  echo "rtl_equiv: PASS against $reference"
+  echo "rtl_equiv: PASS against $reference${boxes:+, cut out: $boxes}"
 else
   status=$?
   grep -h "Found [0-9]* \$equiv cells\|Of those cells\|Unproven \$equiv\|ERROR" "$out/equiv.log" | head -n 20
-  echo "rtl_equiv: FAIL against $reference (yosys exit $status)"
+  echo "rtl_equiv: FAIL against $reference${boxes:+, cut out: $boxes} (yosys exit $status)"
   exit 1
 fi
