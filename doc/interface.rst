@@ -36,7 +36,7 @@ All clocks are asynchronous to each other. Both PLLs must run while a rate switc
 Ports
 -----
 
-Directions are seen from the block. All ports are sampled or driven on the rising edge of the clock named.
+Directions are seen from the block. All ports are sampled or driven on the rising edge of the clock named. Every ``fab_`` input ends on flops of the block and every ``fab_`` output is driven from flops, with no memory pin on the way in either direction.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +525,7 @@ Two QoS classes are served by age within each class. A low-class request that ha
 Latency and throughput
 ----------------------
 
-A request to an idle bank, with nothing else queued and no refresh due, reaches ``cmd_valid`` (its ``ACT``) within two ``clk_fab`` cycles plus eight ``clk_mc`` cycles after the ``clk_fab`` edge that transfers it, in both modes.
+A request to an idle bank, with nothing else queued and no refresh due, reaches ``cmd_valid`` (its ``ACT``) within two ``clk_fab`` cycles plus eight ``clk_mc`` cycles after the ``clk_fab`` edge that transfers it, in both modes. This includes the ``clk_fab`` cycle in which the request waits in the port register ahead of its FIFO.
 
 With row hits spread over the four bank groups in ``func_hi``, one column command issues every two ``clk_mc`` cycles.
 

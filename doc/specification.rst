@@ -14,7 +14,7 @@ Units
      - function
    * - ``cdc_fifo`` (``u_fifo_rd``, ``u_fifo_wr``, ``u_fifo_iss``, ``u_fifo_cpl``)
      - both
-     - Gray-pointer FIFO of 32 words around one ``fakeregfile_32x46``
+     - Gray-pointer FIFO of 32 words around one ``fakeregfile_32x46``, with a flop between every fabric port and the SRAM
    * - ``address_map``
      - mc
      - both maps with their XOR bank hash, and the same-ID search of a new request
@@ -58,8 +58,10 @@ The idle latency is budgeted in edges after the ``clk_fab`` edge that transfers 
 
    * - edge
      - action
+   * - ``clk_fab`` 0
+     - transfer: request into the port register, update of the write pointer, ``ready`` and the free count
    * - ``clk_fab`` 1
-     - write into the FIFO SRAM and update of the Gray write pointer
+     - write into the FIFO SRAM from the port register and update of the Gray write pointer
    * - ``clk_mc`` 0 to 1
      - phase between the clocks
    * - ``clk_mc`` 1, 2
@@ -73,9 +75,18 @@ The idle latency is budgeted in edges after the ``clk_fab`` edge that transfers 
    * - ``clk_mc`` 6
      - ``cmd_`` register
 
-That is one ``clk_fab`` and seven ``clk_mc`` cycles at worst, within the required two plus eight. A new entry to an idle bank is eligible for an activate in the cycle after it is written.
+That is one ``clk_fab`` and seven ``clk_mc`` cycles at worst, within the required two plus eight. The bench measures 8.22 ns in ``func_hi`` and 15.16 ns in ``func_lo`` at the worst phase (run record Port stage). A new entry to an idle bank is eligible for an activate in the cycle after it is written.
 
 A queue write picks the lowest free slot from a registered free vector, writes the entry state into flops and the request (address, ID, length, QoS) into the payload SRAM at the same index. The same-ID search compares the new ID with every valid entry of its own queue and links the new entry to the youngest older entry with that ID. A link is a valid bit and an index. An entry with a valid link is not eligible for a column command.
+
+FIFOs
+-----
+
+Each FIFO holds 32 words in its SRAM behind Gray pointers, which cross in two-stage synchronizers. No fabric port reaches an SRAM pin without a ``clk_fab`` flop between. The macros need 50 ps of hold at every corner, and on a path from a port the hold buffers take the setup that the port budget leaves.
+
+The read and write request FIFOs load the request and the write address into a port register at the transfer edge and write the SRAM from it at the next ``clk_fab`` edge, where the Gray write pointer also moves. The controller side therefore never sees a pointer ahead of its word. The write pointer, ``ready`` and the free count still move at the transfer edge, so the port accepts exactly the transfers that it accepted without the register.
+
+The issue-record and completion FIFOs decide each SRAM read from flops alone, so ``fab_iss_ready`` and ``fab_cpl_ready`` reach no macro pin. The macro output holds the last word read, the output register drives ``valid`` and the record, and a skid register takes the macro's word while a low ``ready`` holds the output register. A read is made whenever a word is available, unless the macro output and the skid register both hold one. While records wait in the FIFO and ``ready`` is high, one leaves in every ``clk_fab`` cycle, also right after a stall. Up to three records wait outside the SRAM.
 
 Ordering and the pick
 ---------------------
