@@ -537,6 +537,8 @@ module yerres_sched_tb;
   task automatic run_workload();
     longint columns;
     longint cycles;
+    longint span;
+    longint rate;
     settle_after_power_on();
     pattern[0] = PATTERN_HITS;
     pattern[1] = PATTERN_HITS;
@@ -548,13 +550,22 @@ module yerres_sched_tb;
     monitor.counting = 1'b0;
     columns = monitor.window_columns;
     cycles = monitor.window_cycles;
-    $display("FIGURE column_per_kcycle %0d", columns * 1000 / cycles);
-    note($sformatf("steady window: %0d column commands and %0d others in %0d clk_mc cycles", columns, monitor.window_others, cycles));
+    if (columns < 2)
+      fail("workload", $sformatf("%0d column commands in the steady window", columns));
+
+    // the rate is taken from the first to the last column command in the window, because a
+    // count over a window of an odd number of cycles (3,999 here) moves by one with the phase of
+    // a stream of one command every two cycles
+    span = (monitor.window_last_ps - monitor.window_first_ps) / mode_period_ps(protocol.mode);
+    rate = (columns - 1) * 1000 / span;
+    $display("FIGURE column_per_kcycle %0d", rate);
+    note($sformatf("steady window: %0d column commands and %0d others in %0d clk_mc cycles, %0d cycles from the first column command to the last",
+                   columns, monitor.window_others, cycles, span));
     pattern[1] = PATTERN_HITS;
     #(1000.0);
     stop_traffic();
     wait_drained(20000);
-    if (columns * 1000 / cycles < 500)
+    if (rate < 500)
       note("column rate below the goal of 500 per 1,000 cycles");
   endtask
 
