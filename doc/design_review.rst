@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, from the requirements and the plan alone. Each finding below is a case that failed on the plan as first written. The fix is in the specification, and the last column names the test or run that covers it.
+The plan was reviewed twice before design work, from the requirements and the plan alone. Each finding below is a case that failed on the plan as first written. The fix is in the specification, and the last column names the test or run that covers it. Row 20 is a change made after RTL freeze, whose review is pending.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed twice before design work, from the requirements and the pl
      - high
      - ``clk_mc`` is brought out as ``clk_mc_out`` beside the bus as the sequencer's capture clock, and ``cmd_`` and ``tag_`` are constrained against ``clk_mc``.
      - bench ``+test=rate_switch`` (the bench samples the bus on ``clk_mc_out``); the ``func_hi`` and ``func_lo`` output timing
+   * - 20
+     - r18 misses setup by 35.7 ps after the tree from ``fab_wr_addr`` into the write FIFO's SRAM. The request goes from the port to the macro pins with no flop between, the macro needs 50 ps of hold at every corner, and the hold chains of up to 18 buffers take the setup that the 450 ps input delay leaves. ``fab_iss_ready`` and ``fab_cpl_ready`` reach the egress SRAMs' read enables in the same way.
+     - review pending
+     - The request FIFOs write their SRAM from a ``clk_fab`` port register one edge after the transfer and move the Gray pointer at that edge. The egress FIFOs decide each SRAM read from flops, with a skid register behind the macro output. The idle latency stays within the budget of one ``clk_fab`` plus seven ``clk_mc`` cycles (specification, section Request path).
+     - review pending
