@@ -133,8 +133,10 @@ module cdc_fifo #(
     end
 
     always_ff @(posedge wr_clk) begin
-      stage_address <= wr_pointer[4:0];
-      stage_data <= wr_data;
+      if (wr_push) begin
+        stage_address <= wr_pointer[4:0];
+        stage_data <= wr_data;
+      end
     end
 
     assign wr_write = stage_write;
@@ -202,43 +204,50 @@ module cdc_fifo #(
 
   if (SHOW_AHEAD) begin : g_show_ahead
     logic             staged;
-    logic             skid_valid;
-    logic [WIDTH-1:0] skid_data;
-    logic             output_free;
-    logic             output_load;
-    logic             skid_load;
+    logic             take;
+    logic [1:0]       skid_valid;
+    logic [WIDTH-1:0] skid_data [2];
     logic [WIDTH-1:0] output_data;
+    logic [WIDTH-1:0] staged_word;
 
-    // the macro output holds its last word and serves as the stage in front of the output register.
-    // The read is decided from flops alone, so the fabric's ready reaches no macro pin. A skid
-    // register takes the staged word while the output is held, to keep one word per cycle after a
-    // stall.
-    assign output_free = ~rd_valid | rd_ready;
-    assign output_load = output_free & (skid_valid | staged);
-    assign skid_load = staged & (output_free == skid_valid);
-    assign rd_read = rd_available & ~(staged & skid_valid);
+    // the macro output is known only in the cycle after a read (the kit's model sets it unknown at
+    // an edge without one), so each word read is taken at the next edge into the output register
+    // or one of two skid entries behind it. The read is decided from flops alone, so the fabric's
+    // ready reaches no macro pin. A word is read only when those three registers can take it with
+    // ready held low, and the second skid entry keeps one record per cycle after a stall.
+    assign staged_word = rd_word[WIDTH-1:0];
+    assign take = rd_valid & rd_ready;
+    assign rd_read = rd_available & ~skid_valid[1] & ~(skid_valid[0] & staged);
 
     always_ff @(posedge rd_clk) begin
       if (rd_rst) begin
         staged <= 1'b0;
-        skid_valid <= 1'b0;
+        skid_valid <= '0;
         rd_valid <= 1'b0;
       end else begin
-        staged <= rd_read | (staged & skid_valid & ~output_free);
-        skid_valid <= output_free ? skid_valid & staged : skid_valid | staged;
-        rd_valid <= ~output_free | skid_valid | staged;
+        staged <= rd_read;
+        skid_valid[0] <= take ? skid_valid[1] | (skid_valid[0] & staged) : skid_valid[0] | (rd_valid & staged);
+        skid_valid[1] <= ~take & (skid_valid[1] | (skid_valid[0] & staged));
+        rd_valid <= (rd_valid & ~rd_ready) | skid_valid[0] | staged;
+      end
+    end
+
+    // words move up one register at each take, in order
+    always_ff @(posedge rd_clk) begin
+      if ((take | ~rd_valid) & (skid_valid[0] | staged)) begin
+        output_data <= skid_valid[0] ? skid_data[0] : staged_word;
       end
     end
 
     always_ff @(posedge rd_clk) begin
-      if (output_load) begin
-        output_data <= skid_valid ? skid_data : rd_word[WIDTH-1:0];
+      if (take ? skid_valid[0] & (skid_valid[1] | staged) : rd_valid & ~skid_valid[0] & staged) begin
+        skid_data[0] <= skid_valid[1] ? skid_data[1] : staged_word;
       end
     end
 
     always_ff @(posedge rd_clk) begin
-      if (skid_load) begin
-        skid_data <= rd_word[WIDTH-1:0];
+      if (~take & skid_valid[0] & staged) begin
+        skid_data[1] <= staged_word;
       end
     end
 
