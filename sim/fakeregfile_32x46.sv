@@ -18,10 +18,13 @@ module fakeregfile_32x46 (
     end
   end
 
-  // rdata_out holds between reads
+  // the kit's model leaves rdata_out unknown after a clock edge without ren_in, so no word is
+  // held here either
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
