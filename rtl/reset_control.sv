@@ -15,6 +15,7 @@ module reset_control (
   output logic cfg_rst_mc,
   output logic mc_rst_fab,
   output logic mc_rst_cfg,
+  output logic fab_rst_mc_fab,
   output logic fab_closed,
   output logic mux_rst_n,
   output logic power_on
@@ -35,13 +36,6 @@ module reset_control (
     .rst_n_in(rst_cfg_n),
     .test_mode(test_mode),
     .rst(cfg_rst)
-  );
-
-  reset_sync u_fab_mc_reset (
-    .clk(clk_mc),
-    .rst_n_in(rst_fab_n),
-    .test_mode(test_mode),
-    .rst(fab_rst_mc)
   );
 
   reset_sync u_cfg_mc_reset (
@@ -73,13 +67,31 @@ module reset_control (
     .rst(mc_rst_cfg)
   );
 
+  // fabric reset in order
+  // the controller side takes the fabric reset from the clk_fab synchronizer instead of the pin,
+  // so it enters the reset only after the ports have closed. Its release, which comes several
+  // clk_fab cycles after the fabric side's, is brought back into clk_fab for the FIFO sides there.
+  reset_sync u_fab_mc_reset (
+    .clk(clk_mc),
+    .rst_n_in(~fab_rst),
+    .test_mode(test_mode),
+    .rst(fab_rst_mc)
+  );
+
+  reset_sync u_fab_mc_fab_reset (
+    .clk(clk_fab),
+    .rst_n_in(~fab_rst_mc),
+    .test_mode(test_mode),
+    .rst(fab_rst_mc_fab)
+  );
+
   // the fabric ports close before the controller enters reset and stay closed until that reset
   // has been seen to end, because it may be held off past the pin.
   logic closure_waiting;
   logic closure_seen;
   logic closure_ack;
 
-  assign fab_closed = mc_pin_fab || closure_waiting || mc_rst_fab;
+  assign fab_closed = fab_rst || mc_pin_fab || closure_waiting || mc_rst_fab;
 
   always_ff @(posedge clk_fab) begin
     closure_waiting <= (mc_pin_fab || closure_waiting) && !(closure_seen && !mc_rst_fab);

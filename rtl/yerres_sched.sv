@@ -116,6 +116,7 @@ module yerres_sched
   logic cfg_rst_mc;
   logic mc_rst_fab;
   logic mc_rst_cfg;
+  logic fab_rst_mc_fab;
   logic fab_closed;
   logic announced;
   logic fab_side_rst;
@@ -137,13 +138,17 @@ module yerres_sched
     .cfg_rst_mc(cfg_rst_mc),
     .mc_rst_fab(mc_rst_fab),
     .mc_rst_cfg(mc_rst_cfg),
+    .fab_rst_mc_fab(fab_rst_mc_fab),
     .fab_closed(fab_closed),
     .mux_rst_n(mux_rst_n),
     .power_on(power_on)
   );
 
-  // every FIFO side and both queues are flushed by either domain's reset
-  assign fab_side_rst = fab_rst || mc_rst_fab;
+  // every FIFO side and both queues are flushed by either domain's reset. The clk_fab sides stay
+  // in reset until the controller side's release has come back, so that no side leaves reset
+  // while the other side's pointer from before the reset can still arrive, and no port opens in
+  // front of FIFO logic in reset.
+  assign fab_side_rst = fab_rst || mc_rst_fab || fab_rst_mc_fab;
   assign mc_side_rst = mc_rst || fab_rst_mc;
 
   // ingress FIFOs

@@ -2,7 +2,20 @@
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n", "rst_mc_n", "rst_cfg_n"]
-reason = "asynchronous active-low resets, each synchronized by reset_sync in every clock that it resets. rst_mc_n and rst_cfg_n also reach the mux select synchronizers, because the select is forced to clk_hi while both are low"
+reason = "asynchronous active-low resets, each synchronized by reset_sync in every clock that it resets, except that the controller side takes rst_fab_n from its clk_fab synchronizer (next entries). rst_mc_n and rst_cfg_n also reach the mux select synchronizers, because the select is forced to clk_hi while both are low"
+
+# fabric reset order
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.u_fab_reset.u_sync.g_stage[1].u_flop"]
+to = ["u_reset_control.u_fab_mc_reset.u_sync.g_stage[0].u_flop"]
+reason = "the fabric reset, synchronized in clk_fab, into the controller side's reset_sync on clk_mc, so that the controller side enters that reset only after ready has fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.u_fab_mc_reset.u_sync.g_stage[1].u_flop"]
+to = ["u_reset_control.u_fab_mc_fab_reset.u_sync.g_stage[0].u_flop"]
+reason = "the controller side's fabric reset back into clk_fab through reset_sync. The clk_fab FIFO sides stay in reset until it ends, so the ports open only after the controller side has left the reset, and no FIFO side leaves it while the other side's old pointer can still arrive"
 
 # request and record FIFOs
 [[crossing]]
