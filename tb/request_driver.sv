@@ -44,14 +44,16 @@ module request_driver (
   always @(posedge clk) begin
     edge_count++;
     reset_edges = resets_low ? reset_edges + 1 : 0;
-    if (reset_edges >= 4 && ready)
-      fail(pick(write_channel, "write port", "read port"), "ready high while a reset pin has been low for three clk_fab cycles");
+    if (reset_edges >= 3 && ready)
+      fail(pick(write_channel, "write port", "read port"), "ready high at the third clk_fab edge after a reset pin fell");
     if (valid && ready) begin
       presenting = 1'b0;
       stall_edges = 0;
       if (resets_low) begin
         discarded++;
       end else begin
+        if (yerres_sched_tb.behind_in_reset())
+          fail(pick(write_channel, "write port", "read port"), "transfer while the controller side of its FIFO is in reset");
         transfers++;
         window_transfers++;
         if (first_transfer_edge < 0)

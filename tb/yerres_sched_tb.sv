@@ -135,6 +135,47 @@ module yerres_sched_tb;
     .pt_out_credit(pt_out_credit)
   );
 
+  // logic behind the request ports
+  // after rst_fab_n rises, the controller side leaves the reset no earlier than the second clk_mc
+  // edge after the second clk_fab edge, and after rst_mc_n rises the controller reset ends no
+  // earlier than the tenth clk_mc edge after the third clk_fab edge (specification, section
+  // Resets). A transfer at or before that edge meets FIFO logic in reset. While a pin is low the
+  // drivers judge ready themselves.
+  int release_fab_edges [2] = '{2, 3};
+  int release_mc_edges [2] = '{2, 10};
+  longint release_done_ps [2] = '{-1, -1};
+
+  always @(rst_fab_n or rst_mc_n) begin
+    if (!rst_fab_n) begin
+      release_fab_edges[0] = 2;
+      release_mc_edges[0] = 2;
+    end
+    if (!rst_mc_n) begin
+      release_fab_edges[1] = 3;
+      release_mc_edges[1] = 10;
+    end
+  end
+
+  always @(posedge clk_fab)
+    for (int pin = 0; pin < 2; pin++)
+      if (release_fab_edges[pin] > 0 && (pin ? rst_mc_n : rst_fab_n))
+        release_fab_edges[pin]--;
+
+  always @(posedge clk_mc_out)
+    for (int pin = 0; pin < 2; pin++)
+      if (release_fab_edges[pin] == 0 && release_mc_edges[pin] > 0) begin
+        release_mc_edges[pin]--;
+        if (release_mc_edges[pin] == 0)
+          release_done_ps[pin] = now_ps();
+      end
+
+  function automatic bit behind_in_reset();
+    for (int pin = 0; pin < 2; pin++)
+      if (release_mc_edges[pin] > 0 || release_done_ps[pin] == now_ps())
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // bench components
   wire fab_resets_low = !(rst_fab_n && rst_mc_n);
 
@@ -732,8 +773,13 @@ module yerres_sched_tb;
     #(1500.0);
     switch_mode(1'b1);
     #(1000.0);
-    reset_fab(30.0);
-    #(1500.0);
+
+    // in func_lo the fabric side leaves the reset well before the controller side
+    for (int n = 0; n < 6; n++) begin
+      reset_fab(30.0);
+      #(300.0 + $urandom_range(300));
+    end
+    #(1000.0);
     stop_traffic();
     issue_sink.ready_percent = 100;
     completion_sink.ready_percent = 100;
