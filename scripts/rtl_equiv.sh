@@ -8,11 +8,19 @@
 # Scope: cdc_fifo is cut out on both sides by default, because the port-side FIFOs write their SRAM
 # one fabric cycle later and read it ahead of the fabric's ready, so the design is not
 # cycle-equivalent with the reference inside them. Each module named in EQUIV_BLACKBOX is replaced
-# by its port list. Its inputs are kept as named nets, so every FIFO input is an equivalence point,
-# and its outputs are left undriven, which equiv_make pairs by name, so they count as equal on both
-# sides. The proof then covers every other unit and the top level. Nothing inside the FIFOs and
+# by its port list. Its inputs are kept as named nets, so every FIFO input is an equivalence point.
+# Its outputs are left undriven and then made inputs of the design (setundef -expose), which
+# equiv_make joins by name, so each is one free signal shared by both sides. Left undriven, they
+# would read as unknown, which matches any value and proves every point behind them for nothing.
+# The proof then covers every other unit and the top level. Nothing inside the FIFOs and
 # none of their parameters is compared, and only the bench covers them. EQUIV_BLACKBOX= (empty)
 # proves the whole design.
+#
+# reset_control is cut out as well, and the nets in EQUIV_TIE (its output fab_rst_mc_fab) are tied
+# low in the tree under test before the proof. The controller side now takes the fabric reset from
+# the clk_fab synchronizer, and its release comes back as fab_rst_mc_fab, which holds the clk_fab
+# FIFO sides in reset and which the reference does not have. With it tied low the rest of the top
+# level must match the reference exactly. The reset order itself is left to the bench.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,7 +29,8 @@ cd "$root"
 reference=${1:-fcdf330}
 tree=${2:-.}
 out=${EQUIV_OUT:-build/equiv}
-boxes=${EQUIV_BLACKBOX-cdc_fifo}
+boxes=${EQUIV_BLACKBOX-cdc_fifo reset_control}
+ties=${EQUIV_TIE-u_reset_control.fab_rst_mc_fab}
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
 
@@ -37,7 +46,8 @@ for side in gold gate; do
       echo "rtl_equiv: FAIL, $file does not hold module $box"
       exit 1
     fi
-    sed -n "/^module $box/,/^);/p" "$file" | sed 's/^\( *\)input /\1(* keep *) input /' > "$file.stub"
+    sed -n "/^module $box/,/^);/p" "$file" | sed -e 's/^\( *\)input /\1(* keep *) input /' \
+      -e 's/^\( *\)output logic /\1output wire /' > "$file.stub"
     echo "endmodule" >> "$file.stub"
     mv "$file.stub" "$file"
   done
@@ -65,6 +75,14 @@ read_design() {
   echo "hierarchy -top yerres_sched"
   echo "proc"
   echo "flatten"
+  if [ "$2" = gate ]; then
+    for net in $ties; do
+      echo "cd yerres_sched"
+      echo "connect -set $net 1'b0"
+      echo "cd .."
+    done
+  fi
+  echo "setundef -undriven -expose -undef"
   echo "opt_clean"
   echo "rename yerres_sched $2"
   echo "design -stash $2"
@@ -92,10 +110,10 @@ EOF
 # unproven, so the exit status carries the result.
 if timeout 1800 yosys -q -l "$out/equiv.log" -s "$out/equiv.ys" > "$out/yosys.out" 2>&1; then
   grep -h "Found [0-9]* \$equiv cells\|Of those cells" "$out/equiv.log" | tail -n 2
-  echo "rtl_equiv: PASS against $reference${boxes:+, cut out: $boxes}"
+  echo "rtl_equiv: PASS against $reference${boxes:+, cut out: $boxes}${ties:+, tied low: $ties}"
 else
   status=$?
   grep -h "Found [0-9]* \$equiv cells\|Of those cells\|Unproven \$equiv\|ERROR" "$out/equiv.log" | head -n 20
-  echo "rtl_equiv: FAIL against $reference${boxes:+, cut out: $boxes} (yosys exit $status)"
+  echo "rtl_equiv: FAIL against $reference${boxes:+, cut out: $boxes}${ties:+, tied low: $ties} (yosys exit $status)"
   exit 1
 fi
