@@ -141,7 +141,7 @@ A request is transferred at a ``clk_fab`` edge where ``valid`` and ``ready`` are
 
 Each channel accepts one request per ``clk_fab`` cycle until its ingress FIFO (32 words) is full. A burst of 32 requests into an empty block is accepted back to back in both modes. The sustained rate is bounded by one FIFO read per ``clk_mc`` cycle (0.8 requests per ``clk_fab`` cycle in ``func_hi`` and 0.4 in ``func_lo``) and, below that, by the DRAM's column rate.
 
-``fab_rd_ready`` and ``fab_wr_ready`` are low while the fabric or the controller domain is in reset, and until the FIFO pointers of both sides agree after it.
+``fab_rd_ready`` and ``fab_wr_ready`` are low from the second ``clk_fab`` edge after ``rst_fab_n`` or ``rst_mc_n`` falls until both sides of the ingress FIFOs have left the reset and their pointers agree (see "Resets").
 
 Issue records and completions
 -----------------------------
@@ -553,7 +553,7 @@ Each domain has its own asynchronous active-low reset. The reset must be held lo
    * - ``rst_cfg_n``
      - Registers return to their reset values, except ``MODE.CURRENT``, which keeps the running mode unless ``rst_mc_n`` is asserted too. The controller keeps its shadow copies until the next ``APPLY`` or rate switch. ``cfg_ack`` stays low during the reset.
 
-No port accepts a transfer while the logic behind it is in reset. A transfer accepted between the fall of a reset pin and the fall of ``ready`` is discarded by the flush. An access in the first cycle after ``ready`` rises again is accepted.
+No port accepts a transfer while the logic behind it is in reset. ``ready`` falls at the second ``clk_fab`` edge after ``rst_fab_n`` or ``rst_mc_n`` falls, before any logic behind the ports enters the reset, and a transfer accepted up to that edge is discarded by the flush. After ``rst_fab_n`` rises, the controller side leaves the reset two ``clk_mc`` edges after the fabric side, which leaves it two ``clk_fab`` edges after the pin. After ``rst_mc_n`` rises, the controller reset ends eight ``clk_mc`` cycles after the release has crossed into ``clk_mc``. In both cases ``ready`` rises at the third ``clk_fab`` edge after the controller side's release at the earliest. An access in the first cycle after ``ready`` rises again is accepted.
 
 Pass-through
 ------------

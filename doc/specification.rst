@@ -75,7 +75,7 @@ The idle latency is budgeted in edges after the ``clk_fab`` edge that transfers 
    * - ``clk_mc`` 6
      - ``cmd_`` register
 
-That is one ``clk_fab`` and seven ``clk_mc`` cycles at worst, within the required two plus eight. The bench measures 8.22 ns in ``func_hi`` and 15.16 ns in ``func_lo`` at the worst phase (run record Port stage). A new entry to an idle bank is eligible for an activate in the cycle after it is written.
+The phase before ``clk_mc`` edge 1 is at most one ``clk_mc`` cycle, so the RTL takes at most one ``clk_fab`` and six ``clk_mc`` cycles from the transfer to ``cmd_valid``: 8.5 ns in ``func_hi`` and 16.0 ns in ``func_lo``. A synchronizer that resolves one edge late adds a ``clk_mc`` cycle, which gives the design's bound of one ``clk_fab`` and seven ``clk_mc`` cycles (9.75 ns and 18.5 ns). The requirement allows two ``clk_fab`` and eight ``clk_mc`` cycles (12 ns and 22 ns). Over twenty bench seeds the worst measured latency is 8.466 ns in ``func_hi`` and 15.695 ns in ``func_lo`` (run record Port stage). A new entry to an idle bank is eligible for an activate in the cycle after it is written.
 
 A queue write picks the lowest free slot from a registered free vector, writes the entry state into flops and the request (address, ID, length, QoS) into the payload SRAM at the same index. The same-ID search compares the new ID with every valid entry of its own queue and links the new entry to the youngest older entry with that ID. A link is a valid bit and an index. An entry with a valid link is not eligible for a column command.
 
@@ -84,9 +84,11 @@ FIFOs
 
 Each FIFO holds 32 words in its SRAM behind Gray pointers, which cross in two-stage synchronizers. No fabric port reaches an SRAM pin without a ``clk_fab`` flop between. The macros need 50 ps of hold at every corner, and on a path from a port the hold buffers take the setup that the port budget leaves.
 
-The read and write request FIFOs load the request and the write address into a port register at the transfer edge and write the SRAM from it at the next ``clk_fab`` edge, where the Gray write pointer also moves. The controller side therefore never sees a pointer ahead of its word. The write pointer, ``ready`` and the free count still move at the transfer edge, so the port accepts exactly the transfers that it accepted without the register.
+The read and write request FIFOs load the request and the write address into a port register at the transfer edge (the register loads on a transfer only) and write the SRAM from it at the next ``clk_fab`` edge, where the Gray write pointer also moves. The controller side therefore never sees a pointer ahead of its word. The write pointer, ``ready`` and the free count still move at the transfer edge, so the port accepts exactly the transfers that it accepted without the register.
 
-The issue-record and completion FIFOs decide each SRAM read from flops alone, so ``fab_iss_ready`` and ``fab_cpl_ready`` reach no macro pin. The macro output holds the last word read, the output register drives ``valid`` and the record, and a skid register takes the macro's word while a low ``ready`` holds the output register. A read is made whenever a word is available, unless the macro output and the skid register both hold one. While records wait in the FIFO and ``ready`` is high, one leaves in every ``clk_fab`` cycle, also right after a stall. Up to three records wait outside the SRAM.
+An SRAM's read data is valid only in the cycle after its read. The kit's models leave it unknown after a clock edge without a read, and so do the project's models that the bench uses. The request FIFOs and the payload SRAMs are read exactly one cycle before their data is used.
+
+The issue-record and completion FIFOs decide each SRAM read from flops alone, so ``fab_iss_ready`` and ``fab_cpl_ready`` reach no macro pin. The output register drives ``valid`` and the record, and two skid entries stand behind it. Each word read is taken at the next edge into the output register or the first free skid entry, and the entries move up in order as records leave. A word is read only when these three registers can take it even if ``ready`` stays low, that is when at most one of them holds a record, or two with no read in flight. While records wait in the FIFO and ``ready`` is high, one leaves in every ``clk_fab`` cycle, also right after a stall. Up to three records wait outside the SRAM.
 
 Ordering and the pick
 ---------------------
@@ -152,9 +154,21 @@ A controller reset that arrives between ``MODE`` and the acknowledge of the ``MO
 Resets
 ------
 
-Each raw reset pin is synchronized in every clock that it resets, and both assertion and release take effect on that clock's edges. An asynchronous assertion would reach some flops of a running domain before an edge and others after it: ``tag_valid`` could fall a cycle before ``cmd_valid``, and the fabric could see ``ready`` change inside its setup window. All other flops use the synchronized reset synchronously, so every functional flop can become a scan flop.
+Each raw reset pin is synchronized in the clocks that it resets, and both assertion and release take effect on that clock's edges. ``rst_fab_n`` reaches ``clk_mc`` through its ``clk_fab`` synchronizer, as described below. An asynchronous assertion would reach some flops of a running domain before an edge and others after it: ``tag_valid`` could fall a cycle before ``cmd_valid``, and the fabric could see ``ready`` change inside its setup window. All other flops use the synchronized reset synchronously, so every functional flop can become a scan flop.
 
-For ``rst_mc_n``, the fabric side first closes ``fab_rd_ready`` and ``fab_wr_ready`` from ``clk_fab`` flops, and the controller's internal reset is asserted on a ``clk_mc`` edge after the synchronized acknowledge of that closure. The ingress FIFOs' write sides and the egress FIFOs' read sides are flushed with it. For ``rst_fab_n``, ready falls with the fabric's own synchronized reset, and the controller side flushes its FIFO sides and queues on the reset synchronized into ``clk_mc``.
+No port accepts a transfer while the logic behind it is in reset. For ``rst_mc_n``, the fabric side first closes ``fab_rd_ready`` and ``fab_wr_ready`` from ``clk_fab`` flops, and the controller's internal reset is asserted on a ``clk_mc`` edge after the synchronized acknowledge of that closure. The ingress FIFOs' write sides and the egress FIFOs' read sides are flushed with it. For ``rst_fab_n``, ready falls with the fabric's own synchronized reset, at the second ``clk_fab`` edge after the pin. The controller side takes that synchronized reset through a synchronizer of its own, so it enters the reset only after the ports have closed, and flushes its FIFO sides and queues. Its release is synchronized back into ``clk_fab``, where the FIFO sides stay in reset until it arrives. The ports therefore open only after the controller side has left the reset, and no FIFO side leaves a reset while the other side's pointer from before it can still reach it.
+
+The releases follow in this order. The bench fails a request transfer made at or before the controller side's release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin rises
+     - releases
+   * - ``rst_fab_n``
+     - fabric side at the second ``clk_fab`` edge, controller side at the second ``clk_mc`` edge after that, ``clk_fab`` FIFO sides at the second ``clk_fab`` edge after that and ``ready`` one edge later
+   * - ``rst_mc_n``
+     - closure acknowledge at the third ``clk_fab`` edge, controller at the eighth ``clk_mc`` edge after the acknowledge has crossed (so the tenth at the earliest), ``clk_fab`` FIFO sides at the second ``clk_fab`` edge after that and ``ready`` one edge later
 
 The current mode is held in the always-on register file (``MODE.CURRENT``). While the controller is in reset, the mux select register loads the synchronized ``MODE.CURRENT`` in every cycle, so the mux stays on the running clock, and the controller asks the register file for a shadow transfer before its first command. After the controller reset, every bank timer starts at the largest of tRAS, WL + BL + tWR and tRFCpb, every bank owes eight refreshes and its activation count is ``RAA_MMT``, because the DRAM has kept its own state and received neither the refreshes nor the refresh management that were still owed. The first command is ``PREA``.
 
