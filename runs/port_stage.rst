@@ -78,7 +78,8 @@ In the issue-record and completion FIFOs the SRAM read is decided from flops alo
 register behind the macro output takes the staged word while a low ``ready`` holds the output
 register, and a read is made unless the macro output and the skid register both hold a word.
 ``ready`` now only selects the loads of the output and skid registers. Up to three records wait
-outside the SRAM instead of two. The specification describes both in its section FIFOs.
+outside the SRAM instead of two. The specification describes both in its section FIFOs. The
+review of the change replaced this skid register by two entries (section Review of the change).
 
 Paths at the SRAM pins
 ----------------------
@@ -246,78 +247,251 @@ Latency and size
 
    * - figure
      - before (b7e4a04)
-     - after
+     - port stage (93a17c7)
+     - after the review
      - limit
-   * - idle latency, ``func_hi``, worst phase
+   * - idle latency, ``func_hi``, worst of the twelve phases of the default seed
      - 7.486 ns
      - 8.217 ns
+     - 8.217 ns
      - 12 ns
-   * - idle latency, ``func_lo``, worst phase
+   * - idle latency, ``func_lo``, the same
      - 13.509 ns
      - 15.163 ns
+     - 15.163 ns
      - 22 ns
-   * - cell area after synthesis (um2)
+   * - idle latency, worst over seeds 1 to 20, ``func_hi`` and ``func_lo``
+     - not run
+     - not run
+     - 8.466 ns, 15.695 ns
+     - 12 ns, 22 ns
+   * - cell area after synthesis, macros included (um2)
      - 7,762.1
      - 7,910.8
+     - 8,037.8
      -
    * - cells after synthesis
      - 53,475
      - 55,024
+     - 55,833
      -
    * - flops after synthesis
      - 7,818
      - 8,018
+     - 8,114
      -
+   * - floorplan utilization on the frozen outline
+     - 54.1% (r18)
+     - not run
+     - 56.1%
+     - 54% +- 2
    * - clk_mc worst slack, ideal clocks, no wires (ps)
      - 249.1
      - 268.2
+     - 216.4
      -
 
 The latency is the bench's ``+test=latency`` run (``BENCH_OBJ=rtl_targets scripts/run_bench.sh
-latency rate_switch``, the commands of ``make bench-targets``). Over all phases the port register
-adds exactly one fabric cycle, but the run samples twelve phases per mode, so its worst case grows
-by 0.73 ns in ``func_hi`` and 1.65 ns in ``func_lo``. Both stay within the specification's budget
-of one ``clk_fab`` and seven ``clk_mc`` cycles (9.75 ns and 18.5 ns).
+latency rate_switch``, the commands of ``make bench-targets``), and the seeds were run with
+``+seed=N`` on the same build. Over all phases the port register adds exactly one fabric cycle.
+The twelve phases of the default seed show 0.73 ns more in ``func_hi`` and 1.65 ns more in
+``func_lo``. The RTL's worst case is one ``clk_fab`` plus six ``clk_mc`` cycles (8.5 ns and
+16.0 ns), the specification's bound on the design is one plus seven (9.75 ns and 18.5 ns), and the
+requirement's budget is two plus eight (12 ns and 22 ns).
 
-The 200 new flops take about 58 um2. The rest of the 148.7 um2 lies in cell types that the change
-does not add (651 fewer OAI22, 443 more AND4), so ABC mapped the whole netlist differently, and
-the ``clk_mc`` slack moves for the same reason, because no ``clk_mc`` logic changed.
+The 200 flops of the port stage take about 58 um2. The rest of its 148.7 um2 lies in cell types
+that the change does not add (651 fewer OAI22, 443 more AND4), so ABC mapped the whole netlist
+differently, and the ``clk_mc`` slack moves for the same reason, because no ``clk_mc`` logic
+changed. The review's fixes add 96 flops (a second skid entry of 47 flops in each egress FIFO and
+two synchronizer flops) and six clock gates, and 127.0 um2 after synthesis. Their ``clk_mc`` worst
+path runs from ``u_fifo_rd``'s read data through the address map into ``u_rdq.high_ready`` (22
+levels), which the review did not change either.
+
+The utilization comes from ``make floorplan AREA=rtl_synth``, which was run for this figure only
+(scan insertion swaps 8,082 flops and keeps 32 synchronizer flops). The floorplan counts 7,357.3 um2
+of cells against r18's 7,067.8 um2, 876.7 um2 of macros and the taps, on the core of
+172.098 x 86.130 um fixed at freeze. ``scripts/check_floorplan.tcl`` on that floorplan fails:
+
+.. code-block:: text
+
+   check_floorplan: floorplan utilization 56.1%, core 172.10 x 86.13 um
+   check_floorplan: FAIL utilization 56.1% at floorplan, target 54 +- 2
+
+Every other item of the floorplan check passes. 56.1% is about 15 um2 of cells over the upper
+bound. The second skid entries take about 34 um2 of scan flops, so the check would pass without
+them, narrowly. Placement, where the limit is 62%, has not run on this RTL.
+
+Review of the change
+--------------------
+
+A review of the change, from the requirements and the specification, reported the four findings
+below. Each one was shown on the RTL before its fix and is fixed on this branch. The review's own
+FIFO bench (both FIFO kinds behind the block's reset glue, a sweep of 216 runs over both modes,
+three reset widths, six seeds and three reset mixes) was copied to ``build/rtl_review``, and its
+glue was brought up to date with the top level after the reset fix. It is not part of the
+repository.
+
+Held SRAM output (F3, medium)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The egress FIFOs used the macro output as a stage that holds its word across an edge without a
+read. The frozen FIFO did so too. The project's SRAM models held the word, but the kit's models
+set ``rdata_out`` unknown at every read-clock edge without ``ren_in``. With records A to D waiting
+and ``ready`` low from edge 1, C sat on the macro output at edge 2 while the output and skid
+registers were full, no read was made, C became unknown, and the unknown word went out at edge 4.
+
+Every word read is now taken at the next edge into the output register or one of two skid
+entries, and a read is made only when those three registers can take the word with ``ready``
+held low. One record still leaves per cycle after a stall. Both SRAM models now follow the kit's
+read rule, so the bench sees the fault. The request FIFOs are popped, and the payload SRAMs read,
+exactly one cycle before their data is used (``request_queue``'s insert and re-key, ``command_out``),
+and the whole bench passes with both models changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, SRAM models with the kit's read rule
+     - frozen FIFO (b7e4a04)
+     - port stage (93a17c7)
+     - this branch
+   * - ``make bench`` (``DUT_ROOT`` trees in ``build/rtl_trees``)
+     - ``reset_fab``, ``random`` and ``directed`` fail
+     - ``random`` and ``directed`` fail
+     - 12 of 12 pass
+   * - review's FIFO sweep, 216 runs
+     - 180 fail
+     - 180 fail
+     - none fail
+
+.. code-block:: text
+
+   random       FAIL    0.16 s  [5542.453 ns] scoreboard: issue record 0x000000000000 received, 0x1bd40027ee6d expected (write 0, ID 111, len 5, addr 0x00027ee6d)
+   directed     FAIL    0.09 s  [6193.453 ns] scoreboard: issue record 0x000000000000 received, 0x00ba00e0e858 expected (write 0, ID 2, len 14, addr 0x200e0e858)
+
+Verilator gives the unknown word as zero, which the scoreboard catches in the record.
+
+Ports open in front of logic in reset (breach of a requirement)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``rst_fab_n`` was synchronized in ``clk_fab`` and ``clk_mc`` separately. After its release the
+fabric side left the reset first, and in ``func_lo`` the ports took transfers while the
+controller side's FIFO read logic was still in reset. At its assertion ``ready`` fell one
+``clk_fab`` edge after the fabric's synchronized reset, and in ``func_hi`` the controller side
+could already be in reset by then.
+
+``ready`` now falls with the fabric's synchronized reset, at the second ``clk_fab`` edge after
+the pin. The controller side takes that synchronized reset through its own synchronizer, so it
+enters the reset after the ports have closed. Its release is brought back into ``clk_fab``
+(``fab_rst_mc_fab``), and the ``clk_fab`` FIFO sides stay in reset until it arrives. That costs
+four synchronizer flops, and ``signoff/crossings.toml`` lists the two new crossings. The release
+order is in the specification, section Resets.
+
+The bench now fails a request transfer made before the controller side can have left the reset
+(counted in ``clk_fab`` and ``clk_mc_out`` edges from the pin's rise), and ``ready`` high at the
+third ``clk_fab`` edge after a reset pin falls (the fourth before). ``+test=reset_fab`` gained six
+fabric resets in ``func_lo`` under traffic. ``rst_fab_n`` alone runs seven times in
+``+test=reset_fab`` and ``rst_mc_n`` alone three times in ``+test=reset_mc`` (once during a rate
+switch), each under traffic and with a request waiting on each port for the first cycle of
+``ready``. ``rst_cfg_n`` alone runs twice in ``+test=reset_cfg`` under traffic, where the ports
+stay open and neither check may fire. On the RTL of 93a17c7, ``+test=reset_fab`` fails both checks
+with every seed tried (1 to 8):
+
+.. code-block:: text
+
+   [3090.453 ns] read port: ready high at the third clk_fab edge after a reset pin fell
+   [5963.484 ns] read port: transfer while the controller side of its FIFO is in reset
+
+In the review's sweep, twelve runs of twelve fabric resets each (seeds 1 to 6, both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfers accepted
+     - 93a17c7
+     - this branch
+   * - while the controller side was in reset
+     - 89 (3 to 11 per run)
+     - 0
+   * - at an edge where the fabric side was in reset
+     - 55 (1 to 11 per run)
+     - 0
+
+The new order also closes a gap that the sweep showed at reset pulses of 6 to 9 ns in
+``func_lo``, below the four ``clk_lo`` cycles that the interface asks for. There the read side of
+an egress FIFO could leave the reset while the other side's pointer from before it was still in
+its synchronizer, and deliver old records. With the project's holding SRAM model, one of the 72
+such runs failed on the frozen FIFO and on 93a17c7, and none fails with the new order. In 120 more
+runs at 6 to 9 ns in ``func_lo`` (``build/rtl_review/sweep_edge.sh``) the frozen FIFO fails 6 and
+this branch none. At 3 to 6 ns, under 2.4 ``clk_lo`` cycles, 10 of 120 runs still fail on this
+branch (21 of 120 on the frozen FIFO).
+
+Latency figures (F1, F2, low)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures of 8.22 ns and 15.16 ns were the worst of the twelve phases that one seed samples, and
+one ``clk_fab`` plus seven ``clk_mc`` cycles was called the budget. The RTL takes at most one
+``clk_fab`` and six ``clk_mc`` cycles (8.5 ns and 16.0 ns), because the phase ahead of the pointer
+synchronizer is at most one ``clk_mc`` cycle. One plus seven (9.75 ns and 18.5 ns) is the
+specification's bound on the design, which allows a synchronizer one late edge, and the
+requirement's budget is two ``clk_fab`` plus eight ``clk_mc`` cycles (12 ns and 22 ns).
+``+test=latency`` over seeds 1 to 20 on this branch gives 8.157 to 8.466 ns (worst with seed 8)
+in ``func_hi`` and 15.001 to 15.695 ns (worst with seed 7) in ``func_lo``
+(``build/rtl_runs2/latency_seeds.txt``). The specification and design review row 20 now quote
+these.
+
+Port register load
+^^^^^^^^^^^^^^^^^^
+
+``stage_address`` and ``stage_data`` loaded on every ``clk_fab`` edge, 102 flops toggling on an
+idle bus. They now load on a transfer only.
 
 Checks run
 ----------
+
+On the RTL after the review (logs in ``build/rtl_runs2``):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - ``make bench``, twelve runs
+   * - ``make bench``, twelve runs (``BENCH_OBJ=rtl_bench``)
      - pass, ``column_per_kcycle`` 500, ``ingress_per_kcycle`` 1,000, ``switch_gap_lo_cycles`` 19
-   * - ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
+   * - the same build, ten runs with seeds 11 to 18
+     - pass, 80 of 80
+   * - ``signoff run`` with ``--only lock,design,bench,coverage,mutants``, ``-j 4``
      - partial as asked, design, bench, coverage and mutants pass, lock not applicable in a worktree
    * - coverage
-     - 99.58% of lines, 98.27% of branches
+     - 99.58% of lines (947 of 951), 98.30% of branches (404 of 411), the same seven points missed as before, none in the FIFOs or the reset control
    * - mutants
-     - 28 of 30 over all modules, 20 of 20 in control logic, the same two survivors as before
+     - 28 of 30 over all modules, 20 of 20 in control logic, the same two survivors in the test-mode logic of the clock mux as before. Mutants in the new skid load, the new reset synchronizers and ``fab_closed`` were drawn and caught.
    * - latency and rate-switch runs
      - pass, 100 switches in 13,318 ``clk_lo`` cycles, worst gap 19 cycles, shortest ``clk_mc_out`` pulse 625 ps
-   * - ``make rtl-equiv`` against fcdf330 with ``cdc_fifo`` cut out
-     - pass, 17,542 of 17,542 points in 411 s
-   * - ``make rtl-equiv`` on a copy with two faults
+   * - ``+test=latency`` with seeds 1 to 20
+     - pass, worst 8.466 ns and 15.695 ns
+   * - ``make rtl-equiv`` against fcdf330, ``cdc_fifo`` and ``reset_control`` cut out
+     - pass, 17,732 of 17,732 points in 560 s
+   * - ``scripts/rtl_equiv.sh`` on a copy with two faults
      - fails at exactly the two faulty points
    * - ``make logic-timing AREA=rtl_synth``
      - pass, no port meets an SRAM pin
-   * - ``scripts/logic_timing.tcl`` on r18's netlist
-     - fails, 96 port-to-SRAM pins
+   * - ``scripts/check_floorplan.tcl`` on ``make floorplan AREA=rtl_synth``
+     - fails, utilization 56.1% against 54% +- 2
+   * - ``tb/reset_xcheck_tb.sv`` on the RTL in Icarus Verilog, with the SRAM models as changed
+     - pass, 13 outputs known through power-on and each reset alone, ``fab_rd_ready`` up 5.630 ns after ``rst_fab_n`` and 17.630 ns after ``rst_mc_n`` in ``func_hi``
+   * - review's FIFO sweep (``build/rtl_review``)
+     - 0 of 216 fail
 
-``make rtl-equiv`` can no longer prove the whole design against the frozen RTL, because the FIFOs
-are not cycle-equivalent with it. The script now replaces ``cdc_fifo`` on both sides by its port
-list. Every FIFO input is an equivalence point, the FIFO outputs count as equal on both sides, and
-every other register and port is proven as before. The faulty copy had ``fab_wr_ready``'s AND made
-an OR and ``u_fifo_rd``'s ``wr_valid`` without ``fab_closed``, and the two unproven points were
-``fab_wr_ready`` and ``u_fifo_rd.wr_valid``. The first way of cutting the module out,
-``read_slang --blackboxed-module``, left FIFO inputs that are driven by unnamed logic unpaired, and
-it missed the second fault.
+``make rtl-equiv`` cannot prove the whole design against the frozen RTL, because the FIFOs and the
+reset control are not cycle-equivalent with it. The script replaces ``cdc_fifo`` and
+``reset_control`` on both sides by their port lists and ties ``fab_rst_mc_fab``, the one output
+that the reference lacks, low in the tree under test. Every input of a cut module is an
+equivalence point, and its outputs become inputs of the design that both sides share. At first the
+outputs were left undriven, and Yosys read them as unknown, which matches any value: with
+``reset_control`` cut out that way, a copy whose ``u_fifo_rd`` ``wr_valid`` had lost
+``fab_closed`` proved (17,519 of 17,520 points, only ``fab_wr_ready`` unproven, log not kept). With
+the outputs shared, the copy with ``fab_wr_ready``'s AND made an OR and that ``wr_valid`` fault
+fails at ``fab_wr_ready`` and ``u_fifo_rd.wr_valid``, and the tree itself proves.
 
 On this RTL the workload's column figure read 499 with the bench as it was, against the goal of
 at least 500. The stream was one column command every two cycles in both versions (1,999 commands
@@ -334,12 +508,21 @@ sign-off will see this 5% move.
 Not run and open
 ----------------
 
+- The floorplan check fails on the frozen outline at 56.1% (section Latency and size). The
+  outline, the check's tolerance or the cell area has to change before the flow can run on this
+  RTL, and that has not been decided.
 - No placement, clock tree or routing has run on the new RTL, so the setup and hold at the
   fabric ports after the tree are not known, nor how many hold buffers the flow puts in front of
   the port registers.
-- The cell area grows by 1.9% on the outline fixed at freeze, where r18 sits at 54.1%. The scan
-  flops and hold buffers that the 200 new flops bring are not counted yet.
-- Gate-level simulation, the scan flush, the four-state reset simulation and the crossings check
-  run on the routed netlist and have not run on this RTL.
-- The FIFO interior is checked only by the bench. No proof covers the port register or the skid
-  register, and no bench run measures the egress rate after a stall.
+- Gate-level simulation, the scan flush, the four-state reset simulation on a netlist and the
+  crossings check need the routed netlist and have not run on this RTL. The two new crossings are
+  listed but not yet checked.
+- The FIFO interior is checked only by the bench and the review's FIFO sweep. No proof covers the
+  port register or the skid entries.
+- A fabric reset pulse of 3 to 6 ns in ``func_lo``, under the four ``clk_lo`` cycles that the
+  interface asks for, can still deliver old records (10 of 120 sweep runs).
+- The request ports' transfers are judged against release edges that the bench counts from the
+  pins, which bound the controller side's release from below. The register port is judged only
+  while ``rst_cfg_n`` is low, and the egress ports only by the scoreboard.
+- ``ready`` falls at the second ``clk_fab`` edge after a reset pin, so a transfer at that edge is
+  taken and then discarded by the flush, as the interface allows.
