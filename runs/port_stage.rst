@@ -325,7 +325,7 @@ Review of the change
 --------------------
 
 A review of the change, from the requirements and the specification, reported the four findings
-below. Each one was shown on the RTL before its fix and is fixed on this branch. The review's own
+below. Each was reproduced before its fix and is fixed on this branch. The review's own
 FIFO bench (both FIFO kinds behind the block's reset glue, a sweep of 216 runs over both modes,
 three reset widths, six seeds and three reset mixes) was copied to ``build/rtl_review``, and its
 glue was brought up to date with the top level after the reset fix. It is not part of the
@@ -401,7 +401,8 @@ with every seed tried (1 to 8):
    [3090.453 ns] read port: ready high at the third clk_fab edge after a reset pin fell
    [5963.484 ns] read port: transfer while the controller side of its FIFO is in reset
 
-In the review's sweep, twelve runs of twelve fabric resets each (seeds 1 to 6, both modes):
+In the review's bench, twelve runs of twelve fabric resets each (seeds 1 to 6, both modes, 40 ns
+resets, ``build/rtl_review/counts.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +421,7 @@ The new order also closes a gap that the sweep showed at reset pulses of 6 to 9 
 ``func_lo``, below the four ``clk_lo`` cycles that the interface asks for. There the read side of
 an egress FIFO could leave the reset while the other side's pointer from before it was still in
 its synchronizer, and deliver old records. With the project's holding SRAM model, one of the 72
-such runs failed on the frozen FIFO and on 93a17c7, and none fails with the new order. In 120 more
+such runs failed on the frozen FIFO and on 93a17c7, and none fails on this branch. In 120 more
 runs at 6 to 9 ns in ``func_lo`` (``build/rtl_review/sweep_edge.sh``) the frozen FIFO fails 6 and
 this branch none. At 3 to 6 ns, under 2.4 ``clk_lo`` cycles, 10 of 120 runs still fail on this
 branch (21 of 120 on the frozen FIFO).
