@@ -86,9 +86,12 @@ Paths at the SRAM pins
 
 Every pin group of the four FIFO SRAMs, from ``make logic-timing`` on the synthesized netlist
 (SS, ``func_hi``, ideal clocks, no wires). Before is r18's netlist, which is the netlist of
-commit b7e4a04, and after is ``make logic-timing AREA=rtl_synth`` on this change. Levels are
-the cells between the launching flop or port and the pin, and a port reached with no flop between
-is marked.
+commit b7e4a04, and after is ``make logic-timing AREA=rtl_synth`` on the change as first made
+(93a17c7). Levels are the cells between the launching flop or port and the pin, and a port reached
+with no flop between is marked. After the review the same run finds no port at an SRAM pin
+either. The egress FIFOs' read data then enters the output register or a skid entry (1 level,
+268.7 ps), and their read enables start at the controller reset's ``clk_fab`` synchronizer (5
+levels, 317.6 ps).
 
 .. list-table::
    :header-rows: 1
