@@ -485,6 +485,8 @@ On the RTL after the review (logs in ``build/rtl_runs2``):
      - pass, 13 outputs known through power-on and each reset alone, ``fab_rd_ready`` up 5.630 ns after ``rst_fab_n`` and 17.630 ns after ``rst_mc_n`` in ``func_hi``
    * - review's FIFO sweep (``build/rtl_review``)
      - 0 of 216 fail
+   * - ``make bench-bad`` (the bench on 93a17c7's RTL with the SRAM models as changed)
+     - pass, ``random``, ``directed`` and ``reset_fab`` fail there. With ``BAD_RTL=HEAD`` it fails, 0 of 3.
 
 ``make rtl-equiv`` cannot prove the whole design against the frozen RTL, because the FIFOs and the
 reset control are not cycle-equivalent with it. The script replaces ``cdc_fifo`` and
