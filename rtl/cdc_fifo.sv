@@ -60,6 +60,8 @@ module cdc_fifo #(
   logic [5:0] rd_peer_gray;
   logic       rd_live;
   logic       rd_rst_last;
+  logic [5:0] rd_commit_next;
+  logic [5:0] rd_address_gray;
   logic       rd_available;
   logic       rd_read;
   logic [MACRO_WIDTH-1:0] rd_word;
@@ -169,8 +171,10 @@ module cdc_fifo #(
   );
 
   // read pointer
-  assign rd_available = rd_live & ~rd_rst & (rd_gray != rd_peer_gray);
-  assign rd_pointer_next = rd_pointer + {5'd0, rd_read};
+  // rd_pointer addresses the next read. The Gray pointer sent to the write side counts only the
+  // words that have left the SRAM for good (rd_commit_next), so no slot is freed before its word
+  // is held in a flop.
+  assign rd_available = rd_live & ~rd_rst & (rd_address_gray != rd_peer_gray);
 
   for (genvar position = 0; position < 6; position++) begin : g_rd_sync
     sync_cell u_sync (
@@ -198,56 +202,54 @@ module cdc_fifo #(
       rd_gray <= '0;
     end else begin
       rd_pointer <= rd_pointer_next;
-      rd_gray <= to_gray(rd_pointer_next);
+      rd_gray <= to_gray(rd_commit_next);
     end
   end
 
   if (SHOW_AHEAD) begin : g_show_ahead
     logic             staged;
     logic             take;
-    logic [1:0]       skid_valid;
-    logic [WIDTH-1:0] skid_data [2];
+    logic             drop;
+    logic             skid_valid;
+    logic [WIDTH-1:0] skid_data;
     logic [WIDTH-1:0] output_data;
     logic [WIDTH-1:0] staged_word;
 
     // the macro output is known only in the cycle after a read (the kit's model sets it unknown at
-    // an edge without one), so each word read is taken at the next edge into the output register
-    // or one of two skid entries behind it. The read is decided from flops alone, so the fabric's
-    // ready reaches no macro pin. A word is read only when those three registers can take it with
-    // ready held low, and the second skid entry keeps one record per cycle after a stall.
+    // an edge without one). The staged word is taken at the next edge into the output register or
+    // the skid register, and when both are full and ready is low it is dropped and read again.
+    // The read is decided from flops alone, so the fabric's ready reaches no macro pin, and the
+    // read made while the skid register is full keeps one record per cycle after a stall.
     assign staged_word = rd_word[WIDTH-1:0];
     assign take = rd_valid & rd_ready;
-    assign rd_read = rd_available & ~skid_valid[1] & ~(skid_valid[0] & staged);
+    assign drop = staged & skid_valid & ~take;
+    assign rd_read = rd_available & ~(skid_valid & staged);
+    assign rd_pointer_next = drop ? rd_pointer - 6'd1 : rd_pointer + {5'd0, rd_read};
+    assign rd_commit_next = drop ? rd_pointer - 6'd1 : rd_pointer;
+    assign rd_address_gray = to_gray(rd_pointer);
 
     always_ff @(posedge rd_clk) begin
       if (rd_rst) begin
         staged <= 1'b0;
-        skid_valid <= '0;
+        skid_valid <= 1'b0;
         rd_valid <= 1'b0;
       end else begin
         staged <= rd_read;
-        skid_valid[0] <= take ? skid_valid[1] | (skid_valid[0] & staged) : skid_valid[0] | (rd_valid & staged);
-        skid_valid[1] <= ~take & (skid_valid[1] | (skid_valid[0] & staged));
-        rd_valid <= (rd_valid & ~rd_ready) | skid_valid[0] | staged;
+        skid_valid <= take ? skid_valid & staged : skid_valid | (rd_valid & staged);
+        rd_valid <= (rd_valid & ~rd_ready) | skid_valid | staged;
       end
     end
 
     // words move up one register at each take, in order
     always_ff @(posedge rd_clk) begin
-      if ((take | ~rd_valid) & (skid_valid[0] | staged)) begin
-        output_data <= skid_valid[0] ? skid_data[0] : staged_word;
+      if ((take | ~rd_valid) & (skid_valid | staged)) begin
+        output_data <= skid_valid ? skid_data : staged_word;
       end
     end
 
     always_ff @(posedge rd_clk) begin
-      if (take ? skid_valid[0] & (skid_valid[1] | staged) : rd_valid & ~skid_valid[0] & staged) begin
-        skid_data[0] <= skid_valid[1] ? skid_data[1] : staged_word;
-      end
-    end
-
-    always_ff @(posedge rd_clk) begin
-      if (~take & skid_valid[0] & staged) begin
-        skid_data[1] <= staged_word;
+      if (staged & (take ? skid_valid : rd_valid & ~skid_valid)) begin
+        skid_data <= staged_word;
       end
     end
 
@@ -255,6 +257,9 @@ module cdc_fifo #(
     assign rd_empty = ~rd_available;
   end else begin : g_pop
     assign rd_read = rd_pop & rd_available;
+    assign rd_pointer_next = rd_pointer + {5'd0, rd_read};
+    assign rd_commit_next = rd_pointer_next;
+    assign rd_address_gray = rd_gray;
     assign rd_data = rd_word[WIDTH-1:0];
     assign rd_empty = ~rd_available;
     assign rd_valid = 1'b0;
