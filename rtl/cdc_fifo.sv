@@ -119,11 +119,12 @@ module cdc_fifo #(
   // write stage
   // a port-side FIFO writes its SRAM one edge after the transfer, from flops, so that the fabric's
   // input delay ends on flops and not on the macro pins with their 50 ps of hold. The Gray pointer
-  // is published at the same edge as the SRAM write. Ready and free still count the word at the
-  // transfer edge.
+  // is published at the same edge as the SRAM write, so until then it still holds the staged
+  // word's address, which is decoded from it instead of kept in flops of its own. Ready and free
+  // still count the word at the transfer edge.
   if (WRITE_STAGE) begin : g_write_stage
     logic             stage_write;
-    logic [4:0]       stage_address;
+    logic [5:0]       stage_address;
     logic [WIDTH-1:0] stage_data;
 
     always_ff @(posedge wr_clk) begin
@@ -136,13 +137,13 @@ module cdc_fifo #(
 
     always_ff @(posedge wr_clk) begin
       if (wr_push) begin
-        stage_address <= wr_pointer[4:0];
         stage_data <= wr_data;
       end
     end
 
+    assign stage_address = to_binary(wr_gray);
     assign wr_write = stage_write;
-    assign wr_address = stage_address;
+    assign wr_address = stage_address[4:0];
     assign wr_payload = stage_data;
     assign wr_gray_next = to_gray(wr_pointer);
   end else begin : g_write_direct
