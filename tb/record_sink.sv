@@ -19,6 +19,8 @@ module record_sink (
   bit held;
   logic [45:0] held_record;
   longint received;
+  int run_waiting;
+  int run_count;
   string name;
 
   initial begin
@@ -30,6 +32,7 @@ module record_sink (
     reset_edges = fabric_reset_low ? reset_edges + 1 : 0;
     if (resets_low) begin
       held = 1'b0;
+      run_waiting = 0;
       if (reset_edges >= 6 && valid)
         fail(name, "valid high while rst_fab_n has been low for five clk_fab cycles");
     end else if (!judging) begin
@@ -39,6 +42,15 @@ module record_sink (
         fail(name, $sformatf("valid fell without a transfer (record 0x%012h)", held_record));
       if (held && valid && record != held_record)
         fail(name, $sformatf("record changed from 0x%012h to 0x%012h while ready was low", held_record, record));
+      if (run_waiting > 0) begin
+        if (valid && ready)
+          run_count++;
+        else if (ready && run_count > 0)
+          fail(name, $sformatf("no record in the clk_fab cycle after %0d of the %0d records that waited through a stall",
+                               run_count, run_waiting));
+        if (run_count >= run_waiting || !ready)
+          run_waiting = 0;
+      end
       held = valid && !ready;
       held_record = record;
       if (valid && ready) begin
@@ -47,6 +59,12 @@ module record_sink (
       end
     end
   end
+
+  // the records waiting when ready rises must leave in consecutive cycles
+  function automatic void expect_run(int waiting);
+    run_waiting = waiting;
+    run_count = 0;
+  endfunction
 
   always @(negedge clk)
     ready = int'($urandom_range(99)) < ready_percent;

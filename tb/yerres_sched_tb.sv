@@ -1357,6 +1357,7 @@ module yerres_sched_tb;
   task automatic release_egress();
     board.issue_order.delete();
     board.logging = 1'b1;
+    issue_sink.expect_run(board.expected[0].size());
     issue_sink.ready_percent = 100;
     wait_drained(20000);
     board.logging = 1'b0;
