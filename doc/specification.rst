@@ -84,11 +84,11 @@ FIFOs
 
 Each FIFO holds 32 words in its SRAM behind Gray pointers, which cross in two-stage synchronizers. No fabric port reaches an SRAM pin without a ``clk_fab`` flop between. The macros need 50 ps of hold at every corner, and on a path from a port the hold buffers take the setup that the port budget leaves.
 
-The read and write request FIFOs load the request and the write address into a port register at the transfer edge (the register loads on a transfer only) and write the SRAM from it at the next ``clk_fab`` edge, where the Gray write pointer also moves. The controller side therefore never sees a pointer ahead of its word. The write pointer, ``ready`` and the free count still move at the transfer edge, so the port accepts exactly the transfers that it accepted without the register.
+The read and write request FIFOs load the request into a port register at the transfer edge (the register loads on a transfer only) and write the SRAM from it at the next ``clk_fab`` edge, where the Gray write pointer also moves. Until that edge the Gray write pointer still holds the word's address, and the SRAM write address is decoded from it. The controller side therefore never sees a pointer ahead of its word. The write pointer, ``ready`` and the free count still move at the transfer edge, so the port accepts exactly the transfers that it accepted without the register.
 
 An SRAM's read data is valid only in the cycle after its read. The kit's models leave it unknown after a clock edge without a read, and so do the project's models that the bench uses. The request FIFOs and the payload SRAMs are read exactly one cycle before their data is used.
 
-The issue-record and completion FIFOs decide each SRAM read from flops alone, so ``fab_iss_ready`` and ``fab_cpl_ready`` reach no macro pin. The output register drives ``valid`` and the record, and two skid entries stand behind it. Each word read is taken at the next edge into the output register or the first free skid entry, and the entries move up in order as records leave. A word is read only when these three registers can take it even if ``ready`` stays low, that is when at most one of them holds a record, or two with no read in flight. While records wait in the FIFO and ``ready`` is high, one leaves in every ``clk_fab`` cycle, also right after a stall. Up to three records wait outside the SRAM.
+The issue-record and completion FIFOs decide each SRAM read from flops alone, so ``fab_iss_ready`` and ``fab_cpl_ready`` reach no macro pin. The output register drives ``valid`` and the record, and one skid register stands behind it. A word read is taken at the next edge into the output register, or into the skid register if the output register keeps its record. If both hold a record and ``ready`` is low at that edge, the word is dropped and the read pointer steps back, so the same word is read again. No read is made while the skid register is full and a word is on the macro output. The Gray read pointer sent to the write side counts only the words taken into a register, so the slot of a dropped word is not written before it is read again. While records wait in the FIFO and ``ready`` is high, one leaves in every ``clk_fab`` cycle, also right after a stall. Up to two records wait outside the SRAM.
 
 Ordering and the pick
 ---------------------
