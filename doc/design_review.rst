@@ -111,4 +111,4 @@ The plan was reviewed twice before design work, from the requirements and the pl
      - r18 misses setup by 35.7 ps after the tree from ``fab_wr_addr`` into the write FIFO's SRAM. The request goes from the port to the macro pins with no flop between, the macro needs 50 ps of hold at every corner, and the hold chains of up to 18 buffers take the setup that the 450 ps input delay leaves. ``fab_iss_ready`` and ``fab_cpl_ready`` reach the egress SRAMs' read enables in the same way. The review of the change found three more cases. (F3) Records A to D wait in an egress FIFO and ``ready`` is low from edge 1. At edge 2 the output and skid registers are full and no read is made, so the kit's SRAM model turns C on the macro output into an unknown word, which is delivered at edge 4 in place of C. The FIFO had relied on a held macro output before the change too. (Reset) After ``rst_fab_n`` the fabric side leaves the reset before the controller side, and the ports accept transfers while the FIFOs' read logic is still in reset. (F1, F2) The idle latency was quoted as the worst of the twelve phases that one seed samples, and one ``clk_fab`` plus seven ``clk_mc`` was called the budget, which is the specification's bound on the design.
      - medium (F3); breach of a requirement (reset); low (F1, F2); the r18 case itself was not rated
      - The request FIFOs write their SRAM from a ``clk_fab`` port register, loaded on the transfer, one edge after it and move the Gray pointer at that edge. The egress FIFOs decide each SRAM read from flops and take every word read into the output register or the skid register at the next edge. When both are full and ``ready`` is low, the word is dropped and read again, and the Gray pointer sent to the write side counts only the words taken into a register. The SRAM models leave the read data unknown after an edge without a read, as the kit's do. ``ready`` falls with the fabric's synchronized reset, the controller side takes that reset from ``clk_fab``, and the ``clk_fab`` FIFO sides stay in reset until the controller side's release has come back. The specification gives the RTL's worst latency (one ``clk_fab`` plus six ``clk_mc`` cycles), the design's bound (one plus seven) and the requirement's budget (two plus eight) apart.
-     - ``make logic-timing`` (no port meets an SRAM pin); bench ``+test=random`` and ``+test=directed`` (fail on the previous FIFO with the models as changed); bench ``+test=reset_fab`` (transfer while the controller side is in reset, ready at the third ``clk_fab`` edge, both failing on the previous RTL); bench ``+test=latency`` over seeds 1 to 20; run record Port stage
+     - ``make logic-timing`` (no port meets an SRAM pin); bench ``+test=random`` and ``+test=directed`` (fail on the previous FIFO with the models as changed; ``directed`` also requires the records that waited through a stall to leave in consecutive cycles); bench ``+test=reset_fab`` (transfer while the controller side is in reset, ready at the third ``clk_fab`` edge, both failing on the previous RTL); bench ``+test=latency`` over seeds 1 to 20; run record Port stage

@@ -79,7 +79,8 @@ register behind the macro output takes the staged word while a low ``ready`` hol
 register, and a read is made unless the macro output and the skid register both hold a word.
 ``ready`` now only selects the loads of the output and skid registers. Up to three records wait
 outside the SRAM instead of two. The specification describes both in its section FIFOs. The
-review of the change replaced this skid register by two entries (section Review of the change).
+review of the change replaced this skid register by two entries (section Review of the change),
+and the area work by one skid register and a second read (section Area on the frozen outline).
 
 Paths at the SRAM pins
 ----------------------
@@ -321,8 +322,7 @@ of cells against r18's 7,067.8 um2, 876.7 um2 of macros and the taps, on the cor
    check_floorplan: FAIL utilization 56.1% at floorplan, target 54 +- 2
 
 Every other item of the floorplan check passes. 56.1% is about 15 um2 of cells over the upper
-bound. The second skid entries take about 34 um2 of scan flops, so the check would pass without
-them, narrowly. Placement, where the limit is 62%, has not run on this RTL.
+bound. Section Area on the frozen outline brings it to 55.3%.
 
 Review of the change
 --------------------
@@ -345,7 +345,8 @@ registers were full, no read was made, C became unknown, and the unknown word we
 
 Every word read is now taken at the next edge into the output register or one of two skid
 entries, and a read is made only when those three registers can take the word with ``ready``
-held low. One record still leaves per cycle after a stall. Both SRAM models now follow the kit's
+held low. One record still leaves per cycle after a stall. The second skid entry was later replaced by a
+second read of the word (section Area on the frozen outline). Both SRAM models now follow the kit's
 read rule, so the bench sees the fault. The request FIFOs are popped, and the payload SRAMs read,
 exactly one cycle before their data is used (``request_queue``'s insert and re-key, ``command_out``),
 and the whole bench passes with both models changed.
@@ -511,20 +512,230 @@ and 19 in ``make bench``, whose build differs (unique X initialization and a fix
 figure's limit is 64. ``runs/signoff.csv`` was not renewed, so the record check of the next full
 sign-off will see this 5% move.
 
+Area on the frozen outline
+--------------------------
+
+After the review the floorplan on the frozen outline reached 56.1%, and the floorplan check allows
+54% +- 2. The aim was 55.5% or less, which leaves room for the variation of scan insertion, with
+the outline, the check and the fixes of the review unchanged.
+
+Cause
+^^^^^
+
+r18's floorplan (``build/flow``) and those of ``make floorplan AREA=...`` were split by cell kind
+with ``scripts/floorplan_area.tcl`` (logs ``build/rtl_area/floorplan_area_*.log``). Macros (876.7 um2) and taps (70.0 um2) are the same in all of
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18 (b7e4a04)
+     - after the review (23a19b1, ``rtl_synth``)
+     - second read (46c4741, ``rtl_area1``)
+     - address from the Gray pointer (1cf9ebb, ``rtl_area2``)
+   * - flops after synthesis
+     - 7,818
+     - 8,114
+     - 8,022
+     - 8,012
+   * - clock gates after synthesis
+     - 81
+     - 87
+     - 85
+     - 85
+   * - cell area after synthesis, macros included (um2)
+     - 7,762.1
+     - 8,037.8
+     - 7,954.7
+     - 7,921.0
+   * - flops, clock gates and synchronizers at floorplan (um2)
+     - 2,868.7
+     - 2,978.1
+     - 2,944.0
+     - 2,940.3
+   * - other cells at floorplan (um2)
+     - 4,215.7
+     - 4,396.0
+     - 4,345.2
+     - 4,302.7
+   * - floorplan utilization
+     - 54.18%
+     - 56.14%
+     - 55.56%
+     - 55.25%
+
+Each FIFO kind was also synthesized alone with the flow's mapping steps and without scan
+(``scripts/module_area.tcl``, cell area without the macro, ``build/rtl_area/modules``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO alone
+     - r18 (b7e4a04)
+     - after the review (23a19b1)
+     - this change (1cf9ebb)
+   * - request FIFO, area (um2) and flops
+     - 45.4, 57
+     - 59.6, 110
+     - 61.5, 105
+   * - egress FIFO, area (um2) and flops
+     - 61.9, 105
+     - 111.4, 199
+     - 91.8, 153
+
+A flop costs 0.364 um2 at floorplan, after scan insertion. Against r18, the 289.6 um2 after the
+review came from these causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - um2 at floorplan
+   * - port registers, 104 flops (46 data, 5 address and the write flag in each request FIFO)
+     - 37.9
+   * - first skid entry, 94 flops
+     - 34.2
+   * - second skid entry, 94 flops
+     - 34.2
+   * - reset synchronizers, 4 flops, and 6 clock gates
+     - 3.0
+   * - FIFO logic (egress FIFO +21.5 each, request FIFO -1.5 each, from the FIFOs alone)
+     - 40.0
+   * - unchanged logic mapped differently by ABC
+     - about 140
+
+The port registers' load enable was already a clock gate. Synthesis gates every group of four or
+more flops with a common enable (``flow/synth.tcl``), and the netlist after the review has one
+``ICGx1`` per request FIFO with ``wr_push`` as its enable, so there were no enable muxes to
+remove, and that gated branch of ``clk_fab`` was already in the design. The last row comes from
+synthesis and not from the design. The age matrices of the request queues (``u_rdq.older_than``,
+``u_wrq.older_than``), whose RTL is unchanged, feed 37 ``OA211`` cells in r18's netlist, 372
+after the review and 3 after this change.
+
+Change
+^^^^^^
+
+The egress FIFOs keep the output register and one skid register. A word on the macro output is
+taken at the next edge into the output register, or into the skid register if the output keeps
+its record. If both hold a record and ``ready`` is low at that edge, the word is dropped and the
+read pointer steps back by one, so the word is read again. No read is made while the skid
+register is full and a word is on the macro output. The Gray pointer sent to the write side
+counts only the words taken into a register, so the slot of a dropped word stays occupied until
+the word is read again, and read-after-write is unchanged because a slot is read only after its
+write has crossed the pointer synchronizer. While records wait and ``ready`` is high, one
+leaves in every cycle, also right after a stall. The read is still decided from flops, and every
+word read is either taken into a flop at the next edge or never used. The FIFO alone shrinks from
+111.4 to 91.8 um2, and the floorplan from 56.14% to 55.56%.
+
+The request FIFOs' SRAM write address is now decoded from the Gray write pointer, which still
+holds the staged word's address until the SRAM write, instead of five port-register flops. The
+request FIFO alone grows by 1.9 um2 with it, because the decode costs more than the five flops
+save without scan, yet the whole netlist came out 33.7 um2 smaller after synthesis and the
+floorplan at 55.25%. That gain, and 52 um2 of the growth over r18 that remains, come from the
+mapping of unchanged logic, so the margin to 55.5% is not a property of the FIFO alone.
+
+.. code-block:: text
+
+   check_floorplan: floorplan utilization 56.1%, core 172.10 x 86.13 um
+   check_floorplan: FAIL utilization 56.1% at floorplan, target 54 +- 2
+   check_floorplan: floorplan utilization 55.3%, core 172.10 x 86.13 um
+   check_floorplan: build/rtl_area2/results/asap7/yerres_sched/base/2_3_floorplan_tapcell.odb meets the floorplan and scan targets
+
+The first two lines are ``build/rtl_synth`` and the last two ``build/rtl_area2``, from
+``scripts/check_floorplan.tcl`` on the floorplan database after the taps.
+
+Bench additions
+^^^^^^^^^^^^^^^
+
+No run of the bench judged one record per cycle after a stall. ``+test=directed`` now requires
+the issue records that waited through a stall to leave in consecutive ``clk_fab`` cycles once
+``ready`` is high. Three copies of the new FIFO, each with one fault, were run through all twelve
+bench runs (``build/rtl_fault``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - bench
+     - review's FIFO bench
+   * - no read while the skid register is full
+     - ``directed`` fails (a gap after 2 of 32 waiting records)
+     - not run
+   * - the read pointer does not step back on a drop
+     - ``random``, ``directed`` and ``reset_fab`` fail
+     - not run
+   * - the Gray pointer counts the dropped word as read
+     - all twelve pass
+     - fails in 9 of 9 runs without resets, ``ready`` high 5% to 50% of cycles (records out of order, ``build/rtl_review/commit_fault_glue.txt``)
+
+The last fault lets the write side reuse the slot of a dropped word. The pick issues a column
+command only while each egress FIFO shows more than two free slots, and no bench run reached a
+case where a count one too high let a record overwrite a waiting one. The review's FIFO bench,
+which is not part of the repository, drives the FIFO alone and finds it (``build/rtl_review``,
+built with the glue after the reset fix), and its sweep of 216 runs passes on this RTL.
+
+Checks run
+^^^^^^^^^^
+
+On commit 1a090aa (logs under ``build/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make bench``, twelve runs (``BENCH_OBJ=rtl_bench5``)
+     - pass, ``column_per_kcycle`` 500, ``ingress_per_kcycle`` 1,000, ``switch_gap_lo_cycles`` 19
+   * - ``make bench-bad`` (``build/rtl_bench_bad3``)
+     - pass, ``random``, ``directed`` and ``reset_fab`` fail on 93a17c7. With ``BAD_RTL=HEAD`` it fails, 0 of 3.
+   * - ``signoff run`` with ``--only lock,design,bench,coverage,mutants``, ``-j 4`` (``build/rtl_signoff/function3``)
+     - partial as asked, design, bench, coverage and mutants pass, lock not applicable in a worktree, ``switch_gap_lo_cycles`` 20
+   * - coverage
+     - 99.58% of lines (944 of 948), 98.30% of branches (404 of 411), the same seven points missed as before, none in the FIFOs or the reset control
+   * - mutants
+     - 28 of 30 over all modules, 20 of 20 in control logic, the same two survivors in the test-mode logic of the clock mux. A mutant of the new output register's data was drawn and caught.
+   * - latency and rate-switch runs (``BENCH_OBJ=rtl_targets3``)
+     - pass, 8.217 ns and 15.163 ns over the default seed's phases, 100 switches in 13,318 ``clk_lo`` cycles, worst gap 19 cycles, shortest ``clk_mc_out`` pulse 625 ps
+   * - ``+test=latency`` with seeds 1 to 20 (``build/rtl_area/latency_seeds.txt``)
+     - pass, worst 8.466 ns (seed 8) and 15.695 ns (seed 7), as before the change
+   * - ``make rtl-equiv`` against fcdf330, ``cdc_fifo`` and ``reset_control`` cut out (``build/rtl_equiv4``)
+     - pass, 17,732 of 17,732 points
+   * - ``scripts/rtl_equiv.sh`` on a copy with ``fab_wr_ready``'s AND made an OR and ``u_fifo_rd`` ``wr_valid`` without ``fab_closed`` (``build/rtl_equiv4_fault``)
+     - fails at exactly ``fab_wr_ready`` and ``u_fifo_rd.wr_valid``
+   * - ``make logic-timing AREA=rtl_area2`` (``build/rtl_area/logic_timing.log``)
+     - pass, no port meets an SRAM pin, ``clk_mc`` worst slack 274.5 ps
+   * - ``scripts/check_floorplan.tcl`` on ``make floorplan AREA=rtl_area2``
+     - pass, utilization 55.3% (55.252%)
+   * - review's FIFO sweep, 216 runs (``build/rtl_review/sweep_rtlarea_glue.log``)
+     - 0 fail
+   * - ``scripts/reset_xcheck.sh`` on the synthesized netlist of ``build/rtl_area2``, before scan (``build/rtl_xcheck3``)
+     - pass, 13 outputs known through power-on and each reset alone, ``fab_rd_ready`` up 5.640 ns after ``rst_fab_n`` and 17.640 ns after ``rst_mc_n``
+
+The request FIFOs' SRAM write address now comes from the Gray write pointer through 5 levels
+(423.7 ps, 496.3 ps of slack in ``clk_fab``) instead of from a port-register flop through 1
+level (95.8 ps). The egress FIFOs' read enables take one level more (7 levels, 339.6 ps at
+``u_fifo_iss``), for the compare of the read address with the synchronized write pointer.
+
 Not run and open
 ----------------
 
-- The floorplan check fails on the frozen outline at 56.1% (section Latency and size). The
-  outline, the check's tolerance or the cell area has to change before the flow can run on this
-  RTL, and that has not been decided.
+- The floorplan on the frozen outline reaches 55.3% (section Area on the frozen outline), 0.25%
+  under the 55.5% aimed at. Synthesis mapped the unchanged logic with 52 to 140 um2 more than in
+  r18 (0.35% to 0.95% of the core) across the RTL versions of this record, so a later RTL change
+  of any size can move the figure by as much.
 - No placement, clock tree or routing has run on the new RTL, so the setup and hold at the
   fabric ports after the tree are not known, nor how many hold buffers the flow puts in front of
   the port registers.
-- Gate-level simulation, the scan flush, the four-state reset simulation on a netlist and the
-  crossings check need the routed netlist and have not run on this RTL. The two new crossings are
+- Gate-level simulation, the scan flush, the four-state reset simulation on a scan netlist and
+  the crossings check need the routed netlist and have not run on this RTL. The two new crossings are
   listed but not yet checked.
 - The FIFO interior is checked only by the bench and the review's FIFO sweep. No proof covers the
-  port register or the skid entries.
+  port register, the skid register or the second read. A Gray read pointer that counts a dropped
+  word as read passes the block's bench and fails only the review's FIFO bench, which is not part
+  of the repository.
+- While the output and skid registers of an egress FIFO are full and ``ready`` is low, the SRAM
+  is read in every second ``clk_fab`` cycle.
 - A fabric reset pulse of 3 to 6 ns in ``func_lo``, under the four ``clk_lo`` cycles that the
   interface asks for, can still deliver old records (10 of 120 sweep runs).
 - The request ports' transfers are judged against release edges that the bench counts from the
