@@ -36,7 +36,7 @@ All clocks are asynchronous to each other. Both PLLs must run while a rate switc
 Ports
 -----
 
-Directions are seen from the block. All ports are sampled or driven on the rising edge of the clock named.
+Directions are seen from the block. All ports are sampled or driven on the rising edge of the clock named. Every ``fab_`` input ends on flops of the block and every ``fab_`` output is driven from flops, with no memory pin on the way in either direction.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ A request is transferred at a ``clk_fab`` edge where ``valid`` and ``ready`` are
 
 Each channel accepts one request per ``clk_fab`` cycle until its ingress FIFO (32 words) is full. A burst of 32 requests into an empty block is accepted back to back in both modes. The sustained rate is bounded by one FIFO read per ``clk_mc`` cycle (0.8 requests per ``clk_fab`` cycle in ``func_hi`` and 0.4 in ``func_lo``) and, below that, by the DRAM's column rate.
 
-``fab_rd_ready`` and ``fab_wr_ready`` are low while the fabric or the controller domain is in reset, and until the FIFO pointers of both sides agree after it.
+``fab_rd_ready`` and ``fab_wr_ready`` are low from the second ``clk_fab`` edge after ``rst_fab_n`` or ``rst_mc_n`` falls until both sides of the ingress FIFOs have left the reset and their pointers agree (see "Resets").
 
 Issue records and completions
 -----------------------------
@@ -525,7 +525,7 @@ Two QoS classes are served by age within each class. A low-class request that ha
 Latency and throughput
 ----------------------
 
-A request to an idle bank, with nothing else queued and no refresh due, reaches ``cmd_valid`` (its ``ACT``) within two ``clk_fab`` cycles plus eight ``clk_mc`` cycles after the ``clk_fab`` edge that transfers it, in both modes.
+A request to an idle bank, with nothing else queued and no refresh due, reaches ``cmd_valid`` (its ``ACT``) within two ``clk_fab`` cycles plus eight ``clk_mc`` cycles after the ``clk_fab`` edge that transfers it, in both modes. This includes the ``clk_fab`` cycle in which the request waits in the port register ahead of its FIFO.
 
 With row hits spread over the four bank groups in ``func_hi``, one column command issues every two ``clk_mc`` cycles.
 
@@ -553,7 +553,7 @@ Each domain has its own asynchronous active-low reset. The reset must be held lo
    * - ``rst_cfg_n``
      - Registers return to their reset values, except ``MODE.CURRENT``, which keeps the running mode unless ``rst_mc_n`` is asserted too. The controller keeps its shadow copies until the next ``APPLY`` or rate switch. ``cfg_ack`` stays low during the reset.
 
-No port accepts a transfer while the logic behind it is in reset. A transfer accepted between the fall of a reset pin and the fall of ``ready`` is discarded by the flush. An access in the first cycle after ``ready`` rises again is accepted.
+No port accepts a transfer while the logic behind it is in reset. ``ready`` falls at the second ``clk_fab`` edge after ``rst_fab_n`` or ``rst_mc_n`` falls, before any logic behind the ports enters the reset, and a transfer accepted up to that edge is discarded by the flush. After ``rst_fab_n`` rises, the controller side leaves the reset two ``clk_mc`` edges after the fabric side, which leaves it two ``clk_fab`` edges after the pin. After ``rst_mc_n`` rises, the controller reset ends eight ``clk_mc`` cycles after the release has crossed into ``clk_mc``. In both cases ``ready`` rises at the third ``clk_fab`` edge after the controller side's release at the earliest. An access in the first cycle after ``ready`` rises again is accepted.
 
 Pass-through
 ------------
