@@ -9,10 +9,11 @@ set_clock_uncertainty -setup 75 [get_clocks clk_lo]
 set_clock_uncertainty -hold 10 [get_clocks clk_lo]
 
 # controller clock
-# the mux has three clock gates and an OR3. The gate that the mode leaves off has its enable
-# held at 0, so only the selected input reaches the OR3 output where clk_mc is defined.
+# the mux has three clock gates joined by inverters and a NAND3 (u_or). The gate that the mode
+# leaves off has its enable held at 0, so only the selected input reaches the mux output where
+# clk_mc is defined.
 set mux_gates [get_cells -filter "ref_name =~ ICGx*" u_clk_mux.*]
-set mux_or [get_cells -filter "ref_name =~ OR3x*" u_clk_mux.*]
+set mux_or [get_cells u_clk_mux.u_or]
 foreach gate $mux_gates {
   set clock_source [get_fanin -flat -startpoints_only -to [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
   if { [get_name $clock_source] == $idle_source } {

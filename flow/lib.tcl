@@ -110,7 +110,7 @@ proc yerres::macro {unit master} {
 }
 
 # the clock root of a sink: walk back through buffers, inverters and clock gates.
-# the root is the first other driver (the mux OR3, a test mux, a port). Roots are kept by
+# the root is the first other driver (the mux output NAND3, a test mux, a port). Roots are kept by
 # net, because a clock net before the tree has thousands of sinks to search for its driver.
 proc yerres::clock_root {iterm} {
   variable roots

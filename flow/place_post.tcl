@@ -19,12 +19,12 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend mux_cells $inst
-  if { [regexp {^OR3x} [[$inst getMaster] getName]] } {
-    set mux_root "[yerres::plain [$inst getName]]/Y"
+  if { [yerres::plain [$inst getName]] == "u_clk_mux.u_or" } {
+    set mux_root "u_clk_mux.u_or/Y"
   }
 }
 if { $mux_root == "" } {
-  error "place: no OR3 cell in u_clk_mux"
+  error "place: no output cell u_or in u_clk_mux"
 }
 set sum_x 0.0
 set sum_y 0.0

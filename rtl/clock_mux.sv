@@ -35,6 +35,9 @@ module clock_mux (
   logic hi_gated;
   logic lo_gated;
   logic scan_gated;
+  logic hi_gated_inverted;
+  logic lo_gated_inverted;
+  logic scan_gated_inverted;
 
   // synchronizer clock roots
   clock_test_mux u_hi_root (
@@ -170,10 +173,29 @@ module clock_mux (
     .gated_clk(scan_gated)
   );
 
-  OR3x4_ASAP7_75t_R u_or (
+  // output stage
+  // the gated clocks are inverted and joined by a NAND3, an OR3 of the three in effect. The OR3's
+  // falling output passes three series PMOS and lags its rising output by about 44 ps at SS, which
+  // takes most of clk_hi's pulse budget. The inverter's and the NAND3's lags nearly cancel.
+  INVx3_ASAP7_75t_R u_hi_inverter (
     .A(hi_gated),
-    .B(lo_gated),
-    .C(scan_gated),
+    .Y(hi_gated_inverted)
+  );
+
+  INVx3_ASAP7_75t_R u_lo_inverter (
+    .A(lo_gated),
+    .Y(lo_gated_inverted)
+  );
+
+  INVx3_ASAP7_75t_R u_scan_inverter (
+    .A(scan_gated),
+    .Y(scan_gated_inverted)
+  );
+
+  NAND3x1_ASAP7_75t_R u_or (
+    .A(hi_gated_inverted),
+    .B(lo_gated_inverted),
+    .C(scan_gated_inverted),
     .Y(clk_mc)
   );
 

@@ -434,13 +434,13 @@ if { $stage == "placed" } {
   set mux_root ""
   set mux_inst ""
   foreach inst [$block getInsts] {
-    if { [regexp {^u_clk_mux[./]} [$inst getName]] && [regexp {^OR3x} [[$inst getMaster] getName]] } {
+    if { [regexp {^u_clk_mux[./]u_or$} [$inst getName]] } {
       set mux_inst $inst
       set mux_root "[$inst getName]/Y"
     }
   }
   if { $mux_inst == "" } {
-    fail "no OR3 cell of u_clk_mux"
+    fail "no output cell u_or of u_clk_mux"
   } else {
     set sum_x 0.0
     set sum_y 0.0
