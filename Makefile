@@ -255,6 +255,21 @@ logic-timing: synth
 rtl-equiv:
 	scripts/rtl_equiv.sh
 
+# the clock mux output stage against the frozen RTL, with the combinational cells' own functions
+.PHONY: mux-equiv mux-equiv-bad
+mux-equiv:
+	scripts/mux_equiv.sh
+
+# the same proof on a copy whose output NAND3 is a NOR3 must fail
+MUX_BAD ?= build/mux_equiv_bad
+mux-equiv-bad:
+	@rm -rf $(MUX_BAD) && mkdir -p $(MUX_BAD) && cp -r rtl design.json $(MUX_BAD)
+	@sed -i 's/NAND3x1_ASAP7_75t_R u_or/NOR3x1_ASAP7_75t_R u_or/' $(MUX_BAD)/rtl/clock_mux.sv
+	@if cmp -s rtl/clock_mux.sv $(MUX_BAD)/rtl/clock_mux.sv; then echo "mux-equiv-bad: FAIL the copy is not changed"; exit 1; fi
+	@if EQUIV_OUT=$(MUX_BAD)/equiv scripts/mux_equiv.sh fcdf330 $(MUX_BAD); then \
+		echo "mux-equiv-bad: FAIL the proof passed on the NOR3 copy"; exit 1; fi
+	@echo "mux-equiv-bad: PASS the proof fails on the NOR3 copy"
+
 # model, bench and sim
 include bench.mk
 include gate.mk
