@@ -65,7 +65,7 @@ The plan was reviewed twice before design work, from the requirements and the pl
    * - 11
      - Pin, root test mux, clock gate, OR and a second test mux, then a tree from the south edge to the north FIFOs: 445 to 555 ps of ``clk_mc`` insertion against 400.
      - high
-     - The mux is three clock gates and an OR3 with ``scan_clk`` as the third input, placed at the centre of the ``clk_mc`` sinks.
+     - The mux is three clock gates whose inverted outputs meet in a NAND3, with ``scan_clk`` as the third input, placed at the centre of the ``clk_mc`` sinks.
      - the floorplan check holds the mux within 10 um of the centre of its sinks (3.1 um at r10); the insertion delay is measured once the tree is built
    * - 12
      - At 54% with the controller logic confined to the middle and south, the south reaches 85 to 90% local utilization.

@@ -142,7 +142,7 @@ The interface document allows no ``clk_mc`` pulse shorter than 600 ps during a s
 
 The testbench's clock monitor measures every high and low pulse of ``clk_mc_out`` in every run, the ``rate_switch`` run included, on the RTL and on the routed netlist. Both run with zero delay. They check the handover logic of the mux: the two gates are never open together, a gate passes only whole pulses, and the output pauses at the flip. The pulses seen are exactly the half periods of the source clocks (625 ps of ``clk_hi`` and 1,250 ps of ``clk_lo``).
 
-Timing analysis of the routed design (``make check-clock-pulse``) gives the high and low pulses at the mux output, at ``clk_mc_out`` and at every ``clk_mc`` clock pin, in ``func_hi`` and ``func_lo`` at SS and FF. It adds the cell and wire delays, which in the mux's OR3 and in the tree are longer for the falling edge than for the rising one, so the low pulse is shorter than the source's. It sees only the steady modes, with one clock passing the mux and the other gate held closed by case analysis. The sign-off setup and hold checks time each gate's enable against its own clock in its own mode.
+Timing analysis of the routed design (``make check-clock-pulse``) gives the high and low pulses at the mux output, at ``clk_mc_out`` and at every ``clk_mc`` clock pin, in ``func_hi`` and ``func_lo`` at SS and FF. It adds the cell and wire delays, which in the tree are longer for the falling edge than for the rising one, so the low pulse at the clock pins is shorter than the source's. It sees only the steady modes, with one clock passing the mux and the other gate held closed by case analysis. The sign-off setup and hold checks time each gate's enable against its own clock in its own mode.
 
 Neither covers the moment of the handover with delays, a select synchronizer that goes metastable, the duty cycle and jitter of ``clk_hi`` and ``clk_lo``, which both take as exact square waves, the TT corner, or ``scan_clk`` in test mode. In ``func_hi`` the source clock leaves 25 ps for the distortion of the mux and the tree.
 
@@ -176,9 +176,9 @@ Clocks and modes
 
 ``clk_mc`` is created with ``-combinational`` on the mux output in both functional modes, with ``clk_hi`` or ``clk_lo`` as master, so that the tree builder sees one clock there in each mode. Every crossing keeps a bound (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``). Clock groups are used only for the two mux inputs.
 
-The glitch-free mux has three clock-gate cells and an OR3 of their outputs, so the path from a clock pin to the ``clk_mc`` tree is two cells. The ``clk_hi`` and ``clk_lo`` gates are each enabled by a two-stage synchronizer in their own clock that also waits for the other side's enable to fall. The third gate passes ``scan_clk`` when ``test_mode`` is 1, and both functional enables are then held low. The select synchronizers, ``clk_fab`` and ``clk_cfg`` have ordinary test muxes at their roots, outside the ``clk_mc`` path. The mux is placed at the centre of the ``clk_mc`` sinks. ``clk_mc_out`` is taken from the mux output.
+The glitch-free mux has three clock-gate cells, an inverter on each gate output and a NAND3 (``u_or``) of the three inverted outputs, which is their OR. The path from a clock pin to the ``clk_mc`` tree is three cells. An OR3 at the output would delay its falling edge about 45 ps more than its rising edge at SS, because its falling output follows the rise of its inner NOR3 through three series PMOS. In the inverter and NAND3 pair the lags of the two edges nearly cancel (run record Clock mux output stage). The ``clk_hi`` and ``clk_lo`` gates are each enabled by a two-stage synchronizer in their own clock that also waits for the other side's enable to fall. The third gate passes ``scan_clk`` when ``test_mode`` is 1, and both functional enables are then held low. The select synchronizers, ``clk_fab`` and ``clk_cfg`` have ordinary test muxes at their roots, outside the ``clk_mc`` path. The mux is placed at the centre of the ``clk_mc`` sinks. ``clk_mc_out`` is taken from the mux output.
 
-The ``clk_mc`` tree serves both functional modes, within 400 ps from the ``clk_hi`` or ``clk_lo`` pin and 80 ps of skew: about 110 ps for the pin route and the two mux cells, and 290 ps for the tree. ``clk_fab`` spans the north band and both pass-through columns, within 350 ps and 80 ps. SRAM clock pins hang on the register trees. Clock gates use the kit's ICG cells with the test enable on ``scan_en``, except the clock mux's three gates, whose test enable is tied low so that test mode alone decides which clock passes.
+The ``clk_mc`` tree serves both functional modes, within 400 ps from the ``clk_hi`` or ``clk_lo`` pin and 80 ps of skew: about 110 ps for the pin route and the three mux cells, and 290 ps for the tree. ``clk_fab`` spans the north band and both pass-through columns, within 350 ps and 80 ps. SRAM clock pins hang on the register trees. Clock gates use the kit's ICG cells with the test enable on ``scan_en``, except the clock mux's three gates, whose test enable is tied low so that test mode alone decides which clock passes.
 
 The trees are built from their roots only: the mux output, the ``clk_fab`` and ``clk_cfg`` test muxes, and the two test muxes of the mux's own synchronizers. The ``clk_hi`` and ``clk_lo`` pins drive the mux cells directly. Before the tree each clock gate is split into clones of at most 32 registers within 20 um, placed among them and driving them without buffers, so that a gate is a sink of the root tree like a register. Its registers are then one gate delay (about 35 ps) later than the ungated ones, and the gate's enable keeps almost the whole cycle. A gate with a subtree of its own would be clocked that subtree's delay before the registers that launch its enable, and the enables of the bank table's open-row registers, which come from the pick, lose that time in the gating check. Each SRAM clock pin joins the leaf net of the nearest register of its clock after the tree. Clock nets keep twice the minimum spacing on M4 to M7, where their long runs lie, and the default spacing on M2 and M3, where they drop to the register pins.
 

@@ -86,6 +86,12 @@ rising and falling delays match, and the tree either cells with matched edges or
 halfway, so that the lag of the first half cancels that of the second. The check gives the
 figures to judge such a change.
 
+The mux output stage has since become three inverters and a NAND3, whose edges lag by nearly
+the same amount (run record Clock mux output stage). In a trial on r18's routed database the low
+pulse in ``func_hi`` at SS became 622.0 ps at the mux output and 598.4 ps at the shortest clock
+pin. The item stays open until a routed run of that RTL is judged, and the tree's own lag of 5 to
+12 ps at SS is not addressed.
+
 Command window
 --------------
 
