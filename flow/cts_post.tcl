@@ -3,9 +3,12 @@ source flow/lib.tcl
 set block [yerres::block]
 
 # SRAM clock pins back onto the register tree
-# each pin joins the leaf net of the nearest flop whose clock comes, through tree buffers
-# only, from the driver that fed the pin before the tree. A leaf behind a clock gate would
-# stop the macro's clock with the gate, so such leaves are never taken.
+# each pin gets a tree buffer of its own beside the macro, fed from the net above the leaf of
+# the nearest flop whose clock comes, through tree buffers only, from the driver that fed the
+# pin before the tree. A leaf behind a clock gate would stop the macro's clock with the gate,
+# so such leaves are never taken. In r18 the pins hung on the leaves themselves, and their
+# 25 fF each made those leaves up to 34 ps later than the median register at the slow corner,
+# the latest sinks of clk_mc and the cause of longer hold chains at the SRAMs' data pins.
 proc yerres::leaf_root {net} {
   variable leaf_roots
   set start $net
@@ -40,9 +43,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set count 0
 foreach entry $::yerres_sram_clocks {
   lassign $entry name pin root
-  set iterm [[$block findInst $name] findITerm $pin]
+  set macro [$block findInst $name]
+  set iterm [$macro findITerm $pin]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
@@ -61,8 +67,24 @@ foreach entry $::yerres_sram_clocks {
   if { $best == "" } {
     error "cts: no flop leaf of $root near $name/$pin"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its nearest flop" $name $pin [$best getName] [yerres::um $best_distance]]
+  set leaf_buffer [[yerres::driver $best] getInst]
+  if { ![regexp {^BUF} [[$leaf_buffer getMaster] getName]] } {
+    error "cts: the leaf [$best getName] near $name/$pin is not driven by a tree buffer"
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$count"]
+  set net [odb::dbNet_create $block "clknet_sram_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$macro getBBox]
+  set x [expr { abs($pin_x - [$box xMin]) <= abs($pin_x - [$box xMax]) ? [$box xMin] - [yerres::dbu 2.0] : [$box xMax] + [yerres::dbu 2.0] }]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on clkbuf_sram_%d from %s, beside the leaf %s %.1f um from its nearest flop" \
+    $name $pin $count [$parent getName] [$best getName] [yerres::um $best_distance]]
+  incr count
 }
 
 # the tree before repair, for clock reports and repair trials
@@ -106,6 +128,111 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 source [yerres::env YERRES_SDC]
 estimate_parasitics -placement
+
+# gate clones against the registers of their tree
+# every clone hangs on the gate tree at one depth, so its registers arrive with its own load.
+# In r18 at the slow corner, clones of one to six registers on ICGx2 were 12 to 24 ps before
+# the median register of clk_mc, and three of 21 to 23 registers on ICGx5 were 15 ps after it.
+# A clone more than 6 ps off takes the ICG whose registers arrive nearest the median, as long
+# as their clock slew stays within the worst of all register clock pins.
+proc yerres::gate_sinks {gate} {
+  set sinks {}
+  set net [[$gate findITerm GCLK] getNet]
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && ([yerres::is_flop [$inst getMaster]] || [yerres::is_latch [$inst getMaster]]) } {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc yerres::sink_timing {sinks} {
+  set sum 0.0
+  set slew 0.0
+  foreach pin $sinks {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    set slew [expr { max($slew, [get_property $pin slew_max]) }]
+  }
+  return [list [expr { $sum / [llength $sinks] }] $slew]
+}
+
+set arrivals [dict create]
+set slew_limit 0.0
+foreach flop_clock $flop_clocks {
+  set pin [get_pins "[[$flop_clock getInst] getName]/CLK"]
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival == "" || $arrival == "INF" } {
+    continue
+  }
+  dict lappend arrivals [yerres::clock_root $flop_clock] $arrival
+  set slew_limit [expr { max($slew_limit, [get_property $pin slew_max]) }]
+}
+set medians [dict create]
+dict for {root values} $arrivals {
+  dict set medians $root [lindex [lsort -real $values] [expr { [llength $values] / 2 }]]
+}
+
+set gate_masters {}
+foreach size {1 2 3 5} {
+  foreach vt {SL L R} {
+    lappend gate_masters ICGx${size}_ASAP7_75t_$vt
+  }
+}
+lappend gate_masters ICGx8DC_ASAP7_75t_SL
+set trimmed 0
+set worst_before 0.0
+set worst_after 0.0
+foreach gate [$block getInsts] {
+  if { ![yerres::is_clock_gate [$gate getMaster]] } {
+    continue
+  }
+  set sinks [yerres::gate_sinks $gate]
+  set root [yerres::clock_root [$gate findITerm CLK]]
+  if { [llength $sinks] == 0 || ![dict exists $medians $root] } {
+    continue
+  }
+  set median [dict get $medians $root]
+  lassign [yerres::sink_timing $sinks] arrival slew
+  set offset [expr { $arrival - $median }]
+  set worst_before [expr { max($worst_before, abs($offset)) }]
+  if { abs($offset) <= 6.0 } {
+    set worst_after [expr { max($worst_after, abs($offset)) }]
+    continue
+  }
+  # the smallest master within 2 ps of the nearest arrival, the list being in order of area
+  set name [$gate getName]
+  set original [[$gate getMaster] getName]
+  set tried [list [list $original $offset]]
+  foreach master $gate_masters {
+    replace_cell $name $master
+    lassign [yerres::sink_timing $sinks] arrival slew
+    if { $slew <= $slew_limit } {
+      lappend tried [list $master [expr { $arrival - $median }]]
+    }
+  }
+  set nearest [tcl::mathfunc::min {*}[lmap entry $tried { expr { abs([lindex $entry 1]) } }]]
+  foreach entry [lrange $tried 1 end] {
+    if { abs([lindex $entry 1]) <= $nearest + 2.0 } {
+      break
+    }
+  }
+  if { abs($offset) <= $nearest + 2.0 } {
+    set entry [lindex $tried 0]
+  }
+  lassign $entry best best_offset
+  replace_cell $name $best
+  set worst_after [expr { max($worst_after, abs($best_offset)) }]
+  if { $best != $original } {
+    puts [format "cts: %s %s to %s, registers %+.1f ps to %+.1f ps from the median of %s" \
+      $name $original $best $offset $best_offset $root]
+    incr trimmed
+  }
+}
+puts [format "cts: %d clock gates trimmed, largest offset from the median register %.1f ps before and %.1f ps after" \
+  $trimmed $worst_before $worst_after]
 
 # setup and hold repair on the propagated tree
 # each repair step times the whole block again (about 7 s), and in r12 the worst path took 420
