@@ -69,7 +69,7 @@ place: pdn
 		$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc'
 
 cts: place
-	@$(STAGE) cts $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl" \
+	@$(STAGE) cts $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl flow/hold_probe.tcl" \
 		"$(RESULTS)/4_cts.odb" \
 		$(ORFS_BACKEND) do-4_1_cts do-4_cts
 

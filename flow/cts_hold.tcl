@@ -8,14 +8,18 @@
 # leaves room. Two rounds; the second tops up what the first left.
 namespace eval yerres {}
 
-set yerres::hold_modes {func_hi func_lo shift}
-set yerres::hold_margin_ps 20.0
-# a chain buffer's delay, measured on r13's tree database: 9.1 ps at the fast corner and
-# 20.7 ps at the slow one for BUFx2 (LVT) driving the next. With the fitted wire estimate
-# (r16) the slow figure is 28 to 31 ps, and r16's chains of 18 buffers into the write FIFO's
-# SRAM took 90 ps of setup more than the step allowed, so the setup step is 31 ps.
+# target slack of each mode above the SDC's hold uncertainty
+# the functional modes take the repair's margin. shift keeps 20 ps, since on r15's routed
+# design its inputs' hold slack on the estimate was up to 17.3 ps above the extracted one for
+# 99% of them (10.7 ps in func_hi), the clock roots reaching scan_clk over its port net.
+set yerres::hold_margins [dict create func_hi [yerres::env HOLD_SLACK_MARGIN] func_lo [yerres::env HOLD_SLACK_MARGIN] shift 20.0]
+set yerres::hold_modes [dict keys $yerres::hold_margins]
+# a chain buffer's delay: 11.1 ps at the fast corner on average over r18's chains with the
+# fitted wire estimate (9.1 ps on r13 with the platform's). With the fitted estimate the slow
+# figure is 28 to 31 ps, and r16's chains of 18 buffers into the write FIFO's SRAM took 90 ps
+# of setup more than the step allowed, so the setup step is 31 ps.
 set yerres::hold_cell BUFx2_ASAP7_75t_L
-set yerres::hold_step_ps 9.0
+set yerres::hold_step_ps 11.0
 set yerres::setup_step_ps 31.0
 set yerres::setup_keep_ps 50.0
 
@@ -33,7 +37,7 @@ proc yerres::hold_probe {round} {
   set command ""
   foreach job $jobs {
     lassign $job mode out log
-    append command "MODE=$mode HOLD_PROBE_DB=$db HOLD_PROBE_OUT=$out HOLD_PROBE_LIMIT=$yerres::hold_margin_ps \
+    append command "MODE=$mode HOLD_PROBE_DB=$db HOLD_PROBE_OUT=$out HOLD_PROBE_LIMIT=[dict get $yerres::hold_margins $mode] \
       $::env(OPENROAD_EXE) -no_init -no_splash -exit flow/hold_probe.tcl > $log 2>&1 & "
   }
   append command "wait"
@@ -50,18 +54,20 @@ proc yerres::hold_probe {round} {
     if { ![regexp {hold_probe: \S+, (\d+) pins checked, (\d+) under} $text -> checked under] } {
       error "cts_hold: the $mode probe did not finish (see $log)"
     }
-    puts "cts_hold: round $round, $mode: $checked pins, $under under $yerres::hold_margin_ps ps"
-    lappend outs $out
+    puts "cts_hold: round $round, $mode: $checked pins, $under under [dict get $yerres::hold_margins $mode] ps"
+    lappend outs $mode $out
   }
   set worst [yerres::hold_read $outs]
   file delete -force $db
   return $worst
 }
 
-# pin, hold and setup slack a line; names keep their backslashes, so no list parsing
+# pin, hold and setup slack a line; names keep their backslashes, so no list parsing.
+# Each pin keeps the largest delay that a mode asks for, and its least hold and setup slack.
 proc yerres::hold_read {outs} {
   set worst [dict create]
-  foreach out $outs {
+  foreach {mode out} $outs {
+    set margin [dict get $yerres::hold_margins $mode]
     set stream [open $out]
     foreach line [split [read $stream] "\n"] {
       if { [string trim $line] == "" } {
@@ -73,13 +79,15 @@ proc yerres::hold_read {outs} {
       }
       set pin [lindex $fields 0]
       set hold [lindex $fields 1]
+      set need [expr { $margin - $hold }]
       set setup [lindex $fields 2]
       if { [dict exists $worst $pin] } {
-        set old [dict get $worst $pin]
-        set hold [expr { min($hold, [lindex $old 0]) }]
-        set setup [expr { min($setup, [lindex $old 1]) }]
+        lassign [dict get $worst $pin] old_need old_hold old_setup
+        set need [expr { max($need, $old_need) }]
+        set hold [expr { min($hold, $old_hold) }]
+        set setup [expr { min($setup, $old_setup) }]
       }
-      dict set worst $pin [list $hold $setup]
+      dict set worst $pin [list $need $hold $setup]
     }
     close $stream
   }
@@ -92,8 +100,7 @@ proc yerres::hold_chains {round worst} {
   set pins 0
   set short 0
   dict for {pin slacks} $worst {
-    lassign $slacks hold setup
-    set need [expr { $yerres::hold_margin_ps - $hold }]
+    lassign $slacks need hold setup
     set count [expr { int(ceil($need / $yerres::hold_step_ps)) }]
     set room [expr { int(floor(($setup - $yerres::setup_keep_ps) / $yerres::setup_step_ps)) }]
     if { $room < $count } {
@@ -143,8 +150,8 @@ for { set round 1 } { $round <= 2 } { incr round } {
 set worst [yerres::hold_probe final]
 set misses 0
 dict for {pin slacks} $worst {
-  if { [lindex $slacks 0] < 0 } {
+  if { [lindex $slacks 1] < 0 } {
     incr misses
   }
 }
-puts "cts_hold: after the chains, [dict size $worst] pins under $yerres::hold_margin_ps ps in some mode, $misses of them under 0"
+puts "cts_hold: after the chains, [dict size $worst] pins under their mode's target in some mode, $misses of them under 0"
