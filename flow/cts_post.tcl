@@ -233,6 +233,8 @@ foreach gate [$block getInsts] {
 }
 puts [format "cts: %d clock gates trimmed, largest offset from the median register %.1f ps before and %.1f ps after" \
   $trimmed $worst_before $worst_after]
+# the swapped gates leave the estimate stale, and repair would stop on it (EST-0104)
+estimate_parasitics -placement
 
 # setup and hold repair on the propagated tree
 # each repair step times the whole block again (about 7 s), and in r12 the worst path took 420
