@@ -183,10 +183,12 @@ stage-timing:
 	done; wait; cat $(foreach mode,$(MODES),$(REPORTS)/$(TIMING_STAGE)_$(mode).summary)
 
 # hold buffers and chain buffers of the tree stage by cause, from the tree before repair and the
-# database after it (runs/hold_cells.rst). HOLD_MARGIN is the margin that the run repaired to.
+# database after it (runs/hold_cells.rst). HOLD_MARGIN is the margin that the run repaired to
+# and HOLD_SHIFT_MARGIN the target of its chains in shift.
 HOLD_TREE_DB ?= $(RESULTS)/4_1_cts_tree.odb
 HOLD_DB ?= $(RESULTS)/4_cts.odb
 HOLD_MARGIN ?=
+HOLD_SHIFT_MARGIN ?=
 # the SDC's hold uncertainty, the same for every clock
 HOLD_UNCERTAINTY := 10
 HOLD_REPORT := $(REPORTS)/hold_causes
@@ -194,7 +196,7 @@ HOLD_CANDIDATES := $(foreach cell,BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67,$(foreac
 HOLD_RUN = $(RUN)=scripts/hold_causes.tcl NUM_CORES=2 > /dev/null
 .PHONY: hold-causes
 hold-causes:
-	@test -n "$(HOLD_MARGIN)" || { echo "hold-causes: give HOLD_MARGIN, the margin that the run repaired to"; exit 1; }
+	@test -n "$(HOLD_MARGIN)" -a -n "$(HOLD_SHIFT_MARGIN)" || { echo "hold-causes: give HOLD_MARGIN and HOLD_SHIFT_MARGIN, the run's targets"; exit 1; }
 	@mkdir -p $(HOLD_REPORT)
 	@for mode in flow func_lo shift; do \
 		HOLD_STEP=endpoints MODE=$$mode HOLD_DB=$(HOLD_TREE_DB) HOLD_SPEF=placement HOLD_DETAIL_PS=60 \
@@ -202,7 +204,7 @@ hold-causes:
 	@HOLD_STEP=cells HOLD_DB=$(HOLD_DB) HOLD_OUT=$(HOLD_REPORT)/cells.txt $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_causes_cells
 	@HOLD_STEP=delays MODE=flow HOLD_DB=$(HOLD_DB) HOLD_SPEF=placement HOLD_CANDIDATES="$(HOLD_CANDIDATES)" \
 		HOLD_OUT=$(HOLD_REPORT)/delays.txt $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_causes_delays
-	@$(PYTHON_EXE) scripts/hold_causes.py causes --margin $(HOLD_MARGIN) --uncertainty $(HOLD_UNCERTAINTY) \
+	@$(PYTHON_EXE) scripts/hold_causes.py causes --margin $(HOLD_MARGIN) --mode-margin shift=$(HOLD_SHIFT_MARGIN) --uncertainty $(HOLD_UNCERTAINTY) \
 		--cells $(HOLD_REPORT)/cells.txt --delays $(HOLD_REPORT)/delays.txt \
 		$(HOLD_REPORT)/endpoints_flow.txt $(HOLD_REPORT)/endpoints_func_lo.txt $(HOLD_REPORT)/endpoints_shift.txt | tee $(HOLD_REPORT)/summary.txt
 

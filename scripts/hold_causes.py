@@ -41,10 +41,15 @@ def number(text, path, fields):
         fail(f"unparsed line in {path}: {' '.join(fields)}")
 
 
-def read_endpoints(paths):
+def read_endpoints(paths, margin=0.0, mode_margins=None):
+    """Each input's record from the mode that asks the most delay of it."""
     worst = {}
     for path in paths:
         mode = os.path.basename(path).rsplit(".", 1)[0]
+        target = margin
+        for name, value in (mode_margins or {}).items():
+            if mode.endswith(name):
+                target = value
         for fields in read_lines(path):
             if len(fields) == 2:
                 record = {"slack": number(fields[1], path, fields), "detail": False}
@@ -62,8 +67,9 @@ def read_endpoints(paths):
             else:
                 fail(f"unparsed line in {path}: {' '.join(fields)}")
             record["mode"] = mode
+            record["target"] = target
             pin = fields[0]
-            if pin not in worst or record["slack"] < worst[pin]["slack"]:
+            if pin not in worst or target - record["slack"] > worst[pin]["target"] - worst[pin]["slack"]:
                 worst[pin] = record
     return worst
 
@@ -94,9 +100,9 @@ def read_delays(path):
     return delays
 
 
-def split(pin, record, margin, uncertainty):
+def split(pin, record, uncertainty):
     """Delay that the input needed before repair, split into parts (ps)."""
-    need = margin - record["slack"]
+    need = record["target"] - record["slack"]
     if need <= 0:
         return {"above": 1.0}, None
     below = max(0.0, -record["slack"])
@@ -126,8 +132,20 @@ def split(pin, record, margin, uncertainty):
     return parts, skew
 
 
+def mode_margins(texts):
+    margins = {}
+    for text in texts:
+        name, _, value = text.partition("=")
+        try:
+            margins[name] = float(value)
+        except ValueError:
+            fail(f"unparsed mode margin {text}, give MODE=PS")
+    return margins
+
+
 def causes(args):
-    endpoints = read_endpoints(args.endpoints)
+    margins = mode_margins(args.mode_margin)
+    endpoints = read_endpoints(args.endpoints, args.margin, margins)
     cells = read_cells(args.cells)
     delays = read_delays(args.delays)
 
@@ -150,7 +168,7 @@ def causes(args):
     skews = {}
     for pin, entry in served.items():
         record = endpoints[pin]
-        parts, skew = split(pin, record, args.margin, args.uncertainty)
+        parts, skew = split(pin, record, args.uncertainty)
         whole = sum(parts.values())
         for key, part in parts.items():
             if part <= 0:
@@ -163,8 +181,9 @@ def causes(args):
 
     repair = sum(entry["repair"] for entry in served.values())
     chain = sum(entry["chain"] for entry in served.values())
+    others = "".join(f", {name} {value:g} ps" for name, value in margins.items())
     print(f"hold_causes: {len(cells)} hold cells ({repair:.0f} by repair, {chain:.0f} in chains) in front of {len(served)} inputs, "
-          f"target {args.margin:g} ps above the SDC, SDC hold uncertainty {args.uncertainty:g} ps")
+          f"target {args.margin:g} ps above the SDC{others}, SDC hold uncertainty {args.uncertainty:g} ps")
     print(f"{'cause':<60} {'pins':>6} {'repair':>7} {'chains':>7} {'all':>7}")
     for key, label in CAUSES:
         row = totals[key]
@@ -172,7 +191,8 @@ def causes(args):
 
     # candidate hold cells: the inputs' delay need before repair, met by each cell alone
     current = delays["current"]
-    needs = [args.margin - endpoints[pin]["slack"] for pin in served if endpoints[pin]["slack"] < args.margin]
+    needs = [endpoints[pin]["target"] - endpoints[pin]["slack"] for pin in served
+             if endpoints[pin]["slack"] < endpoints[pin]["target"]]
     print(f"hold_causes: cells in place, {current['count']:.0f} sampled: {current['fast']:.1f} ps fast, "
           f"{current['slow']:.1f} ps slow; {len(needs)} inputs needed {sum(needs):.0f} ps before repair")
     print(f"{'cell':<22} {'fast ps':>8} {'slow ps':>8} {'slow/fast':>9} {'area um2':>9} {'cells':>7} {'area um2':>9}")
@@ -204,7 +224,7 @@ def causes(args):
     def predicted(target, keep_skew):
         count = 0
         for pin, record in endpoints.items():
-            slack = record["slack"]
+            slack = record["slack"] - (record["target"] - args.margin)
             if record["detail"]:
                 skew = record["required"] - record["hold"] - args.uncertainty - record["launch"]
                 if skew > 0 and not keep_skew(record):
@@ -217,7 +237,8 @@ def causes(args):
         return True
 
     print(f"hold_causes: cells predicted at {step:.1f} ps a cell, with the inputs' slack before repair")
-    rows = [(f"target {target:g} ps above the SDC", predicted(target, every)) for target in (args.margin, 15, 10, 5, 0)]
+    targets = sorted({args.margin, 20.0, 15.0, 10.0, 5.0, 0.0}, reverse=True)
+    rows = [(f"repair target {target:g} ps above the SDC", predicted(target, every)) for target in targets]
     rows.append(("no skew across leaves and gates on scan paths", predicted(
         args.margin, lambda record: not (record["class"] == "scan" and record["relation"] in ("leaf", "gate")))))
     rows.append(("no skew at SRAM inputs", predicted(args.margin, lambda record: record["class"] != "sram")))
@@ -260,6 +281,7 @@ def main():
     by_cause = commands.add_parser("causes", help="hold cells by cause")
     by_cause.add_argument("--margin", type=float, required=True, help="hold target of the repair, ps above the SDC")
     by_cause.add_argument("--uncertainty", type=float, required=True, help="hold uncertainty of the SDC, ps")
+    by_cause.add_argument("--mode-margin", action="append", default=[], help="MODE=PS, a mode's own target")
     by_cause.add_argument("--cells", required=True)
     by_cause.add_argument("--delays", required=True)
     by_cause.add_argument("endpoints", nargs="+")

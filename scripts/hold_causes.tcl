@@ -58,7 +58,7 @@ proc data_inputs {} {
   set found {}
   foreach inst [[yerres::block] getInsts] {
     set master [$inst getMaster]
-    if { ![yerres::is_flop $master] && ![yerres::is_latch $master] && ![$master isBlock] } {
+    if { ![yerres::is_flop $master] && ![yerres::is_latch $master] && ![yerres::is_clock_gate $master] && ![$master isBlock] } {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -137,7 +137,8 @@ proc endpoint_class {iterm} {
   return data
 }
 
-# hold slack of every data input in one mode, with the worst path's clocks under HOLD_DETAIL_PS
+# hold slack of every data input and clock gate enable in one mode, with the worst path's clocks
+# under HOLD_DETAIL_PS
 if { $step == "endpoints" } {
   timed_setup
   set limit [yerres::env HOLD_DETAIL_PS]
@@ -235,7 +236,7 @@ proc reached {net depth} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if { [yerres::is_flop $master] || [yerres::is_latch $master] || [$master isBlock] } {
+        if { [yerres::is_flop $master] || [yerres::is_latch $master] || [yerres::is_clock_gate $master] || [$master isBlock] } {
           if { [[$iterm getMTerm] getName] ni {CLK wclk rclk} } {
             lappend found "[yerres::plain [$inst getName]]/[[$iterm getMTerm] getName]"
           }
