@@ -1,9 +1,10 @@
 # hold probe of one sign-off mode, run in a session of its own by cts_hold.tcl
 # It reads the database that cts_hold.tcl wrote, times it in the mode named by MODE with the
 # propagated tree on placement parasitics, and writes for every data input of a register,
-# latch or SRAM that misses hold (fast corner) or has less than HOLD_PROBE_LIMIT ps: the
-# pin, its hold slack and its setup slack, both in ps. A mode's SDC cannot be swapped inside
-# one session, hence a session a mode.
+# latch, clock gate or SRAM that misses hold (fast corner) or has less than HOLD_PROBE_LIMIT
+# ps: the pin, its hold slack and its setup slack, both in ps. A mode's SDC cannot be swapped
+# inside one session, hence a session a mode. Clock gates are in since trial hold_t1, where the tree's
+# repair to 10 ps left the pass-through gates' enables from pt_in_valid at -9.4 ps in shift.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib.tcl
@@ -23,7 +24,7 @@ set count 0
 set checked 0
 foreach inst [[yerres::block] getInsts] {
   set master [$inst getMaster]
-  if { ![yerres::is_flop $master] && ![yerres::is_latch $master] && ![$master isBlock] } {
+  if { ![yerres::is_flop $master] && ![yerres::is_latch $master] && ![yerres::is_clock_gate $master] && ![$master isBlock] } {
     continue
   }
   foreach iterm [$inst getITerms] {
