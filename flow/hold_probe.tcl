@@ -3,8 +3,9 @@
 # propagated tree on placement parasitics, and writes for every data input of a register,
 # latch, clock gate or SRAM that misses hold (fast corner) or has less than HOLD_PROBE_LIMIT
 # ps: the pin, its hold slack and its setup slack, both in ps. A mode's SDC cannot be swapped
-# inside one session, hence a session a mode. Clock gates are in since trial hold_t1, where the tree's
-# repair to 10 ps left the pass-through gates' enables from pt_in_valid at -9.4 ps in shift.
+# inside one session, hence a session a mode. Clock gates are in since the trial hold_t1, where
+# the tree's repair to 10 ps left the pass-through gates' enables from pt_in_valid at -9.4 ps
+# in shift.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib.tcl
