@@ -199,10 +199,10 @@ hold-causes:
 	@test -n "$(HOLD_MARGIN)" -a -n "$(HOLD_SHIFT_MARGIN)" || { echo "hold-causes: give HOLD_MARGIN and HOLD_SHIFT_MARGIN, the run's targets"; exit 1; }
 	@mkdir -p $(HOLD_REPORT)
 	@for mode in flow func_lo shift; do \
-		HOLD_STEP=endpoints MODE=$$mode HOLD_DB=$(HOLD_TREE_DB) HOLD_SPEF=placement HOLD_DETAIL_PS=60 \
+		HOLD_STEP=endpoints MODE=$$mode HOLD_CAUSES_DB=$(HOLD_TREE_DB) HOLD_SPEF=placement HOLD_DETAIL_PS=60 \
 		HOLD_OUT=$(HOLD_REPORT)/endpoints_$$mode.txt $(HOLD_RUN) CORNERS=fast RUN_LOG_NAME_STEM=hold_causes_$$mode || exit 1; done
-	@HOLD_STEP=cells HOLD_DB=$(HOLD_DB) HOLD_OUT=$(HOLD_REPORT)/cells.txt $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_causes_cells
-	@HOLD_STEP=delays MODE=flow HOLD_DB=$(HOLD_DB) HOLD_SPEF=placement HOLD_CANDIDATES="$(HOLD_CANDIDATES)" \
+	@HOLD_STEP=cells HOLD_CAUSES_DB=$(HOLD_DB) HOLD_OUT=$(HOLD_REPORT)/cells.txt $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_causes_cells
+	@HOLD_STEP=delays MODE=flow HOLD_CAUSES_DB=$(HOLD_DB) HOLD_SPEF=placement HOLD_CANDIDATES="$(HOLD_CANDIDATES)" \
 		HOLD_OUT=$(HOLD_REPORT)/delays.txt $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_causes_delays
 	@$(PYTHON_EXE) scripts/hold_causes.py causes --margin $(HOLD_MARGIN) --mode-margin shift=$(HOLD_SHIFT_MARGIN) --uncertainty $(HOLD_UNCERTAINTY) \
 		--cells $(HOLD_REPORT)/cells.txt --delays $(HOLD_REPORT)/delays.txt \

@@ -181,6 +181,10 @@ def causes(args):
 
     repair = sum(entry["repair"] for entry in served.values())
     chain = sum(entry["chain"] for entry in served.values())
+    above = totals["above"]["repair"] + totals["above"]["chain"]
+    if above > 0.5 * len(cells):
+        fail(f"{above:.0f} of {len(cells)} hold cells serve inputs that met their target before repair, "
+             f"so the endpoint records do not come from the tree before repair")
     others = "".join(f", {name} {value:g} ps" for name, value in margins.items())
     print(f"hold_causes: {len(cells)} hold cells ({repair:.0f} by repair, {chain:.0f} in chains) in front of {len(served)} inputs, "
           f"target {args.margin:g} ps above the SDC{others}, SDC hold uncertainty {args.uncertainty:g} ps")

@@ -11,7 +11,7 @@ proc fail {text} {
   exit 1
 }
 
-read_db [yerres::env HOLD_DB]
+read_db [yerres::env HOLD_CAUSES_DB]
 set block [yerres::block]
 
 proc ps {seconds} {
@@ -205,7 +205,7 @@ if { $step == "endpoints" } {
   }
   close $stream
   if { $checked == 0 } {
-    fail "no data inputs in [yerres::env HOLD_DB]"
+    fail "no data inputs in [yerres::env HOLD_CAUSES_DB]"
   }
   puts "hold_causes: endpoints [yerres::env MODE] [yerres::env HOLD_SPEF], $checked pins, $untimed untimed, $detailed under $limit ps"
   exit 0
@@ -285,7 +285,7 @@ if { $step == "cells" } {
   }
   close $stream
   if { $cells == 0 } {
-    fail "no hold cells in [yerres::env HOLD_DB]"
+    fail "no hold cells in [yerres::env HOLD_CAUSES_DB]"
   }
   puts "hold_causes: cells, $cells hold cells, $lost reach no register, SRAM input or port"
   exit 0
@@ -304,7 +304,7 @@ if { $step == "delays" } {
     }
   }
   if { [llength $sample] == 0 } {
-    fail "no hold cells to sample in [yerres::env HOLD_DB]"
+    fail "no hold cells to sample in [yerres::env HOLD_CAUSES_DB]"
   }
   set stream [open $out_file w]
   foreach master_name [list current {*}$candidates] {
