@@ -11,12 +11,13 @@ export YERRES_SDC = constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none -buf_list BUFx12_ASAP7_75t_SL
 
-# hold margin of the repair after the tree, on top of the SDC's 10 ps hold uncertainty
-# On r15's routed design the fitted estimate read the hold slack of 99% of the inputs under
-# 60 ps within 10.7 ps above the extraction at the fast corner (99.9% within 14.9 ps), and
-# r18's legalization after the repair left no input more than 5 ps under its target. The rest
-# is left to the repair on the routed design (eco.tcl). This overrides the 20 ps of config.mk,
-# which the stages before the tree read without repairing hold.
+# hold margin of the repair and the chains after the tree, on top of the SDC's 10 ps hold
+# uncertainty. On r15's and r18's routed designs the fitted estimate read the hold slack of
+# 99% of the inputs under 60 ps within 10.7 and 9.1 ps above the extraction at the fast corner
+# (99.9% within 14.9 and 12.5 ps), and r18's legalization after the repair left no input more
+# than 5 ps under its target. The rest is left to the repair on the routed design (eco.tcl).
+# This overrides the 20 ps of config.mk, which the stages before the tree read without
+# repairing hold.
 export HOLD_SLACK_MARGIN = 10
 
 # global route

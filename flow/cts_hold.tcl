@@ -9,10 +9,11 @@
 namespace eval yerres {}
 
 # target slack of each mode above the SDC's hold uncertainty
-# the functional modes take the repair's margin. shift keeps 20 ps, since on r15's routed
-# design its inputs' hold slack on the estimate was up to 17.3 ps above the extracted one for
-# 99% of them (10.7 ps in func_hi), the clock roots reaching scan_clk over its port net.
-set yerres::hold_margins [dict create func_hi [yerres::env HOLD_SLACK_MARGIN] func_lo [yerres::env HOLD_SLACK_MARGIN] shift 20.0]
+# every mode takes the repair's margin. On r18's routed design the estimate read the hold
+# slack of 99% of the inputs under 60 ps in shift within 6.6 ps above the extraction (9.1 ps
+# in the flow's SDC). r15, whose clock inputs had no port buffer yet, had 17.3 ps in shift.
+set margin [yerres::env HOLD_SLACK_MARGIN]
+set yerres::hold_margins [dict create func_hi $margin func_lo $margin shift $margin]
 set yerres::hold_modes [dict keys $yerres::hold_margins]
 # a chain buffer's delay: 11.1 ps at the fast corner on average over r18's chains with the
 # fitted wire estimate, 9.2 ps inside long chains, which the second round tops up (9.1 ps on
