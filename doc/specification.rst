@@ -172,7 +172,7 @@ The glitch-free mux has three clock-gate cells and an OR3 of their outputs, so t
 
 The ``clk_mc`` tree serves both functional modes, within 400 ps from the ``clk_hi`` or ``clk_lo`` pin and 80 ps of skew: about 110 ps for the pin route and the two mux cells, and 290 ps for the tree. ``clk_fab`` spans the north band and both pass-through columns, within 350 ps and 80 ps. SRAM clock pins hang on the register trees. Clock gates use the kit's ICG cells with the test enable on ``scan_en``, except the clock mux's three gates, whose test enable is tied low so that test mode alone decides which clock passes.
 
-The trees are built from their roots only: the mux output, the ``clk_fab`` and ``clk_cfg`` test muxes, and the two test muxes of the mux's own synchronizers. The ``clk_hi`` and ``clk_lo`` pins drive the mux cells directly. Before the tree each clock gate is split into clones of at most 32 registers within 20 um, placed among them and driving them without buffers, so that a gate is a sink of the root tree like a register. Its registers are then one gate delay (about 35 ps) later than the ungated ones, and the gate's enable keeps almost the whole cycle. A gate with a subtree of its own would be clocked that subtree's delay before the registers that launch its enable, and the enables of the bank table's open-row registers, which come from the pick, lose that time in the gating check. Each SRAM clock pin joins the leaf net of the nearest register of its clock after the tree. Clock nets keep twice the minimum spacing on M4 to M7, where their long runs lie, and the default spacing on M2 and M3, where they drop to the register pins.
+The trees are built from their roots only: the mux output, the ``clk_fab`` and ``clk_cfg`` test muxes, and the two test muxes of the mux's own synchronizers. The ``clk_hi`` and ``clk_lo`` pins drive the mux cells directly. Before the tree each clock gate is split into clones of at most 32 registers within 20 um, placed among them and driving them without buffers, so that a gate is a sink of the root tree like a register. Its registers are then one gate delay (about 35 ps) after its clock pin, which the tree builder places that much before the ungated registers, and the gate's enable keeps almost the whole cycle. A gate with a subtree of its own would be clocked that subtree's delay before the registers that launch its enable, and the enables of the bank table's open-row registers, which come from the pick, lose that time in the gating check. After the tree each SRAM clock pin gets a tree buffer of its own, fed from the net above the leaf of the nearest register of its clock, so that the macro is clocked with its registers and its 25 fF load stays off their leaf. A clone whose registers arrive more than 6 ps from the median register of its tree then takes the ICG size and threshold voltage that brings them nearest that median. Clock nets keep twice the minimum spacing on M4 to M7, where their long runs lie, and the default spacing on M2 and M3, where they drop to the register pins.
 
 Sizes
 -----

@@ -220,6 +220,17 @@ with the real ports and macros while the RTL was written.
      - after the tree: 65.8% utilization
      - 68,623 after the tree
      - r17_pick_depth.rst
+   * - hold_t3
+     - r18's placement; SRAM clock pins on tree buffers of their own, gate clones trimmed to the median register, hold margin 10 ps after the tree in every mode, chains at clock gate enables (hold_t1 and hold_t2 on the way)
+     - global route, not routed
+     - -19.7, -464 after the tree (fitted estimate)
+     - +21.1 after the tree
+     - +8.5 functional, +9.5 in ``shift`` after the tree
+     - 0 (global route, 10 rounds)
+     -
+     - after the tree: 63.3% utilization
+     - 63,578 after the tree
+     - hold_cells.rst
 
 ``runs/route.png`` is the routed r15 and ``runs/place.png`` its placement, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,

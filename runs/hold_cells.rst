@@ -1,0 +1,446 @@
+hold_t1 to hold_t3: hold cells and clock skew after the tree
+==============================================================
+
+The tree stage of r18 added 8,688 hold cells to its placement: 5,575 buffers from the repair
+after the tree, which aims at 20 ps above the SDC's 10 ps hold uncertainty in the flow's SDC,
+and 3,113 chain buffers from ``flow/cts_hold.tcl``, which times every mode in a session of its
+own. With the tree and the setup repair the block went from 58% to 65.8% utilization, against
+the floorplan check's 62%. The ``clk_mc`` tree had 73.8 ps of skew and 403.4 ps of insertion
+at the slow corner in ``func_hi`` on the estimate, and 414.9 ps of insertion in ``func_lo``,
+over the specification's 400 ps. This record measures where the cells come from on r18's own
+databases and tries the fixes at the tree stage on copies of r18's placement (``build/hold_t1``
+to ``build/hold_t3``, stamped from ``build/flow`` with ``ORFS=true``, so that only the tree and
+global routing ran; every ``3_place.odb`` is r18's byte for byte).
+
+Causes
+------
+
+``scripts/hold_causes.tcl`` times r18's tree before repair (``4_1_cts_tree.odb``) at the fast
+corner on the fitted estimate, in the flow's SDC, in ``func_lo`` and in ``shift`` as the tree
+stage's probe times it. For every data input of a register, latch, clock gate or SRAM it
+records the hold slack and, below 60 ps, the worst path's start, the clock relation of launch
+and capture (same leaf, another leaf, a gate branch, another root, a port) and both clock
+arrivals. It then follows each hold cell of ``4_cts.odb`` to the inputs that it serves.
+``scripts/hold_causes.py`` splits the delay that each input needed before repair into the part
+above the SDC's target (the flow's margin), the part that positive skew explains and the rest,
+and shares the input's cells out in proportion. Each input counts in the mode that asks the
+most delay of it. The last column is a model that takes one cell of the mean delay in place
+(14.6 ps at the fast corner) for every 14.6 ps that an input misses: it predicts 7,681 cells
+for r18, against the 8,688 in place, and the column gives the cells that it saves when one
+cause alone is taken away.
+
+.. code-block:: text
+
+   make hold-causes AREA=hold_r18 HOLD_TREE_DB=build/flow/results/asap7/yerres_sched/base/4_1_cts_tree.odb \
+        HOLD_DB=build/flow/results/asap7/yerres_sched/base/4_cts.odb HOLD_MARGIN=20 HOLD_SHIFT_MARGIN=20
+   hold_causes: 8688 hold cells (5575 by repair, 3113 in chains) in front of 5415 inputs, target 20 ps above the SDC, shift 20 ps
+   (a) flow margin above the SDC's hold target                    5338    5038    1384    6422
+   (e) SRAM clock pins later than their launching registers        110     121     756     877
+   hold_causes: skew scan gate: 1731 inputs, median 9.2 ps, 90% 18.6 ps, largest 33.5 ps
+   hold_causes: skew sram port: 96 inputs, median 75.0 ps, 90% 100.4 ps, largest 100.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - inputs
+     - cells attributed (repair, chains)
+     - cells the model saves with the cause alone taken away
+     - how measured
+   * - (a) the flow's 20 ps margin above the SDC's target
+     - 5,338
+     - 6,422 (5,038, 1,384)
+     - 5,900 (7,681 to 1,781 at 0 ps)
+     - part of each input's need that lies above 0 ps of slack, all of it where the input met
+       the SDC before repair
+   * - (b) scan paths across tree leaves and gate branches
+     - 143
+     - 61 (24, 38)
+     - 1,777
+     - positive skew of scan inputs whose launch and capture registers hang on different leaves
+       or gate clones (3,067 of the inputs with cells, median skew 9.2 ps across gates and
+       4.2 ps across leaves)
+   * - (c) skew between neighbouring registers
+     - 1
+     - 0
+     - not modelled
+     - positive skew of data inputs on one root
+   * - (c) skew against port budgets and between roots
+     - 405
+     - 793 (274, 520)
+     - 1,482
+     - ports count from the register nearest the mean arrival, and capture registers arrive
+       later (median 35.9 ps over 520 inputs, with the early and late derates)
+   * - (d) ``BUFx2`` as the only hold cell
+     - 5,338
+     - the same needs take 7,783 ``BUFx2_R`` cells (567.4 um2)
+     - 605 cells and 149 um2 with ``HB1xp67_R``, or 1,876 cells and 35.7 um2 more with
+       ``HB4xp67_R``
+     - delay of every 20th hold cell in place and with each candidate swapped in
+   * - (e) SRAM clock pins on the register leaves
+     - 110
+     - 877 (121, 756)
+     - 638
+     - positive skew at SRAM inputs: the SRAM clock against the launching register or the
+       port's reference register (median 75.0 ps over the 96 inputs from ports, in ``shift``)
+   * - (f) SRAM data pins, 50 ps hold
+     - 93
+     - 364 (48, 316)
+     - not modelled
+     - rest of the need at SRAM inputs
+   * - short functional paths
+     - 280
+     - 121
+     - not modelled
+     - rest of the need at other data inputs
+   * - above the target before repair
+     - 77
+     - 49
+     -
+     - cells that the repair placed where the input met its target before repair
+
+Only 61 cells fall to (b) in the split, because almost every scan input had more than 0 ps of
+slack before repair and its whole need counts as margin. The model shows the overlap: without
+the skew across leaves and gates the margin would have asked 1,777 cells fewer. With every
+skew taken away it predicts 4,210 cells.
+
+The summary fails on records that it cannot vouch for. Without ``func_lo``, whose chains serve
+the ``clk_lo`` side of the clock mux, and with an empty delay file, it stopped with:
+
+.. code-block:: text
+
+   hold_causes: FAIL 1 inputs with hold cells have no endpoint record, first u_rate_switch.u_lo_active_sync.g_stage[0].u_flop/D
+   hold_causes: FAIL build/hold_analysis/bad/delays.txt is empty
+
+A first ``make hold-causes`` for r18 with ``HOLD_DB`` on the command line timed the repaired
+database in every step, because make passes command-line variables on to the stock flow's
+make, and every cell read as above its target. The timing sessions now take the database as
+``HOLD_CAUSES_DB``, and the summary refuses such records:
+
+.. code-block:: text
+
+   hold_causes: FAIL 8508 of 8688 hold cells serve inputs that met their target before repair, so the endpoint records do not come from the tree before repair
+
+Margin
+------
+
+The margin stands for the difference between the estimate and the extraction, and for the
+moves after repair. ``hold_causes.py margin`` compares each input's hold slack on a routed
+design at the fast corner, once on the fitted estimate and once extracted, over the inputs
+under 60 ps on the estimate. For r15 the extraction is sign-off's
+(``build/signoff/yerres_sched/parasitics/FF.spef``); the flow's own ``6_final.spef`` gives the
+same slack at every input of r15. r18 was compared once it was routed, with the flow's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design, mode
+     - inputs
+     - estimate minus extraction, median
+     - 95%
+     - 99%
+     - 99.9%
+     - largest
+   * - r15, flow's SDC
+     - 10,773
+     - +0.9 ps
+     - +6.7 ps
+     - +10.7 ps
+     - +14.9 ps
+     - +18.8 ps
+   * - r15, ``shift`` as the probe times it
+     - 1,228
+     - +0.5 ps
+     - +13.7 ps
+     - +17.3 ps
+     - +22.1 ps
+     - +22.5 ps
+   * - r18, flow's SDC
+     - 11,449
+     - +1.0 ps
+     - +5.7 ps
+     - +9.1 ps
+     - +12.5 ps
+     - +18.2 ps
+   * - r18, ``shift`` as the probe times it
+     - 1,257
+     - +0.1 ps
+     - +3.1 ps
+     - +6.6 ps
+     - +11.8 ps
+     - +31.8 ps
+
+In r18 the legalization after the repair left 11 inputs under the 20 ps target in the flow's SDC
+and none under 15 ps, so the moves cost at most 5 ps. The margin is now 10 ps
+(``flow/backend.mk``), which covers 99% of the gap on both designs, and the repair on the routed
+design (``eco.tcl``, 10 ps on the extraction) is left the rest. ``hold_t1`` and ``hold_t2`` kept
+20 ps for the chains in ``shift``, from r15's figures; r15's clock inputs had no port buffers
+yet. In r18 scan_clk reaches the five roots over one net from its ``BUFx12`` port buffer, routed
+as a signal, which the estimate puts at 160 ps with 480 ps of slew at the roots, and still r18's
+``shift`` gap is within that of the flow's SDC. ``hold_t3`` takes 10 ps in every mode. Marking
+the port net and the gates' outputs as clock nets, so that the estimate takes the M5 figures,
+made r15's ``shift`` gap worse (99% at 28.9 ps, the extraction being slower than M5 there), so
+those nets keep their signal type.
+
+Cell choice
+-----------
+
+The kit's delay cells are barred with every ``*xp*`` cell. Met by one cell type alone, r18's
+needs take 7,783 ``BUFx2_R`` cells (567.4 um2), 7,178 ``HB1xp67_R`` (418.5 um2) or 5,907
+``HB4xp67_R`` (603.1 um2), with 2.37, 2.34 and 2.68 ps at the slow corner for each ps at the
+fast one. At the new margin the best saving is 60 um2, 0.41% of the core (``hold_t3``:
+``HB1xp67_R`` in place of ``BUFx2_R``). The don't-use list is part of every stage's key, so
+freeing the cells would mean a new synthesis and placement. They stay barred.
+
+SRAM clock pins
+---------------
+
+r18 takes the SRAM clock pins off before the tree and hangs each on the leaf net of its nearest
+register. At 25 fF a pin, that made those leaves up to 34 ps later than the median register at
+the slow corner: the two payload SRAMs' pins and the flops on ``clknet_leaf_48`` were the latest
+sinks of ``clk_mc`` (312.9 ps of network latency against a median of 278.5 ps), and at the fast
+corner the write FIFO's SRAM clock arrived at 174.8 ps (late), against 127.2 ps (early) for the
+fabric ports' reference register. Left to the tree builder, the macros would have joined its
+macro tree, where the clock gates' pins arrived 235 to 259 ps at the slow corner, about 32 ps
+before the registers. From ``hold_t1`` on, each pin gets a ``BUFx12`` of its own beside the
+macro, fed from the net above the leaf, so that it sits at the registers' depth and off their
+leaf.
+
+Clock gate clones
+-----------------
+
+All clones hang on the gate tree at one depth, so their registers arrive with their own load.
+Clones of one to six registers on ``ICGx2`` were 12 to 24 ps before the median register of
+``clk_mc``, and three of 21 to 23 registers on ``ICGx5`` 15 ps after it. After the tree,
+``cts_post.tcl`` gives each clone more than 6 ps off the median the ICG (sizes 1, 2, 3 and 5 in
+each threshold voltage, and 8DC in SLVT) whose registers arrive nearest it, without a worse
+clock slew than the worst register's. It trimmed 152 clones, and the largest offset fell from
+29.3 to 12.6 ps.
+
+Scan order
+----------
+
+A reorder of each chain between lockup latches, by falling clock arrival in windows of eight,
+was tried on r18's tree with the SRAM buffers and the trim in place. It reconnected 6,703 scan
+inputs, kept the chains (``scan_chains.tcl``: 16 chains of 486 to 487 flops, 4 lockup
+latches), and took the model from 3,169 to 2,891 cells, since the windows' edges keep their
+skew. It is not part of the flow.
+
+Trials
+------
+
+``hold_t1`` ran the tree stage of commits 43c7faa to d3b77ac: the SRAM clock buffers, the gate
+trim, the repair to 10 ps, chains to 10 ps in the functional modes and 20 ps in ``shift`` with a
+step of 11 ps. Its first start stopped in the repair on EST-0104, since the trim had left the
+estimate stale, and ran again with one more ``estimate_parasitics`` after the trim. It left the
+pass-through gates' enables from ``pt_in_valid`` at -9.4 ps in ``shift``, which the chains did
+not look at: from ``hold_t2`` (commit 73ef996) the probe gives clock gate enables chains too.
+
+.. code-block:: text
+
+   build/hold_t1/logs/asap7/yerres_sched/base/4_1_cts.log
+   cts: 152 clock gates trimmed, largest offset from the median register 29.3 ps before and 12.6 ps after
+   [INFO RSZ-0032] Inserted 1768 hold buffers.
+   cts_hold: round 1, 1826 buffers in front of 821 pins, 92 pins short of room
+   cts_hold: round 2, 511 buffers in front of 276 pins, 0 pins short of room
+   cts_hold: after the chains, 52 pins under their mode's target in some mode, 0 of them under 0
+   4_cts func_hi setup_wns_ps -19.7 setup_tns_ps -464.3 hold_wns_ps 8.5
+   4_cts func_lo setup_wns_ps 10.1 setup_tns_ps 0.0 hold_wns_ps 8.5
+   4_cts shift setup_wns_ps 629.8 setup_tns_ps 0.0 hold_wns_ps -9.4
+
+In ``hold_t2`` the tree and repair came out as in ``hold_t1``; the chains added 55 buffers more,
+and ``shift`` hold met the estimate by 18.0 ps:
+
+.. code-block:: text
+
+   build/hold_t2/logs/asap7/yerres_sched/base/4_1_cts.log
+   cts_hold: round 1, 1879 buffers in front of 841 pins, 92 pins short of room
+   cts_hold: round 2, 513 buffers in front of 278 pins, 0 pins short of room
+   cts_hold: after the chains, 52 pins under their mode's target in some mode, 0 of them under 0
+   4_cts shift setup_wns_ps 629.8 setup_tns_ps 0.0 hold_wns_ps 18.0
+   clock_tree_report: func_lo slow estimate clk_mc insertion 395.3 ps (limit 400), earliest register 353.7 ps, skew 41.6 ps (limit 80), with OCV derates 415.1 and 79.1 ps: pass
+   make hold-causes AREA=hold_t2 HOLD_MARGIN=10 HOLD_SHIFT_MARGIN=20
+   hold_causes: 4160 hold cells (1768 by repair, 2392 in chains) in front of 1808 inputs, target 10 ps above the SDC, shift 20 ps
+   (a) flow margin above the SDC's hold target                    1638    1009     952    1962
+   (c) skew between clock roots and against port budgets           405     343     446     788
+   (e) SRAM clock pins later than their launching registers        106     110     623     733
+   (f) SRAM data pins, 50 ps hold                                   93      53     307     360
+
+``hold_t3`` (commit f67de68) is the flow of this record: the chains take 10 ps in ``shift``
+too, from r18's routed figures under Margin.
+
+.. code-block:: text
+
+   build/hold_t3/logs/asap7/yerres_sched/base/4_1_cts.log
+   [INFO RSZ-0032] Inserted 1768 hold buffers.
+   cts_hold: round 1, 1482 buffers in front of 616 pins, 90 pins short of room
+   cts_hold: round 2, 385 buffers in front of 231 pins, 0 pins short of room
+   cts_hold: after the chains, 36 pins under their mode's target in some mode, 0 of them under 0
+   4_cts func_hi setup_wns_ps -19.7 setup_tns_ps -464.3 hold_wns_ps 8.5
+   4_cts func_lo setup_wns_ps 21.1 setup_tns_ps 0.0 hold_wns_ps 8.5
+   4_cts shift setup_wns_ps 629.8 setup_tns_ps 0.0 hold_wns_ps 9.5
+   make hold-causes AREA=hold_t3 HOLD_MARGIN=10 HOLD_SHIFT_MARGIN=10
+   hold_causes: 3635 hold cells (1768 by repair, 1867 in chains) in front of 1590 inputs, target 10 ps above the SDC, shift 10 ps
+   (a) flow margin above the SDC's hold target                    1419     994     437    1431
+   (c) skew between clock roots and against port budgets           403     345     438     782
+   (e) SRAM clock pins later than their launching registers        106     119     623     742
+   (f) SRAM data pins, 50 ps hold                                   93      57     308     365
+
+The worst ``func_hi`` path is no longer the write FIFO's SRAM behind its chains but a register
+file bit into the configuration shadow (``u_register_file.control[17]`` to
+``u_config_shadow.shadow_set1[124]``), the same in all three trials. The chains in front of the
+SRAMs' data pins (931 of the 1,867 in ``hold_t3``) are asked for by ``shift``, where the fabric
+ports count from the mean of the ``clk_cfg`` and ``clk_fab`` registers without a gate, the only
+ones that the probe times there. The tree itself is the same in all three trials.
+
+The timing and clock figures are on the fitted placement estimate (``make stage-timing`` and
+``scripts/clock_tree_report.tcl`` with ``CHECK_SPEF=placement``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18
+     - hold_t1
+     - hold_t2
+     - hold_t3
+   * - hold buffers from the repair
+     - 5,575
+     - 1,768
+     - 1,768
+     - 1,768
+   * - chain buffers
+     - 3,113
+     - 2,337
+     - 2,392
+     - 1,867
+   * - instances after the tree
+     - 68,623
+     - 64,048
+     - 64,103
+     - 63,578
+   * - utilization after the tree, after global routing
+     - 65.8%, 65.8%
+     - 63.6%, 63.6%
+     - 63.6%, 63.6%
+     - 63.3%, 63.3%
+   * - setup WNS, TNS ``func_hi`` (ps)
+     - -35.7, -841.2
+     - -19.7, -464.3
+     - -19.7, -464.3
+     - -19.7, -464.3
+   * - setup WNS, TNS ``func_lo`` (ps)
+     - -35.7, -167.1
+     - +10.1, 0
+     - +10.1, 0
+     - +21.1, 0
+   * - hold WNS ``func_hi`` and ``func_lo``, ``shift`` (ps)
+     - +18.8, -5.2
+     - +8.5, -9.4
+     - +8.5, +18.0
+     - +8.5, +9.5
+   * - ``clk_mc`` skew ``func_hi`` SS, FF (ps)
+     - 73.8, 50.6
+     - 42.4, 29.7
+     - 42.4, 29.7
+     - 42.4, 29.7
+   * - ``clk_mc`` skew ``func_lo`` SS, FF (ps)
+     - 73.1, 50.0
+     - 41.6, 29.1
+     - 41.6, 29.1
+     - 41.6, 29.1
+   * - ``clk_mc`` insertion ``func_hi`` SS, FF (ps)
+     - 403.4, 259.0
+     - 383.8, 244.8
+     - 383.8, 244.8
+     - 383.8, 244.8
+   * - ``clk_mc`` insertion ``func_lo`` SS, FF (ps)
+     - 414.9, 269.1
+     - 395.3, 254.9
+     - 395.3, 254.9
+     - 395.3, 254.9
+   * - ``clk_fab`` skew, insertion SS (ps)
+     - 58.1, 255.2
+     - 48.3, 257.8
+     - 48.3, 257.8
+     - 48.3, 257.8
+   * - ``clk_fab`` skew, insertion FF (ps)
+     - 36.2, 157.2
+     - 30.7, 158.3
+     - 30.7, 158.3
+     - 30.7, 158.3
+   * - global routing overflow, rounds, wire
+     - 0, 16, 748,395 um
+     - 0, 11, 698,401 um
+     - 0, 10, 697,096 um
+     - 0, 10, 695,773 um
+   * - tree stage
+     - 3,419 s
+     - 2,257 s
+     - 2,469 s
+     - 2,344 s
+
+No repair runs between the tree and global routing, and on the global-route databases the
+estimate reads the same figures within 0.5 ps (``func_lo`` +21.6 ps on ``hold_t3``).
+
+r18 routed
+----------
+
+r18's detailed routing in ``build/flow`` ended after ``hold_t2``, in 4 h 16 min on 14 threads.
+``scripts/clock_tree_report.tcl`` on its routed database with the flow's extraction
+(``6_final.odb``, ``6_final.spef``), at nominal delays, logs in ``build/hold_r18/routed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - skew SS, FF (ps)
+     - insertion SS, FF (ps)
+     - on the estimate after the tree, skew and insertion SS (ps)
+   * - ``clk_mc``, ``func_hi``
+     - 72.9, 56.1
+     - 380.5, 243.8
+     - 73.8, 403.4
+   * - ``clk_mc``, ``func_lo``
+     - 72.0, 55.5
+     - 385.6, 247.5
+     - 73.1, 414.9
+   * - ``clk_fab``
+     - 52.4, 39.2
+     - 235.2, 152.9
+     - 58.1, 255.2
+
+All are within the specification's limits, ``clk_mc``'s skew by 7 to 8 ps at the slow corner.
+The extraction reads the skew within 1 ps of the estimate at the slow corner and 5 ps above it
+at the fast one, and the insertion 23 to 29 ps below it. On that showing the trials' tree would
+route at about 42 ps of skew and 370 ps of insertion (the three trials share it), which is not
+measured.
+
+Not run or not met
+------------------
+
+- The utilization after the tree, 63.3% in ``hold_t3``, stays above the floorplan check's 62%
+  by 193 um2 of cells. Its hold cells take 265 um2, and at the SDC's own target the model still
+  asks for 1,815 cells (132 um2), so hold alone cannot bring the block under 62%.
+- ``func_lo`` insertion on the estimate is inside 400 ps by 4.7 ps. On r15's routed design the
+  extraction read the insertion 11 to 14 ps lower than the estimate at the slow corner.
+- The flow's ``shift`` probe leaves ``clk_mc`` registers and every register behind a gate
+  untimed, because OpenSTA passes no clock edge through an ICG whose enable or test enable is
+  held at 1, and its ports count from the mean of the registers that it does time. With the test
+  controls lifted after reading the constraints, as ``check_constraints.tcl`` does,
+  ``hold_t3``'s database has 607 inputs under 0 ps in ``shift`` (324 on paths between clock
+  roots, such as the one that r15's sign-off failed by 81.2 ps, 283 from ports, the worst
+  -53.7 ps from ``scan_in[1]``), where the probe sees none (``hold_t2``: 608). The lifted view keeps the ports'
+  reference of the unlifted one and the signal estimate of scan_clk's port net, so it is no
+  sign-off figure either. Not fixed here.
+- The analysis works at the fast corner only, on each input's worst path, and shares a cell
+  that serves several inputs evenly among them. The model's cell of 14.6 ps is a mean: inside
+  long chains a ``BUFx2_L`` gives 9.2 ps.
+- ``HOLD_SLACK_MARGIN`` stays at 20 ps in ``flow/config.mk``, which the stages before the tree
+  read without repairing hold, and ``flow/backend.mk`` sets 10 ps over it. Changing
+  ``config.mk`` would have rebuilt synthesis and placement.
+- The margin rests on r15's and r18's routed designs, both repaired to 20 ps. No design repaired
+  to 10 ps has been routed, so the residue left to the repair on the routed design is not
+  measured.
+- Detailed routing, extraction and sign-off were not run on any trial.
