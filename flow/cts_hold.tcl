@@ -17,9 +17,9 @@ set yerres::hold_margins [dict create func_hi $margin func_lo $margin shift $mar
 set yerres::hold_modes [dict keys $yerres::hold_margins]
 # a chain buffer's delay: 11.1 ps at the fast corner on average over r18's chains with the
 # fitted wire estimate, 9.2 ps inside long chains, which the second round tops up (9.1 ps on
-# r13 with the platform's estimate). With the fitted estimate the slow
-# figure is 28 to 31 ps, and r16's chains of 18 buffers into the write FIFO's SRAM took 90 ps
-# of setup more than the step allowed, so the setup step is 31 ps.
+# r13 with the platform's estimate). With the fitted estimate the slow figure is 28 to 31 ps,
+# and r16's chains of 18 buffers into the write FIFO's SRAM took 90 ps of setup more than the
+# step allowed, so the setup step is 31 ps.
 set yerres::hold_cell BUFx2_ASAP7_75t_L
 set yerres::hold_step_ps 11.0
 set yerres::setup_step_ps 31.0

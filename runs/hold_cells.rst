@@ -423,17 +423,18 @@ Not run or not met
 - The utilization after the tree, 63.3% in ``hold_t3``, stays above the floorplan check's 62%
   by 193 um2 of cells. Its hold cells take 265 um2, and at the SDC's own target the model still
   asks for 1,815 cells (132 um2), so hold alone cannot bring the block under 62%.
-- ``func_lo`` insertion on the estimate is inside 400 ps by 4.7 ps. On r15's routed design the
-  extraction read the insertion 11 to 14 ps lower than the estimate at the slow corner.
+- ``func_lo`` insertion on the estimate is inside 400 ps by 4.7 ps. On the routed designs the
+  extraction read the insertion lower than the estimate at the slow corner, by 11 to 14 ps on
+  r15's and 23 to 29 ps on r18's (against r18's estimate after the tree).
 - The flow's ``shift`` probe leaves ``clk_mc`` registers and every register behind a gate
   untimed, because OpenSTA passes no clock edge through an ICG whose enable or test enable is
   held at 1, and its ports count from the mean of the registers that it does time. With the test
   controls lifted after reading the constraints, as ``check_constraints.tcl`` does,
   ``hold_t3``'s database has 607 inputs under 0 ps in ``shift`` (324 on paths between clock
   roots, such as the one that r15's sign-off failed by 81.2 ps, 283 from ports, the worst
-  -53.7 ps from ``scan_in[1]``), where the probe sees none (``hold_t2``: 608). The lifted view keeps the ports'
-  reference of the unlifted one and the signal estimate of scan_clk's port net, so it is no
-  sign-off figure either. Not fixed here.
+  -53.7 ps from ``scan_in[1]``), where the probe sees none (``hold_t2``: 608). The lifted view
+  keeps the ports' reference of the unlifted one and the signal estimate of scan_clk's port
+  net, so it is no sign-off figure either. Not fixed here.
 - The analysis works at the fast corner only, on each input's worst path, and shares a cell
   that serves several inputs evenly among them. The model's cell of 14.6 ps is a mean: inside
   long chains a ``BUFx2_L`` gives 9.2 ps.
