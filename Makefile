@@ -236,6 +236,38 @@ hold-causes:
 		--cells $(HOLD_REPORT)/cells.txt --delays $(HOLD_REPORT)/delays.txt \
 		$(HOLD_REPORT)/endpoints_flow.txt $(HOLD_REPORT)/endpoints_func_lo.txt $(HOLD_REPORT)/endpoints_shift.txt | tee $(HOLD_REPORT)/summary.txt
 
+# shift hold in the flow's view of the mode (flow/shift_view.tcl) against sign-off's timing of the
+# same routed database, one corner a session: make shift-view-compare AREA=hold_view SHIFT_VIEW_CORNER=fast
+# shift-view-bad reads the mode as the tree stage's probe did before the view, where the
+# comparison must fail.
+SHIFT_VIEW_DB ?= $(FINAL_DB)
+SHIFT_VIEW_SPEF ?= $(SIGNED_RESULTS)/6_final.spef
+SHIFT_VIEW_SIGNOFF ?= $(SIGNOFF_OUT)/timing/shift
+SHIFT_VIEW_REPORT := $(REPORTS)/shift_view
+SHIFT_VIEW_CORNER ?= fast
+# ps either way at every endpoint under 60 ps; the estimate (SHIFT_VIEW_SPEF=placement) is
+# compared with a wider one
+SHIFT_VIEW_TOLERANCE ?= 10
+SHIFT_VIEW_TAG = $(if $(filter slow,$(SHIFT_VIEW_CORNER)),SS,$(if $(filter fast,$(SHIFT_VIEW_CORNER)),FF,$(error SHIFT_VIEW_CORNER is slow or fast)))
+SHIFT_VIEW_RUN = SHIFT_VIEW_DB=$(SHIFT_VIEW_DB) SHIFT_VIEW_SPEF=$(SHIFT_VIEW_SPEF) \
+	$(RUN)=scripts/shift_view_report.tcl NUM_CORES=2 CORNERS=$(SHIFT_VIEW_CORNER) > /dev/null
+.PHONY: shift-view-compare shift-view-bad
+shift-view-compare:
+	@mkdir -p $(SHIFT_VIEW_REPORT)
+	@SHIFT_VIEW_OUT=$(SHIFT_VIEW_REPORT)/endpoints_$(SHIFT_VIEW_CORNER).txt $(SHIFT_VIEW_RUN) RUN_LOG_NAME_STEM=shift_view_$(SHIFT_VIEW_CORNER)
+	@$(PYTHON_EXE) scripts/shift_view_compare.py --signoff $(SHIFT_VIEW_SIGNOFF)/$(SHIFT_VIEW_TAG)/sta.tsv \
+		--flow $(SHIFT_VIEW_REPORT)/endpoints_$(SHIFT_VIEW_CORNER).txt --tolerance $(SHIFT_VIEW_TOLERANCE) \
+		| tee $(SHIFT_VIEW_REPORT)/compare_$(SHIFT_VIEW_CORNER).txt
+
+shift-view-bad:
+	@mkdir -p $(SHIFT_VIEW_REPORT)
+	@SHIFT_VIEW_PLAIN=1 SHIFT_VIEW_OUT=$(SHIFT_VIEW_REPORT)/plain_$(SHIFT_VIEW_CORNER).txt $(SHIFT_VIEW_RUN) RUN_LOG_NAME_STEM=shift_view_plain_$(SHIFT_VIEW_CORNER)
+	@$(PYTHON_EXE) scripts/shift_view_compare.py --signoff $(SHIFT_VIEW_SIGNOFF)/$(SHIFT_VIEW_TAG)/sta.tsv \
+		--flow $(SHIFT_VIEW_REPORT)/plain_$(SHIFT_VIEW_CORNER).txt > $(SHIFT_VIEW_REPORT)/plain_$(SHIFT_VIEW_CORNER).compare; status=$$?; \
+	tail -5 $(SHIFT_VIEW_REPORT)/plain_$(SHIFT_VIEW_CORNER).compare; \
+	if [ $$status -ne 0 ]; then echo "shift-view-bad: PASS, the comparison failed on the probe's old reading"; \
+	else echo "shift-view-bad: FAIL, the comparison passed the probe's old reading"; exit 1; fi
+
 # the checks rebuild the placement when it is stale, except under ci-place, which has just
 # built it and must not pick up sources that change while it runs.
 PLACE_DEP ?= place
