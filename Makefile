@@ -69,7 +69,7 @@ place: pdn
 		$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc'
 
 cts: place
-	@$(STAGE) cts $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl flow/hold_probe.tcl" \
+	@$(STAGE) cts $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl flow/hold_probe.tcl flow/shift_view.tcl" \
 		"$(RESULTS)/4_cts.odb" \
 		$(ORFS_BACKEND) do-4_1_cts do-4_cts
 
@@ -196,7 +196,7 @@ MODES := func_hi func_lo shift
 RUN = $(ORFS) run RUN_SCRIPT
 
 place-report: place
-	@$(STAGE) place-report $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/report_timing.tcl flow/report_place.tcl flow/place_image.tcl flow/place_views.tcl" \
+	@$(STAGE) place-report $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/report_timing.tcl flow/shift_view.tcl flow/report_place.tcl flow/place_image.tcl flow/place_views.tcl" \
 		"$(REPORTS)/place_summary.txt $(REPORTS)/place.png" \
 		sh -c 'for mode in $(MODES); do MODE=$$mode $(RUN)=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode || exit 1; done; \
 		$(RUN)=flow/report_place.tcl RUN_LOG_NAME_STEM=place_summary && \

@@ -1,4 +1,4 @@
-# hold at register and SRAM data inputs in every sign-off mode
+# hold at register and SRAM data inputs and at output ports in every sign-off mode
 # The repair above times the flow's SDC, which is the func_hi mode with the scan enable free.
 # In r13 it left the SRAMs' write data from the fabric ports at -59.4 ps (func_hi) and
 # -99.9 ps (shift, which the flow's SDC does not describe) at the fast corner: the SRAM view
@@ -9,11 +9,14 @@
 namespace eval yerres {}
 
 # target slack of each mode above the SDC's hold uncertainty
-# every mode takes the repair's margin. On r18's routed design the estimate read the hold
-# slack of 99% of the inputs under 60 ps in shift within 6.6 ps above the extraction (9.1 ps
-# in the flow's SDC). r15, whose clock inputs had no port buffer yet, had 17.3 ps in shift.
+# The functional modes take the repair's margin: on r18's routed design the estimate read the
+# hold slack of 99% of the inputs under 60 ps within 9.1 ps above the extraction in the flow's
+# SDC. Shift takes 10 ps more. As sign-off times it (shift_view.tcl), the paths between roots
+# count, and the estimate reads the scan gate's branch of scan_clk's net 11 ps shorter than the
+# extraction: on r18, 99% of the endpoints under 60 ps were within 16.8 ps above the extraction,
+# and sign-off's 454 violators 13.9 ps above it at the median and 21.9 ps at 99%.
 set margin [yerres::env HOLD_SLACK_MARGIN]
-set yerres::hold_margins [dict create func_hi $margin func_lo $margin shift $margin]
+set yerres::hold_margins [dict create func_hi $margin func_lo $margin shift [expr { $margin + 10 }]]
 set yerres::hold_modes [dict keys $yerres::hold_margins]
 # a chain buffer's delay: 11.1 ps at the fast corner on average over r18's chains with the
 # fitted wire estimate, 9.2 ps inside long chains, which the second round tops up (9.1 ps on
@@ -115,23 +118,34 @@ proc yerres::hold_chains {round worst} {
       continue
     }
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
-    lassign [$iterm getAvgXY] found x y
-    if { !$found } {
-      lassign [$inst getLocation] x y
-    }
-    # a macro's pins sit on its edge: the chain goes just outside it
-    if { [[$inst getMaster] isBlock] } {
-      set box [$inst getBBox]
-      if { abs($x - [$box xMin]) <= abs($x - [$box xMax]) } {
-        set x [expr { [$box xMin] - [yerres::dbu 2.0] }]
-      } else {
-        set x [expr { [$box xMax] + [yerres::dbu 2.0] }]
+    if { $slash < 0 } {
+      # an output port: the chain goes beside its port buffer
+      set driver [yerres::driver [[$block findBTerm $pin] getNet]]
+      if { $driver == "NULL" } {
+        error "cts_hold: output port $pin has no driver"
       }
+      lassign [[$driver getInst] getLocation] x y
+      set loads [get_ports $pin]
+    } else {
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [$inst getLocation] x y
+      }
+      # a macro's pins sit on its edge: the chain goes just outside it
+      if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        if { abs($x - [$box xMin]) <= abs($x - [$box xMax]) } {
+          set x [expr { [$box xMin] - [yerres::dbu 2.0] }]
+        } else {
+          set x [expr { [$box xMax] + [yerres::dbu 2.0] }]
+        }
+      }
+      set loads [get_pins $pin]
     }
     for { set k 0 } { $k < $count } { incr k } {
-      insert_buffer -buffer_cell $yerres::hold_cell -load_pins [get_pins $pin] \
+      insert_buffer -buffer_cell $yerres::hold_cell -load_pins $loads \
         -location [list [yerres::um $x] [yerres::um $y]] \
         -buffer_name hold_mode_${round}_ -net_name hold_mode_net_${round}_
       incr added

@@ -1,20 +1,33 @@
 # hold probe of one sign-off mode, run in a session of its own by cts_hold.tcl
 # It reads the database that cts_hold.tcl wrote, times it in the mode named by MODE with the
 # propagated tree on placement parasitics, and writes for every data input of a register,
-# latch, clock gate or SRAM that misses hold (fast corner) or has less than HOLD_PROBE_LIMIT
-# ps: the pin, its hold slack and its setup slack, both in ps. A mode's SDC cannot be swapped
-# inside one session, hence a session a mode. Clock gates are in since the trial hold_t1, where
-# the tree's repair to 10 ps left the pass-through gates' enables from pt_in_valid at -9.4 ps
-# in shift.
+# latch, clock gate or SRAM, and every output port, that misses hold (fast corner) or has less
+# than HOLD_PROBE_LIMIT ps: the pin, its hold slack and its setup slack, both in ps. A mode's
+# SDC cannot be swapped inside one session, hence a session a mode. Clock gates are in since the
+# trial hold_t1, where the tree's repair to 10 ps left the pass-through gates' enables from
+# pt_in_valid at -9.4 ps in shift. Output ports are in since r18's sign-off, where cfg_rdata
+# missed hold by 14.3 ps at FF in shift.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib.tcl
 read_db [yerres::env HOLD_PROBE_DB]
 set mode [yerres::env MODE]
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+
+# the estimate goes in before the constraints as well, so that the port budgets count from
+# estimated clock arrivals. Shift is read as sign-off times it (shift_view.tcl).
 source flow/wire_rc.tcl
+source flow/shift_view.tcl
 set_wire_rc -clock -layer M5
+if { $mode == "shift" } {
+  puts "hold_probe: [yerres::shift_clock_nets] nets of scan_clk estimated as clock nets"
+}
+estimate_parasitics -placement
+if { $mode == "shift" } {
+  yerres::read_shift
+} else {
+  read_sdc constraints/$mode.sdc
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -55,6 +68,31 @@ foreach inst [[yerres::block] getInsts] {
       incr count
     }
   }
+}
+
+# output ports, whose chains go between the port buffer and the pin
+# A port that the clock reaches (clk_mc_out) gets no chain, because a delay there would move the
+# forwarded clock against the command bus in the functional modes.
+foreach bterm [[yerres::block] getBTerms] {
+  if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  set port [get_ports -quiet [$bterm getName]]
+  if { $port == "" } {
+    error "hold_probe: no timing port for [$bterm getName]"
+  }
+  if { [sta::is_clock [sta::get_port_pin_error port $port]] } {
+    continue
+  }
+  incr checked
+  set hold [get_property $port slack_min]
+  if { $hold == "INF" || $hold == "" || $hold >= $limit } {
+    continue
+  }
+  set setup [get_property $port slack_max]
+  set setup_ps [expr { $setup == "INF" ? 1e6 : $setup }]
+  puts $stream [format "%s %.1f %.1f" [$bterm getName] $hold $setup_ps]
+  incr count
 }
 close $stream
 puts "hold_probe: $mode, $checked pins checked, $count under $limit ps"
