@@ -3,9 +3,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set mode $::env(MODE)
 
-# constraints, where any timer warning (a name that matches nothing) fails the check
+# constraints, where any timer warning (a name that matches nothing) fails the check. Shift is
+# read as sign-off times it (shift_view.tcl), since OpenSTA would otherwise pass no clock edge
+# through the clock gates that the test controls hold open.
+source flow/shift_view.tcl
+set reader [list read_sdc constraints/$mode.sdc]
+if { $mode == "shift" } {
+  set reader yerres::read_shift
+}
 utl::teeStringBegin
-set failed [catch { read_sdc constraints/$mode.sdc } message]
+set failed [catch { {*}$reader } message]
 set text [utl::teeStringEnd]
 if { $failed } {
   error "check: constraints/$mode.sdc does not read: $message"
@@ -16,14 +23,6 @@ if { $warnings > 0 } {
 }
 source flow/wire_rc.tcl
 estimate_parasitics -placement
-
-# OpenSTA passes no clock edge through an ICG whose enable is held at 1, so in shift it would
-# leave every register behind a gate, and the whole clk_mc tree, unclocked. This check lifts the
-# two test controls after reading the mode, so that scan_clk reaches them, which sign-off does itself.
-if { $mode == "shift" } {
-  unset_case_analysis [get_ports test_mode]
-  unset_case_analysis [get_ports scan_en]
-}
 
 # untimed endpoints and registers of this mode
 sta::redirect_string_begin

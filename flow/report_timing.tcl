@@ -6,15 +6,24 @@ if { [info exists ::env(TIMING_STAGE)] } {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# after the tree, port budgets count from the propagated clocks
+# after the tree, port budgets count from the propagated clocks on the estimate
 set mode $::env(MODE)
+source flow/wire_rc.tcl
+source flow/shift_view.tcl
 if { $stage != "3_place" } {
   set ::clock_tree_built 1
-}
-read_sdc constraints/$mode.sdc
-source flow/wire_rc.tcl
-if { $stage != "3_place" } {
   set_wire_rc -clock -layer M5
+  if { $mode == "shift" } {
+    yerres::shift_clock_nets
+  }
+  estimate_parasitics -placement
+}
+if { $mode == "shift" } {
+  yerres::read_shift
+} else {
+  read_sdc constraints/$mode.sdc
+}
+if { $stage != "3_place" } {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement

@@ -24,21 +24,17 @@ proc hold_cell {name} {
 
 proc timed_setup {} {
   set ::clock_tree_built 1
-  read_sdc constraints/[yerres::env MODE].sdc
-  # in shift, OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1. With
-  # HOLD_LIFT 1 the test controls are lifted as in check_constraints.tcl, which sign-off does
-  # itself. Without it the mode is timed as the tree stage's hold probe times it.
-  if { [yerres::env MODE] == "shift" && [info exists ::env(HOLD_LIFT)] && $::env(HOLD_LIFT) == 1 } {
-    unset_case_analysis [get_ports test_mode]
-    unset_case_analysis [get_ports scan_en]
-  }
   source flow/wire_rc.tcl
   set parasitics [yerres::env HOLD_SPEF]
+
+  # parasitics go in before the constraints, so that the port budgets count from the clock
+  # arrivals with wires, as in the tree stage's probe
+  source flow/shift_view.tcl
   if { $parasitics == "placement" } {
     set_wire_rc -clock -layer M5
-  }
-  set_propagated_clock [all_clocks]
-  if { $parasitics == "placement" } {
+    if { [yerres::env MODE] == "shift" } {
+      yerres::shift_clock_nets
+    }
     estimate_parasitics -placement
   } else {
     set divider [lindex [exec grep -m1 DIVIDER $parasitics] 1]
@@ -51,6 +47,15 @@ proc timed_setup {} {
       read_spef $parasitics
     }
     sta::set_path_divider /
+  }
+  if { [yerres::env MODE] == "shift" } {
+    yerres::read_shift
+  } else {
+    read_sdc constraints/[yerres::env MODE].sdc
+  }
+  set_propagated_clock [all_clocks]
+  if { $parasitics == "placement" } {
+    estimate_parasitics -placement
   }
 }
 
