@@ -227,6 +227,253 @@ inputs, kept the chains (``scan_chains.tcl``: 16 chains of 486 to 487 flops, 4 l
 latches), and took the model from 3,169 to 2,891 cells, since the windows' edges keep their
 skew. It is not part of the flow.
 
+Shift view
+----------
+
+In ``shift`` every clock root takes scan_clk, and sign-off times all 16,762 hold endpoints of
+r18's routed design there. Read as the tree stage's probe read it, the mode timed 1,318 of them.
+The kit's clock gates give the falling arc from CLK to GCLK the condition
+``(ENA) + (!ENA * SE)``, and the rising arc none, and OpenSTA drops an arc without a condition
+wherever another arc between the same pins has its condition held true. The test controls hold
+it true at 337 of r18's 340 gates (SE at 1 from scan_en) and at the clock mux's scan gate (ENA
+at 1 from test_mode), so scan_clk's rising edge reached neither ``clk_mc`` nor any register
+behind a gate. The port budgets then counted from the mean of the registers that remained.
+Sign-off reads the gates' Liberty with the condition taken off that falling arc.
+
+``flow/shift_view.tcl`` gives the flow one reading of the mode for every session that judges
+it: ``yerres::read_shift`` sets ENA and SE of every clock gate to don't-care and then reads
+``constraints/shift.sdc`` unchanged, so that the case analysis on the test controls, the clocks
+and the port budgets are the SDC's own and the budgets count from every register. The
+condition then evaluates to unknown, and both arcs stay. The mux's gates for clk_hi and clk_lo
+pass nothing, because the mode holds their clocks at 0 and creates no clock there. The tree
+stage's probe (``flow/hold_probe.tcl``), the placement checks (``flow/check_constraints.tcl``,
+which lifted the test controls before), ``make stage-timing`` and ``make hold-causes`` use it.
+
+``make shift-view-compare`` times r18's routed database (``6_final.odb`` with the flow's
+``6_final.spef``, read before the constraints as in sign-off) in this view, one corner a
+session, and compares every endpoint with sign-off's timing of release 1.0 in
+``build/signoff/yerres_sched``. It fails when an endpoint that sign-off times is untimed, when
+one of sign-off's violators meets hold, or when an endpoint under 60 ps in either timing differs
+by more than ``SHIFT_VIEW_TOLERANCE`` (10 ps). Logs and lists are in ``build/hold_view``.
+
+.. code-block:: text
+
+   make shift-view-compare AREA=hold_view SHIFT_VIEW_CORNER=fast \
+        SHIFT_VIEW_DB=build/flow/results/asap7/yerres_sched/base/6_final.odb \
+        SHIFT_VIEW_SPEF=build/flow/results/asap7/yerres_sched/base/6_final.spef
+   shift_view_compare: endpoints 16762 in sign-off, 16762 in the flow
+   shift_view_compare: under 0 454 in sign-off, 454 in the flow; worst -58.9 and -58.9 ps
+   shift_view_compare: 11445 endpoints under 60.0 ps, flow minus sign-off least -0.0, median +0.0, 95% +0.0, 99% +0.0, largest +0.0 ps
+   shift_view_compare: at sign-off's 454 violators, flow minus sign-off median +0.0, 99% +0.0, largest +0.0 ps
+   shift_view_compare: port reference u_wrq.bank_select[316]$_DFFE_PP_/CLK in sign-off, u_wrq.bank_select[316]$_DFFE_PP_/CLK in the flow
+   shift_view_compare: PASS
+   make shift-view-compare AREA=hold_view SHIFT_VIEW_CORNER=slow (the same database)
+   shift_view_compare: endpoints 16762 in sign-off, 16762 in the flow
+   shift_view_compare: under 0 221 in sign-off, 221 in the flow; worst -57.4 and -57.4 ps
+   shift_view_compare: 2142 endpoints under 60.0 ps, flow minus sign-off least -0.0, median +0.0, 95% +0.0, 99% +0.0, largest +0.0 ps
+   shift_view_compare: at sign-off's 221 violators, flow minus sign-off median +0.0, 99% +0.0, largest +0.0 ps
+   shift_view_compare: port reference u_wrq.bank_select[212]$_DFFE_PP_/CLK in sign-off, u_wrq.bank_select[212]$_DFFE_PP_/CLK in the flow
+   shift_view_compare: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - r18 routed, ``shift``
+     - sign-off FF
+     - flow's view FF
+     - sign-off SS
+     - flow's view SS
+     - probe's old reading FF
+   * - endpoints timed
+     - 16,762
+     - 16,762
+     - 16,762
+     - 16,762
+     - 1,318
+   * - under 0 ps (outputs among them)
+     - 454 (29)
+     - 454 (29)
+     - 221 (0)
+     - 221 (0)
+     - 0
+   * - worst hold (ps)
+     - -58.9
+     - -58.9
+     - -57.4
+     - -57.4
+     - +3.1
+   * - largest difference from sign-off, endpoints under 60 ps (ps)
+     -
+     - 0.0
+     -
+     - 0.0
+     - untimed, +52.5 at the ports
+
+The worst 50 endpoints at FF, then at SS, as the comparison prints them:
+
+.. code-block:: text
+
+   endpoint                                                          sign-off      flow  flow - sign-off
+   u_config_shadow.shadow_set0[144]$_SDFFE_PP1P_/D                      -58.9     -58.9             -0.0
+   u_rate_switch.u_ack_sync.g_stage[0].u_flop/D                         -56.3     -56.3              0.0
+   u_config_shadow.u_req_sync.g_stage[0].u_flop/D                       -56.2     -56.2             -0.0
+   u_config_shadow.shadow_set1[98]$_SDFFE_PP1P_/D                       -53.9     -53.9              0.0
+   u_config_shadow.shadow_map0[11]$_SDFFE_PP1P_/D                       -50.0     -50.0              0.0
+   u_config_shadow.shadow_set0[128]$_SDFFE_PP0P_/D                      -49.4     -49.4              0.0
+   u_config_shadow.shadow_set0[32]$_SDFFE_PP0P_/D                       -49.4     -49.4              0.0
+   u_config_shadow.shadow_set0[98]$_SDFFE_PP0P_/D                       -49.3     -49.3              0.0
+   u_config_shadow.shadow_set0[73]$_SDFFE_PP1P_/D                       -49.0     -49.0              0.0
+   u_config_shadow.shadow_set1[42]$_SDFFE_PP1P_/D                       -48.5     -48.5              0.0
+   u_config_shadow.shadow_set0[35]$_SDFFE_PP1P_/D                       -48.4     -48.4              0.0
+   u_config_shadow.shadow_map0[10]$_SDFFE_PP1P_/D                       -48.0     -48.0              0.0
+   u_config_shadow.shadow_set1[96]$_SDFFE_PP1P_/D                       -47.7     -47.7              0.0
+   u_config_shadow.shadow_set0[34]$_SDFFE_PP1P_/D                       -47.6     -47.6              0.0
+   u_config_shadow.shadow_set1[44]$_SDFFE_PP0P_/D                       -47.5     -47.5              0.0
+   u_config_shadow.shadow_set0[108]$_SDFFE_PP1P_/D                      -47.4     -47.4              0.0
+   u_config_shadow.shadow_set0[72]$_SDFFE_PP0P_/D                       -47.3     -47.3              0.0
+   u_config_shadow.shadow_set0[96]$_SDFFE_PP1P_/D                       -47.3     -47.3              0.0
+   u_config_shadow.shadow_map1[10]$_SDFFE_PP1P_/D                       -47.0     -47.0              0.0
+   u_config_shadow.shadow_map0[12]$_SDFFE_PP1P_/D                       -46.8     -46.8              0.0
+   u_config_shadow.shadow_map1[12]$_SDFFE_PP1P_/D                       -46.7     -46.7              0.0
+   u_config_shadow.shadow_set1[35]$_SDFFE_PP1P_/D                       -46.7     -46.7              0.0
+   u_config_shadow.shadow_map0[13]$_SDFFE_PP1P_/D                       -46.7     -46.7              0.0
+   u_config_shadow.shadow_set1[108]$_SDFFE_PP0P_/D                      -46.6     -46.6              0.0
+   u_config_shadow.shadow_set0[136]$_SDFFE_PP1P_/D                      -46.5     -46.5              0.0
+   u_config_shadow.shadow_set0[22]$_SDFFE_PP1P_/D                       -46.4     -46.4              0.0
+   u_config_shadow.shadow_set0[120]$_SDFFE_PP0P_/D                      -46.4     -46.4              0.0
+   u_config_shadow.shadow_map0[22]$_SDFFE_PP1P_/D                       -46.3     -46.3              0.0
+   u_config_shadow.shadow_map1[11]$_SDFFE_PP1P_/D                       -46.2     -46.2              0.0
+   u_config_shadow.shadow_map0[19]$_SDFFE_PP1P_/D                       -46.2     -46.2              0.0
+   u_config_shadow.shadow_set0[110]$_SDFFE_PP0P_/D                      -46.1     -46.1              0.0
+   u_config_shadow.shadow_map1[22]$_SDFFE_PP1P_/D                       -46.1     -46.1              0.0
+   u_config_shadow.shadow_set1[106]$_SDFFE_PP1P_/D                      -46.0     -46.0              0.0
+   u_config_shadow.shadow_set1[49]$_SDFFE_PP0P_/D                       -45.7     -45.7              0.0
+   u_config_shadow.shadow_set1[104]$_SDFFE_PP0P_/D                      -45.7     -45.7              0.0
+   u_config_shadow.shadow_set0[20]$_SDFFE_PP1P_/D                       -45.6     -45.6             -0.0
+   u_config_shadow.shadow_map1[13]$_SDFFE_PP1P_/D                       -45.5     -45.5              0.0
+   u_config_shadow.shadow_set0[99]$_SDFFE_PP1P_/D                       -45.4     -45.4              0.0
+   u_config_shadow.shadow_set0[49]$_SDFFE_PP0P_/D                       -45.4     -45.4              0.0
+   u_config_shadow.shadow_set0[78]$_SDFFE_PP0P_/D                       -45.1     -45.1              0.0
+   u_config_shadow.shadow_set0[75]$_SDFFE_PP0P_/D                       -44.8     -44.8              0.0
+   u_config_shadow.shadow_set1[43]$_SDFFE_PP0P_/D                       -44.8     -44.8              0.0
+   u_config_shadow.shadow_map0[24]$_SDFFE_PP1P_/D                       -44.4     -44.4              0.0
+   u_config_shadow.shadow_set1[32]$_SDFFE_PP0P_/D                       -44.4     -44.4              0.0
+   u_config_shadow.shadow_set0[109]$_SDFFE_PP0P_/D                      -44.2     -44.2              0.0
+   u_config_shadow.shadow_map0[6]$_SDFFE_PP1P_/D                        -44.1     -44.1              0.0
+   u_config_shadow.shadow_control[36]$_SDFFE_PP1P_/D                    -44.0     -44.0              0.0
+   u_config_shadow.shadow_map1[25]$_SDFFE_PP0P_/D                       -43.9     -43.9              0.0
+   u_config_shadow.shadow_set0[43]$_SDFFE_PP0P_/D                       -43.9     -43.9              0.0
+   u_config_shadow.shadow_set1[50]$_SDFFE_PP1P_/D                       -43.8     -43.8              0.0
+
+.. code-block:: text
+
+   endpoint                                                          sign-off      flow  flow - sign-off
+   u_rate_switch.u_ack_sync.g_stage[0].u_flop/D                         -57.4     -57.4              0.0
+   u_config_shadow.u_req_sync.g_stage[0].u_flop/D                       -53.6     -53.6              0.0
+   u_config_shadow.shadow_set0[144]$_SDFFE_PP1P_/D                      -49.7     -49.7              0.0
+   u_config_shadow.shadow_set1[98]$_SDFFE_PP1P_/D                       -41.7     -41.7              0.0
+   u_config_shadow.shadow_set0[128]$_SDFFE_PP0P_/D                      -39.3     -39.3              0.0
+   u_config_shadow.shadow_set0[120]$_SDFFE_PP0P_/D                      -36.1     -36.1              0.0
+   u_config_shadow.shadow_map0[10]$_SDFFE_PP1P_/D                       -31.1     -31.1              0.0
+   u_config_shadow.shadow_set0[98]$_SDFFE_PP0P_/D                       -30.3     -30.3              0.0
+   u_config_shadow.shadow_map0[11]$_SDFFE_PP1P_/D                       -30.1     -30.1              0.0
+   u_fifo_cpl.g_wr_sync[0].u_sync.g_stage[0].u_flop/D                   -29.8     -29.8              0.0
+   u_config_shadow.shadow_set0[32]$_SDFFE_PP0P_/D                       -29.7     -29.7              0.0
+   u_config_shadow.shadow_set0[34]$_SDFFE_PP1P_/D                       -29.2     -29.2              0.0
+   u_config_shadow.shadow_set0[73]$_SDFFE_PP1P_/D                       -29.2     -29.2              0.0
+   u_config_shadow.shadow_set1[96]$_SDFFE_PP1P_/D                       -29.1     -29.1              0.0
+   u_config_shadow.shadow_set1[42]$_SDFFE_PP1P_/D                       -29.1     -29.1              0.0
+   u_config_shadow.shadow_set0[96]$_SDFFE_PP1P_/D                       -28.9     -28.9              0.0
+   u_config_shadow.shadow_map1[10]$_SDFFE_PP1P_/D                       -28.4     -28.4             -0.0
+   u_config_shadow.shadow_set0[35]$_SDFFE_PP1P_/D                       -28.2     -28.2              0.0
+   u_config_shadow.shadow_map0[12]$_SDFFE_PP1P_/D                       -27.5     -27.5              0.0
+   u_config_shadow.shadow_map1[11]$_SDFFE_PP1P_/D                       -27.4     -27.4              0.0
+   u_config_shadow.shadow_map1[12]$_SDFFE_PP1P_/D                       -27.2     -27.2              0.0
+   u_config_shadow.shadow_map0[13]$_SDFFE_PP1P_/D                       -27.2     -27.2              0.0
+   u_config_shadow.shadow_set0[136]$_SDFFE_PP1P_/D                      -27.1     -27.1              0.0
+   u_fifo_iss.g_wr_sync[2].u_sync.g_stage[0].u_flop/D                   -26.7     -26.7              0.0
+   u_fifo_iss.g_wr_sync[0].u_sync.g_stage[0].u_flop/D                   -26.3     -26.3              0.0
+   u_config_shadow.shadow_set1[35]$_SDFFE_PP1P_/D                       -24.5     -24.5              0.0
+   u_config_shadow.shadow_set0[22]$_SDFFE_PP1P_/D                       -24.5     -24.5             -0.0
+   u_config_shadow.shadow_map0[24]$_SDFFE_PP1P_/D                       -24.3     -24.3              0.0
+   u_config_shadow.shadow_map1[13]$_SDFFE_PP1P_/D                       -24.3     -24.3              0.0
+   u_config_shadow.shadow_set1[106]$_SDFFE_PP1P_/D                      -24.2     -24.2              0.0
+   u_config_shadow.shadow_map0[6]$_SDFFE_PP1P_/D                        -24.1     -24.1              0.0
+   u_config_shadow.shadow_set1[27]$_SDFFE_PP1P_/D                       -23.9     -23.9             -0.0
+   u_config_shadow.shadow_set0[20]$_SDFFE_PP1P_/D                       -23.3     -23.3              0.0
+   u_config_shadow.shadow_control[36]$_SDFFE_PP1P_/D                    -23.3     -23.3              0.0
+   u_config_shadow.shadow_set0[99]$_SDFFE_PP1P_/D                       -23.2     -23.2             -0.0
+   u_config_shadow.shadow_set1[50]$_SDFFE_PP1P_/D                       -22.7     -22.7              0.0
+   u_config_shadow.shadow_set0[108]$_SDFFE_PP1P_/D                      -22.5     -22.5              0.0
+   u_config_shadow.shadow_control[43]$_SDFFE_PP1P_/D                    -22.2     -22.2              0.0
+   u_config_shadow.shadow_set0[64]$_SDFFE_PP0P_/D                       -22.1     -22.1             -0.0
+   u_config_shadow.shadow_set0[114]$_SDFFE_PP1P_/D                      -21.8     -21.8              0.0
+   u_config_shadow.shadow_map0[19]$_SDFFE_PP1P_/D                       -21.7     -21.7              0.0
+   u_config_shadow.shadow_set0[51]$_SDFFE_PP1P_/D                       -21.4     -21.4              0.0
+   u_config_shadow.shadow_set0[110]$_SDFFE_PP0P_/D                      -21.2     -21.2              0.0
+   u_config_shadow.shadow_set0[72]$_SDFFE_PP0P_/D                       -20.9     -20.9              0.0
+   u_config_shadow.shadow_set1[108]$_SDFFE_PP0P_/D                      -20.1     -20.1              0.0
+   u_config_shadow.shadow_map0[22]$_SDFFE_PP1P_/D                       -20.0     -20.0              0.0
+   u_config_shadow.shadow_set1[44]$_SDFFE_PP0P_/D                       -19.7     -19.7              0.0
+   u_config_shadow.shadow_set1[32]$_SDFFE_PP0P_/D                       -19.6     -19.6              0.0
+   u_config_shadow.shadow_set1[143]$_SDFFE_PP0P_/D                      -19.3     -19.3              0.0
+   u_config_shadow.shadow_set1[135]$_SDFFE_PP0P_/D                      -19.3     -19.3             -0.0
+
+The worst are the crossings from the register file's ``clk_cfg`` registers into the
+configuration shadow and the rate switch's acknowledge synchronizer on ``clk_mc``, which in
+``shift`` both count from scan_clk. The ``clk_mc`` side passes the scan gate, the OR of the mux
+and six buffer levels, and arrives 87 ps after the ``clk_cfg`` register at FF. The 454 FF
+violators are 394 configuration shadow inputs and 3 rate switch inputs from the register
+file, 29 output ports (28 ``cfg_rdata`` bits and ``clk_mc_out``), 24 inputs inside the four
+clock-crossing FIFOs, 3 inputs from ``scan_in`` and one in the reset control.
+
+``make shift-view-bad`` is the comparison on a bad input: the same database read as the probe
+read it before (``SHIFT_VIEW_PLAIN=1``). It must fail, and did:
+
+.. code-block:: text
+
+   shift_view_compare: FAIL 15444 endpoints that sign-off times are untimed, first u_config_shadow.shadow_set0[144]$_SDFFE_PP1P_/D; 29 of sign-off's violators meet hold in the flow, first cfg_rdata[31]; 393 endpoints under 60.0 ps differ by more than 10.0 ps
+   shift-view-bad: PASS, the comparison failed on the probe's old reading
+
+Estimate
+--------
+
+The tree stage times on the placement estimate. On r18's routed database the estimate in this
+view read sign-off's violators 25.2 ps above the extraction at the median (32.6 ps at 95%) and
+met 153 of them. The gap sits in scan_clk's net from its port buffer to the five roots, a signal
+in the database, which the estimate gives the signal wire. At FF it put the ``clk_cfg`` root
+185.5 ps and the scan gate 157.4 ps after the port buffer, against 74.1 and 69.3 ps extracted.
+``yerres::shift_clock_nets`` therefore marks every signal net that scan_clk reaches through
+cells other than registers, latches and macros as a clock net before the first estimate, in the
+session only (82 nets in r18's tree database). The scan gate's branch then reads 57.9 ps against
+69.3 ps, the rest of the gap:
+
+.. code-block:: text
+
+   make shift-view-compare AREA=hold_view_estimate SHIFT_VIEW_SPEF=placement SHIFT_VIEW_TOLERANCE=25 (r18's 6_final.odb, FF)
+   shift_view_compare: endpoints 16762 in sign-off, 16762 in the flow
+   shift_view_compare: under 0 454 in sign-off, 388 in the flow; worst -58.9 and -44.1 ps
+   shift_view_compare: 11570 endpoints under 60.0 ps, flow minus sign-off least -82.6, median +1.0, 95% +11.9, 99% +16.8, largest +56.4 ps
+   shift_view_compare: at sign-off's 454 violators, flow minus sign-off median +13.9, 99% +21.9, largest +40.8 ps
+   shift_view_compare: port reference u_wrq.bank_select[316]$_DFFE_PP_/CLK in sign-off, u_rdq.stamp[160]$_DFFE_PP_/CLK in the flow
+   shift_view_compare: FAIL 68 of sign-off's violators meet hold in the flow, first u_config_shadow.shadow_set0[1]$_SDFFE_PP1P_/D; 40 endpoints under 60.0 ps differ by more than 25.0 ps
+
+Without the marking the same comparison read 95% at +24.2 ps and 99% at +29.0 ps. Of the 40
+endpoints more than 25 ps apart, 29 read below the extraction (26 of them pass-through
+registers, down to -82.6 ps), and 11 above it, 10 of those behind ``scan_in`` (up to +56.4 ps,
+on the long nets after the scan input gates). The tree stage's chains therefore aim 10 ps higher
+in ``shift`` than in the functional modes: 20 ps above the SDC's uncertainty, which covers 99%
+of the endpoints under 60 ps and half of sign-off's violators with 6 ps to spare. If the tree
+routes as r18's did, the worst 1% of them may end up to 2 ps under 0, and the worst one 21 ps
+under. On r18's tree (``4_cts.odb``) the probe in this view finds 475 inputs and ports under
+20 ps in ``shift``, 386 of them under 0 (worst -46.1 ps).
+
+The probe also times the output ports now, since sign-off's output hold in ``shift`` failed on
+``cfg_rdata`` (-14.3 ps at FF), and a chain goes between the port buffer and the pin.
+``clk_mc_out`` is left out: the clock reaches it, and a delay there would move the forwarded
+clock against the command bus in the functional modes. Its -4.9 ps at FF in ``shift`` stays
+(see below).
+
 Trials
 ------
 
@@ -426,15 +673,23 @@ Not run or not met
 - ``func_lo`` insertion on the estimate is inside 400 ps by 4.7 ps. On the routed designs the
   extraction read the insertion lower than the estimate at the slow corner, by 11 to 14 ps on
   r15's and 23 to 29 ps on r18's (against r18's estimate after the tree).
-- The flow's ``shift`` probe leaves ``clk_mc`` registers and every register behind a gate
-  untimed, because OpenSTA passes no clock edge through an ICG whose enable or test enable is
-  held at 1, and its ports count from the mean of the registers that it does time. With the test
-  controls lifted after reading the constraints, as ``check_constraints.tcl`` does,
-  ``hold_t3``'s database has 607 inputs under 0 ps in ``shift`` (324 on paths between clock
-  roots, such as the one that r15's sign-off failed by 81.2 ps, 283 from ports, the worst
-  -53.7 ps from ``scan_in[1]``), where the probe sees none (``hold_t2``: 608). The lifted view
-  keeps the ports' reference of the unlifted one and the signal estimate of scan_clk's port
-  net, so it is no sign-off figure either. Not fixed here.
+- Before the shift view the tree stage's ``shift`` probe left the ``clk_mc`` registers and every
+  register behind a gate untimed. With the test controls lifted after reading the constraints,
+  as ``check_constraints.tcl`` did, ``hold_t3``'s database had 607 inputs under 0 ps in
+  ``shift``, where the probe saw none. That lifted reading kept the ports' reference of the
+  unlifted one and freed scan_en, so it was no sign-off figure. Both are replaced by the shift
+  view (Shift view, above).
+- In the shift view the estimate still reads sign-off's violators of r18 13.9 ps above the
+  extraction at the median and 21.9 ps at 99% (largest 40.8 ps), mostly from the scan gate's
+  branch of scan_clk's net, so 20 ps of margin in ``shift`` can leave a few crossings into
+  ``clk_mc`` under 0 after routing. ``eco.tcl`` repairs the flow's SDC only and does not time
+  ``shift``.
+- ``clk_mc_out`` misses output hold in ``shift`` by 4.9 ps at FF on r18's routed design and gets
+  no chain, since a delay would move the forwarded clock. Not fixed.
+- The shift view sets every clock gate's ENA and SE to don't-care. Where a gate's ENA is held
+  at 1 and its SE at 0 (only the clock mux's scan gate), the second falling arc of the gate,
+  whose condition is ``(!ENA * !SE)``, stays in too, which sign-off drops. It changes no figure
+  on r18: the comparison agrees at every endpoint at FF and SS. TT was not compared.
 - The analysis works at the fast corner only, on each input's worst path, and shares a cell
   that serves several inputs evenly among them. The model's cell of 14.6 ps is a mean: inside
   long chains a ``BUFx2_L`` gives 9.2 ps.
