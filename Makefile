@@ -70,7 +70,7 @@ place: pdn
 		$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc'
 
 cts: place
-	@$(STAGE) cts $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl" \
+	@$(STAGE) cts $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl flow/hold_probe.tcl flow/shift_view.tcl" \
 		"$(RESULTS)/4_cts.odb" \
 		$(ORFS_BACKEND) do-4_1_cts do-4_cts
 
@@ -200,7 +200,7 @@ MODES := func_hi func_lo shift
 RUN = $(ORFS) run RUN_SCRIPT
 
 place-report: place
-	@$(STAGE) place-report $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/report_timing.tcl flow/report_place.tcl flow/place_image.tcl flow/place_views.tcl" \
+	@$(STAGE) place-report $(BUILD)/stamps "$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/report_timing.tcl flow/shift_view.tcl flow/report_place.tcl flow/place_image.tcl flow/place_views.tcl" \
 		"$(REPORTS)/place_summary.txt $(REPORTS)/place.png" \
 		sh -c 'for mode in $(MODES); do MODE=$$mode $(RUN)=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode || exit 1; done; \
 		$(RUN)=flow/report_place.tcl RUN_LOG_NAME_STEM=place_summary && \
@@ -241,6 +241,64 @@ pass-through-tracks:
 	@TRACKS_DB=$(TRACKS_RESULTS)/5_1_grt.odb TRACKS_PART=global TRACKS_OUT=$(TRACKS_OUT) \
 		openroad -no_init -no_splash -threads 1 -exit scripts/pass_through_tracks.tcl | grep "^pass_through_tracks:"
 	@cat $(TRACKS_OUT)
+
+# hold buffers and chain buffers of the tree stage by cause, from the tree before repair and the
+# database after it (runs/hold_cells.rst). HOLD_MARGIN is the margin that the run repaired to
+# and HOLD_SHIFT_MARGIN the target of its chains in shift.
+HOLD_TREE_DB ?= $(RESULTS)/4_1_cts_tree.odb
+HOLD_DB ?= $(RESULTS)/4_cts.odb
+HOLD_MARGIN ?=
+HOLD_SHIFT_MARGIN ?=
+# the SDC's hold uncertainty, the same for every clock
+HOLD_UNCERTAINTY := 10
+HOLD_REPORT := $(REPORTS)/hold_causes
+HOLD_CANDIDATES := $(foreach cell,BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67,$(foreach vt,L R SL,$(cell)_ASAP7_75t_$(vt)))
+HOLD_RUN = $(RUN)=scripts/hold_causes.tcl NUM_CORES=2 > /dev/null
+.PHONY: hold-causes
+hold-causes:
+	@test -n "$(HOLD_MARGIN)" -a -n "$(HOLD_SHIFT_MARGIN)" || { echo "hold-causes: give HOLD_MARGIN and HOLD_SHIFT_MARGIN, the run's targets"; exit 1; }
+	@mkdir -p $(HOLD_REPORT)
+	@for mode in flow func_lo shift; do \
+		HOLD_STEP=endpoints MODE=$$mode HOLD_CAUSES_DB=$(HOLD_TREE_DB) HOLD_SPEF=placement HOLD_DETAIL_PS=60 \
+		HOLD_OUT=$(HOLD_REPORT)/endpoints_$$mode.txt $(HOLD_RUN) CORNERS=fast RUN_LOG_NAME_STEM=hold_causes_$$mode || exit 1; done
+	@HOLD_STEP=cells HOLD_CAUSES_DB=$(HOLD_DB) HOLD_OUT=$(HOLD_REPORT)/cells.txt $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_causes_cells
+	@HOLD_STEP=delays MODE=flow HOLD_CAUSES_DB=$(HOLD_DB) HOLD_SPEF=placement HOLD_CANDIDATES="$(HOLD_CANDIDATES)" \
+		HOLD_OUT=$(HOLD_REPORT)/delays.txt $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_causes_delays
+	@$(PYTHON_EXE) scripts/hold_causes.py causes --margin $(HOLD_MARGIN) --mode-margin shift=$(HOLD_SHIFT_MARGIN) --uncertainty $(HOLD_UNCERTAINTY) \
+		--cells $(HOLD_REPORT)/cells.txt --delays $(HOLD_REPORT)/delays.txt \
+		$(HOLD_REPORT)/endpoints_flow.txt $(HOLD_REPORT)/endpoints_func_lo.txt $(HOLD_REPORT)/endpoints_shift.txt | tee $(HOLD_REPORT)/summary.txt
+
+# shift hold in the flow's view of the mode (flow/shift_view.tcl) against sign-off's timing of the
+# same routed database, one corner a session: make shift-view-compare AREA=hold_view SHIFT_VIEW_CORNER=fast
+# shift-view-bad reads the mode as the tree stage's probe did before the view, where the
+# comparison must fail.
+SHIFT_VIEW_DB ?= $(FINAL_DB)
+SHIFT_VIEW_SPEF ?= $(SIGNED_RESULTS)/6_final.spef
+SHIFT_VIEW_SIGNOFF ?= $(SIGNOFF_OUT)/timing/shift
+SHIFT_VIEW_REPORT := $(REPORTS)/shift_view
+SHIFT_VIEW_CORNER ?= fast
+# ps either way at every endpoint under 60 ps; the estimate (SHIFT_VIEW_SPEF=placement) is
+# compared with a wider one
+SHIFT_VIEW_TOLERANCE ?= 10
+SHIFT_VIEW_TAG = $(if $(filter slow,$(SHIFT_VIEW_CORNER)),SS,$(if $(filter fast,$(SHIFT_VIEW_CORNER)),FF,$(error SHIFT_VIEW_CORNER is slow or fast)))
+SHIFT_VIEW_RUN = SHIFT_VIEW_DB=$(SHIFT_VIEW_DB) SHIFT_VIEW_SPEF=$(SHIFT_VIEW_SPEF) \
+	$(RUN)=scripts/shift_view_report.tcl NUM_CORES=2 CORNERS=$(SHIFT_VIEW_CORNER) > /dev/null
+.PHONY: shift-view-compare shift-view-bad
+shift-view-compare:
+	@mkdir -p $(SHIFT_VIEW_REPORT)
+	@SHIFT_VIEW_OUT=$(SHIFT_VIEW_REPORT)/endpoints_$(SHIFT_VIEW_CORNER).txt $(SHIFT_VIEW_RUN) RUN_LOG_NAME_STEM=shift_view_$(SHIFT_VIEW_CORNER)
+	@$(PYTHON_EXE) scripts/shift_view_compare.py --signoff $(SHIFT_VIEW_SIGNOFF)/$(SHIFT_VIEW_TAG)/sta.tsv \
+		--flow $(SHIFT_VIEW_REPORT)/endpoints_$(SHIFT_VIEW_CORNER).txt --tolerance $(SHIFT_VIEW_TOLERANCE) \
+		| tee $(SHIFT_VIEW_REPORT)/compare_$(SHIFT_VIEW_CORNER).txt
+
+shift-view-bad:
+	@mkdir -p $(SHIFT_VIEW_REPORT)
+	@SHIFT_VIEW_PLAIN=1 SHIFT_VIEW_OUT=$(SHIFT_VIEW_REPORT)/plain_$(SHIFT_VIEW_CORNER).txt $(SHIFT_VIEW_RUN) RUN_LOG_NAME_STEM=shift_view_plain_$(SHIFT_VIEW_CORNER)
+	@$(PYTHON_EXE) scripts/shift_view_compare.py --signoff $(SHIFT_VIEW_SIGNOFF)/$(SHIFT_VIEW_TAG)/sta.tsv \
+		--flow $(SHIFT_VIEW_REPORT)/plain_$(SHIFT_VIEW_CORNER).txt > $(SHIFT_VIEW_REPORT)/plain_$(SHIFT_VIEW_CORNER).compare; status=$$?; \
+	tail -5 $(SHIFT_VIEW_REPORT)/plain_$(SHIFT_VIEW_CORNER).compare; \
+	if [ $$status -ne 0 ]; then echo "shift-view-bad: PASS, the comparison failed on the probe's old reading"; \
+	else echo "shift-view-bad: FAIL, the comparison passed the probe's old reading"; exit 1; fi
 
 # the checks rebuild the placement when it is stale, except under ci-place, which has just
 # built it and must not pick up sources that change while it runs.
