@@ -23,3 +23,15 @@ bench-bad:
 	@failed=$$(grep -c '^[a-z_]* *FAIL ' $(BAD_TREE)/bench.log); \
 	if [ "$$failed" = 3 ]; then echo "bench-bad: PASS, random, directed and reset_fab fail on $(BAD_RTL)"; \
 	else echo "bench-bad: FAIL, $$failed of 3 runs fail on $(BAD_RTL)"; exit 1; fi
+
+# unit bench of the FIFO in the block's two configurations, and the same bench on copies of the
+# FIFO with one fault each (tb/fifo_faults), which passes only if every run fails on every copy
+FIFO_SEEDS ?= 1 2 3 4 5 6 7 8
+FIFO_BAD_SEEDS ?= 1 2
+
+.PHONY: fifo-bench fifo-bench-bad
+fifo-bench:
+	@FIFO_SEEDS="$(FIFO_SEEDS)" scripts/run_fifo_bench.sh
+
+fifo-bench-bad:
+	@FIFO_BAD_SEEDS="$(FIFO_BAD_SEEDS)" scripts/fifo_bench_bad.sh
