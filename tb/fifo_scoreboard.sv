@@ -212,7 +212,11 @@ module fifo_scoreboard #(
     end
     held = rd_valid && !rd_ready;
     held_data = rd_data;
-    expect_valid = take && checks && delivered < written && written_ps[delivered] + 3 * rd_period_ps <= now;
+
+    // a word written strictly before the read clock edge three cycles back has crossed in time to
+    // be read at the last edge and loaded at this one. At a coincident edge the synchronizer still
+    // takes the old pointer, so that edge does not count.
+    expect_valid = take && checks && delivered < written && written_ps[delivered] + 3 * rd_period_ps < now;
 
     if (rd_rst)
       return;
