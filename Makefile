@@ -274,8 +274,9 @@ ci:
 	@$(MAKE) --no-print-directory -j2 ci-function ci-place
 	@$(MAKE) --no-print-directory signoff-early PLACE_DEP=
 
-# bench, coverage and mutants on the RTL
+# the FIFO bench, then bench, coverage and mutants on the RTL
 ci-function:
+	@$(MAKE) --no-print-directory fifo-bench
 	signoff run signoff/yerres_sched.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
 # logic depth of the synthesized netlist at SS in func_hi, ideal clocks and no wires
