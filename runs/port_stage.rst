@@ -673,7 +673,9 @@ The last fault lets the write side reuse the slot of a dropped word. The pick is
 command only while each egress FIFO shows more than two free slots, and no bench run reached a
 case where a count one too high let a record overwrite a waiting one. The review's FIFO bench,
 which is not part of the repository, drives the FIFO alone and finds it (``build/rtl_review``,
-built with the glue after the reset fix), and its sweep of 216 runs passes on this RTL.
+built with the glue after the reset fix), and its sweep of 216 runs passes on this RTL. The
+project's own FIFO bench (``make fifo-bench``) now fails on all three copies (run record FIFO
+bench).
 
 Checks run
 ^^^^^^^^^^
