@@ -9,14 +9,16 @@
 namespace eval yerres {}
 
 # target slack of each mode above the SDC's hold uncertainty
-# The functional modes take the repair's margin: on r18's routed design the estimate read the
-# hold slack of 99% of the inputs under 60 ps within 9.1 ps above the extraction in the flow's
-# SDC. Shift takes 10 ps more. As sign-off times it (shift_view.tcl), the paths between roots
-# count, and the estimate reads the scan gate's branch of scan_clk's net 11 ps shorter than the
-# extraction: on r18, 99% of the endpoints under 60 ps were within 16.8 ps above the extraction,
-# and sign-off's 454 violators 13.9 ps above it at the median and 21.9 ps at 99%.
+# Paths inside one clock root take the repair's margin: on r18's routed design the estimate read
+# the hold slack of 99% of the inputs under 60 ps within 9.1 ps above the extraction in the
+# flow's SDC. In shift, paths between roots and from or to ports take 10 ps more. As sign-off
+# times the mode (shift_view.tcl), the estimate reads the scan gate's branch of scan_clk's net
+# 11 ps shorter than the extraction, and on r18 it read sign-off's 454 violators, nearly all
+# between roots or at ports, 13.9 ps above the extraction at the median and 21.9 ps at 99%. The
+# trial hold_t4, with the 10 ps more on every shift input, needed 7,434 chain buffers.
 set margin [yerres::env HOLD_SLACK_MARGIN]
-set yerres::hold_margins [dict create func_hi $margin func_lo $margin shift [expr { $margin + 10 }]]
+set yerres::hold_margins [dict create func_hi $margin func_lo $margin shift $margin]
+set yerres::cross_margins [dict create func_hi $margin func_lo $margin shift [expr { $margin + 10 }]]
 set yerres::hold_modes [dict keys $yerres::hold_margins]
 # a chain buffer's delay: 11.1 ps at the fast corner on average over r18's chains with the
 # fitted wire estimate, 9.2 ps inside long chains, which the second round tops up (9.1 ps on
@@ -43,6 +45,7 @@ proc yerres::hold_probe {round} {
   foreach job $jobs {
     lassign $job mode out log
     append command "MODE=$mode HOLD_PROBE_DB=$db HOLD_PROBE_OUT=$out HOLD_PROBE_LIMIT=[dict get $yerres::hold_margins $mode] \
+      HOLD_PROBE_CROSS_LIMIT=[dict get $yerres::cross_margins $mode] \
       $::env(OPENROAD_EXE) -no_init -no_splash -exit flow/hold_probe.tcl > $log 2>&1 & "
   }
   append command "wait"
@@ -56,10 +59,11 @@ proc yerres::hold_probe {round} {
     set stream [open $log]
     set text [read $stream]
     close $stream
-    if { ![regexp {hold_probe: \S+, (\d+) pins checked, (\d+) under} $text -> checked under] } {
+    if { ![regexp {hold_probe: \S+, (\d+) pins checked, (\d+) under their target} $text -> checked under] } {
       error "cts_hold: the $mode probe did not finish (see $log)"
     }
-    puts "cts_hold: round $round, $mode: $checked pins, $under under [dict get $yerres::hold_margins $mode] ps"
+    puts "cts_hold: round $round, $mode: $checked pins, $under under [dict get $yerres::hold_margins $mode] ps\
+      ([dict get $yerres::cross_margins $mode] ps between roots)"
     lappend outs $mode $out
   }
   set worst [yerres::hold_read $outs]
@@ -67,24 +71,24 @@ proc yerres::hold_probe {round} {
   return $worst
 }
 
-# pin, hold and setup slack a line; names keep their backslashes, so no list parsing.
+# pin, hold and setup slack and target a line; names keep their backslashes, so no list parsing.
 # Each pin keeps the largest delay that a mode asks for, and its least hold and setup slack.
 proc yerres::hold_read {outs} {
   set worst [dict create]
   foreach {mode out} $outs {
-    set margin [dict get $yerres::hold_margins $mode]
     set stream [open $out]
     foreach line [split [read $stream] "\n"] {
       if { [string trim $line] == "" } {
         continue
       }
       set fields [regexp -all -inline {\S+} $line]
-      if { [llength $fields] != 3 || ![string is double [lindex $fields 1]] || ![string is double [lindex $fields 2]] } {
+      if { [llength $fields] != 4 || ![string is double [lindex $fields 1]] || ![string is double [lindex $fields 2]] \
+           || ![string is double [lindex $fields 3]] } {
         error "cts_hold: unparsed line in $out: $line"
       }
       set pin [lindex $fields 0]
       set hold [lindex $fields 1]
-      set need [expr { $margin - $hold }]
+      set need [expr { [lindex $fields 3] - $hold }]
       set setup [lindex $fields 2]
       if { [dict exists $worst $pin] } {
         lassign [dict get $worst $pin] old_need old_hold old_setup

@@ -31,8 +31,71 @@ if { $mode == "shift" } {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# HOLD_PROBE_LIMIT is the target of paths inside one clock root, HOLD_PROBE_CROSS_LIMIT that of
+# paths between roots and from or to ports, where in shift the estimate's gap to the extraction
+# is wider (cts_hold.tcl). Each line ends with its pin's target.
 set limit [yerres::env HOLD_PROBE_LIMIT]
+set cross_limit [yerres::env HOLD_PROBE_CROSS_LIMIT]
 set clock_pins {CLK wclk rclk}
+
+# clock root of a clock pin: the first net up its driver chain that no buffer, inverter or
+# clock gate drives
+set roots [dict create]
+proc clock_root {net} {
+  set walked {}
+  while { ![dict exists $::roots [$net getName]] } {
+    lappend walked [$net getName]
+    set driver [yerres::driver $net]
+    if { $driver == "NULL" || ![regexp {^(BUF|INV|ICG|HB)} [[[$driver getInst] getMaster] getName]] } {
+      dict set ::roots [$net getName] [$net getName]
+      break
+    }
+    set input [[$driver getInst] findITerm [expr { [yerres::is_clock_gate [[$driver getInst] getMaster]] ? "CLK" : "A" }]]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      dict set ::roots [$net getName] [$net getName]
+      break
+    }
+    set net [$input getNet]
+  }
+  set root [dict get $::roots [$net getName]]
+  foreach name $walked {
+    dict set ::roots $name $root
+  }
+  return $root
+}
+
+# the clock pin that times a pin of an instance; an SRAM's read side is on rclk
+proc capture_root {inst pin_name} {
+  set clock CLK
+  if { [[$inst getMaster] isBlock] } {
+    set clock [expr { [regexp {^r} $pin_name] ? "rclk" : "wclk" }]
+  }
+  set iterm [$inst findITerm $clock]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    return ""
+  }
+  return [clock_root [$iterm getNet]]
+}
+
+# the target of a pin under the cross limit: the cross limit unless its worst hold path starts
+# at a register on the root that captures it
+proc target {pin capture} {
+  if { $::cross_limit == $::limit || $capture == "" } {
+    return $::cross_limit
+  }
+  set path_end [find_timing_paths -to $pin -path_delay min]
+  if { $path_end == "" } {
+    return $::cross_limit
+  }
+  set start [get_property [lindex $path_end 0] startpoint]
+  if { [$start is_top_level_port] } {
+    return $::cross_limit
+  }
+  set inst [sta::sta_to_db_inst [$start instance]]
+  set launch [capture_root $inst rdata]
+  return [expr { $launch == $capture ? $::limit : $::cross_limit }]
+}
+
 set stream [open [yerres::env HOLD_PROBE_OUT] w]
 set count 0
 set checked 0
@@ -60,11 +123,14 @@ foreach inst [[yerres::block] getInsts] {
       continue
     }
     # get_property gives slacks in the SDC's unit, ps here
-    set hold_ps $hold
-    if { $hold_ps < $limit } {
+    if { $hold >= max($limit, $cross_limit) } {
+      continue
+    }
+    set goal [target $pin [capture_root $inst $pin_name]]
+    if { $hold < $goal } {
       set setup [get_property $pin slack_max]
       set setup_ps [expr { $setup == "INF" ? 1e6 : $setup }]
-      puts $stream [format "%s/%s %.1f %.1f" [$inst getName] $pin_name $hold_ps $setup_ps]
+      puts $stream [format "%s/%s %.1f %.1f %.1f" [$inst getName] $pin_name $hold $setup_ps $goal]
       incr count
     }
   }
@@ -86,13 +152,13 @@ foreach bterm [[yerres::block] getBTerms] {
   }
   incr checked
   set hold [get_property $port slack_min]
-  if { $hold == "INF" || $hold == "" || $hold >= $limit } {
+  if { $hold == "INF" || $hold == "" || $hold >= $cross_limit } {
     continue
   }
   set setup [get_property $port slack_max]
   set setup_ps [expr { $setup == "INF" ? 1e6 : $setup }]
-  puts $stream [format "%s %.1f %.1f" [$bterm getName] $hold $setup_ps]
+  puts $stream [format "%s %.1f %.1f %.1f" [$bterm getName] $hold $setup_ps $cross_limit]
   incr count
 }
 close $stream
-puts "hold_probe: $mode, $checked pins checked, $count under $limit ps"
+puts "hold_probe: $mode, $checked pins checked, $count under their target ($limit ps, $cross_limit ps between roots)"
