@@ -57,6 +57,10 @@ foreach line [split $text "\n"] {
     if { $kind == "unconstrained" && ([lsearch -exact $sources $name] >= 0 || [dict exists $bounded $name]) } {
       continue
     }
+    # the clock gates' enables that the test controls hold in shift are don't-care in the view
+    if { $kind == "unconstrained" && [dict exists $yerres::dont_care_pins [string map {\\ ""} $name]] } {
+      continue
+    }
     lappend untimed "$kind $name"
   } elseif { [string trim $line] != "" } {
     error "check: $mode: unparsed line from check_setup: $line"

@@ -8,11 +8,15 @@
 # reading the falling arc without its condition. The mux's gates for clk_hi and clk_lo stay
 # closed, since the mode holds their clocks at 0.
 namespace eval yerres {}
+set yerres::dont_care_pins [dict create]
 proc yerres::read_shift {} {
   suppress_message STA 1521
   foreach inst [[ord::get_db_block] getInsts] {
     if { [regexp {^ICGx} [[$inst getMaster] getName]] } {
-      set_logic_dc [get_pins [list [$inst getName]/ENA [$inst getName]/SE]]
+      foreach pin {ENA SE} {
+        set_logic_dc [get_pins [$inst getName]/$pin]
+        dict set yerres::dont_care_pins [string map {\\ ""} [$inst getName]]/$pin 1
+      }
     }
   }
   read_sdc constraints/shift.sdc
