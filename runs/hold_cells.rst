@@ -462,11 +462,13 @@ Without the marking the same comparison read 95% at +24.2 ps and 99% at +29.0 ps
 endpoints more than 25 ps apart, 29 read below the extraction (26 of them pass-through
 registers, down to -82.6 ps), and 11 above it, 10 of those behind ``scan_in`` (up to +56.4 ps,
 on the long nets after the scan input gates). The tree stage's chains therefore aim 10 ps higher
-in ``shift`` than in the functional modes: 20 ps above the SDC's uncertainty, which covers 99%
-of the endpoints under 60 ps and half of sign-off's violators with 6 ps to spare. If the tree
-routes as r18's did, the worst 1% of them may end up to 2 ps under 0, and the worst one 21 ps
-under. On r18's tree (``4_cts.odb``) the probe in this view finds 475 inputs and ports under
-20 ps in ``shift``, 386 of them under 0 (worst -46.1 ps).
+in ``shift`` than in the functional modes on the paths where the gap lies: 20 ps above the SDC's
+uncertainty on paths between clock roots and from or to ports, and 10 ps on paths inside one
+root. At 20 ps half of sign-off's violators keep 6 ps to spare after routing. If the tree routes as r18's did, the worst 1% of the violators may end up to 2 ps
+under 0, and the worst one 21 ps under. The probe finds each input's root from its worst hold
+path, by walking the launching and capturing clock pins up through buffers, inverters and clock
+gates to the first other driver (the root muxes, the clock mux's OR). The trial ``hold_t4`` took
+the 20 ps on every ``shift`` input, and its chains grew from 1,867 to 7,434 buffers (below).
 
 The probe also times the output ports now, since sign-off's output hold in ``shift`` failed on
 ``cfg_rdata`` (-14.3 ps at FF), and a chain goes between the port buffer and the pin.
@@ -630,6 +632,37 @@ The timing and clock figures are on the fitted placement estimate (``make stage-
 
 No repair runs between the tree and global routing, and on the global-route databases the
 estimate reads the same figures within 0.5 ps (``func_lo`` +21.6 ps on ``hold_t3``).
+
+Trials in the shift view
+------------------------
+
+``hold_t4`` (commit 36b33d1) and ``hold_t5`` (commit 5149d91) ran the tree stage on r18's
+placement, stamped from ``build/flow`` as before, with the probe in the shift view. ``hold_t4``
+aimed 20 ps above the SDC in ``shift`` at every input, ``hold_t5`` only between clock roots and
+at ports. Both ran on four processors (``taskset``) with ``NUM_CORES`` unchanged, so their stage
+times are longer than the earlier trials'. The tree and the repair after it came out as in
+``hold_t3`` (1,768 hold buffers, the same ``func_hi`` setup repair).
+
+.. code-block:: text
+
+   build/hold_t4/make_cts.log
+   cts_hold: round 1, func_hi: 25267 pins, 409 under 10 ps
+   cts_hold: round 1, shift: 25267 pins, 5120 under 20 ps
+   cts_hold: round 1, 7075 buffers in front of 5091 pins, 0 pins short of room
+   cts_hold: round 2, 359 buffers in front of 359 pins, 0 pins short of room
+   cts_hold: after the chains, 30 pins under their mode's target in some mode, 0 of them under 0
+   4_cts func_hi setup_wns_ps -19.7 setup_tns_ps -464.9 hold_wns_ps 11.5
+   4_cts func_lo setup_wns_ps 30.2 setup_tns_ps 0.0 hold_wns_ps 11.5
+   4_cts shift setup_wns_ps 629.8 setup_tns_ps 0.0 hold_wns_ps -6.7
+   check_floorplan: placed utilization 66.1%, core 172.10 x 86.13 um
+
+Most of ``hold_t4``'s 7,434 chain buffers went to scan inputs inside one root, which the
+functional repair leaves near 10 ps and the estimate reads within a few ps of the extraction.
+Its ``shift`` worst is ``clk_mc_out`` (-6.7 ps, no chain by design), and every other endpoint is
+above 19.5 ps. No pin was short of setup room, where ``hold_t3`` had 90 (the write FIFO's SRAM
+data pins at -93 ps): with the port budgets counted from every register, the fabric ports no
+longer ask the SRAMs for that delay in ``shift``, and ``func_lo`` setup rose from +21.1 to
++30.2 ps.
 
 r18 routed
 ----------
