@@ -1,4 +1,4 @@
-hold_t1 to hold_t3: hold cells and clock skew after the tree
+hold_t1 to hold_t5: hold cells and clock skew after the tree
 ==============================================================
 
 The tree stage of r18 added 8,688 hold cells to its placement: 5,575 buffers from the repair
@@ -516,8 +516,8 @@ and ``shift`` hold met the estimate by 18.0 ps:
    (e) SRAM clock pins later than their launching registers        106     110     623     733
    (f) SRAM data pins, 50 ps hold                                   93      53     307     360
 
-``hold_t3`` (commit f67de68) is the flow of this record: the chains take 10 ps in ``shift``
-too, from r18's routed figures under Margin.
+``hold_t3`` (commit f67de68) was the flow of this record before the shift view: the chains
+take 10 ps in ``shift`` too, from r18's routed figures under Margin.
 
 .. code-block:: text
 
@@ -664,6 +664,92 @@ data pins at -93 ps): with the port budgets counted from every register, the fab
 longer ask the SRAMs for that delay in ``shift``, and ``func_lo`` setup rose from +21.1 to
 +30.2 ps.
 
+``hold_t5`` is the flow of this record. The first round asked for chains at 877 pins in
+``shift``, 840 of them between roots or at ports: 403 configuration shadow inputs, 280
+pass-through inputs, 107 inputs in the write and read FIFOs, 27 ``cfg_rdata`` ports and 4 rate
+switch inputs. ``hold_t4``'s first
+round had asked for 5,120 pins, 4,122 of them scan inputs.
+
+.. code-block:: text
+
+   build/hold_t5/make_cts.log
+   cts_hold: round 1, func_hi: 25267 pins, 409 under 10 ps (10 ps between roots)
+   cts_hold: round 1, func_lo: 25267 pins, 410 under 10 ps (10 ps between roots)
+   cts_hold: round 1, shift: 25267 pins, 877 under 10 ps (20 ps between roots)
+   cts_hold: round 1, 2835 buffers in front of 874 pins, 0 pins short of room
+   cts_hold: round 2, 339 buffers in front of 339 pins, 0 pins short of room
+   cts_hold: after the chains, 6 pins under their mode's target in some mode, 0 of them under 0
+   4_cts func_hi setup_wns_ps -19.7 setup_tns_ps -464.3 hold_wns_ps 8.5
+   4_cts func_lo setup_wns_ps 30.2 setup_tns_ps 0.0 hold_wns_ps 8.5
+   4_cts shift setup_wns_ps 629.8 setup_tns_ps 0.0 hold_wns_ps -6.7
+   check_floorplan: placed utilization 64.0%, core 172.10 x 86.13 um
+
+In the shift view at FF on the estimate (``make shift-view-compare SHIFT_VIEW_SPEF=placement`` on
+each tree database), the crossings that failed sign-off on r18 now have the margin that the
+estimate's gap asks for: the rate switch's acknowledge synchronizer +25.9 ps, the configuration
+shadow's request synchronizer +30.2 ps, ``shadow_set0[144]`` +26.4 ps and ``cfg_rdata`` +20.9 ps
+at the least. The same reading of ``hold_t3``'s tree has 391 endpoints under 0 (worst -43.7 ps,
+356 of them in the configuration shadow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, r18's placement, estimate after the tree
+     - hold_t3
+     - hold_t4
+     - hold_t5
+   * - shift margin of the chains above the SDC (ps)
+     - 10, old reading
+     - 20
+     - 20 between roots and at ports, 10 inside a root
+   * - hold buffers from the repair
+     - 1,768
+     - 1,768
+     - 1,768
+   * - chain buffers
+     - 1,867
+     - 7,434
+     - 3,174
+   * - instances after the tree
+     - 63,578
+     - 69,145
+     - 64,885
+   * - utilization after the tree
+     - 63.3%
+     - 66.1%
+     - 64.0%
+   * - setup WNS, TNS ``func_hi`` (ps)
+     - -19.7, -464.3
+     - -19.7, -464.9
+     - -19.7, -464.3
+   * - setup WNS ``func_lo`` (ps)
+     - +21.1
+     - +30.2
+     - +30.2
+   * - hold WNS ``func_hi`` and ``func_lo`` (ps)
+     - +8.5
+     - +11.5
+     - +8.5
+   * - hold WNS ``shift``, flow's reading of the stage (ps)
+     - +9.5 (old reading)
+     - -6.7 (``clk_mc_out``), next +19.5
+     - -6.7 (``clk_mc_out``), next +8.5
+   * - shift view at FF: endpoints under 0, worst (ps)
+     - 391, -43.7
+     - 1, -6.5 (``clk_mc_out``)
+     - 1, -6.5 (``clk_mc_out``)
+   * - tree stage
+     - 2,344 s (all processors)
+     - 2,680 s (four processors)
+     - 2,610 s (four processors)
+
+The tree stage's figure for ``shift`` is the worst over both corners on the estimate, as
+``make stage-timing`` reads it; in ``hold_t5`` the SRAM read address pins of the read and write
+FIFOs follow ``clk_mc_out`` at +8.5 and +8.8 ps, inside one root and under the 10 ps target
+after legalization. Global routing, detailed routing, extraction and sign-off were not run on
+``hold_t4`` or ``hold_t5``, and the clock trees were not measured again (the tree is
+``hold_t3``'s).
+
 r18 routed
 ----------
 
@@ -700,9 +786,10 @@ measured.
 Not run or not met
 ------------------
 
-- The utilization after the tree, 63.3% in ``hold_t3``, stays above the floorplan check's 62%
-  by 193 um2 of cells. Its hold cells take 265 um2, and at the SDC's own target the model still
-  asks for 1,815 cells (132 um2), so hold alone cannot bring the block under 62%.
+- The utilization after the tree, 63.3% in ``hold_t3`` and 64.0% in ``hold_t5``, stays above the
+  floorplan check's 62%. In ``hold_t3`` it was over by 193 um2 of cells, its hold cells took
+  265 um2, and at the SDC's own target the model still asked for 1,815 cells (132 um2), so hold
+  alone cannot bring the block under 62%.
 - ``func_lo`` insertion on the estimate is inside 400 ps by 4.7 ps. On the routed designs the
   extraction read the insertion lower than the estimate at the slow corner, by 11 to 14 ps on
   r15's and 23 to 29 ps on r18's (against r18's estimate after the tree).
@@ -718,7 +805,16 @@ Not run or not met
   ``clk_mc`` under 0 after routing. ``eco.tcl`` repairs the flow's SDC only and does not time
   ``shift``.
 - ``clk_mc_out`` misses output hold in ``shift`` by 4.9 ps at FF on r18's routed design and gets
-  no chain, since a delay would move the forwarded clock. Not fixed.
+  no chain, since a delay would move the forwarded clock. ``hold_t5`` reads it at -6.7 ps on the
+  estimate. Not fixed.
+- The 10 ps more between roots go to every such input in ``shift``, whichever way the estimate
+  errs there. On r18 it read the pass-through registers up to 83 ps below the extraction, so
+  part of ``hold_t5``'s chains at the 280 pass-through inputs may not be needed. Not measured.
+- ``make hold-causes`` now reads ``shift`` through the view but was not run again, so the causes
+  above stay those of the old reading. ``make shift-view-compare`` was run at FF and SS only
+  (sign-off's TT report was not compared). The placement checks in the view were run on r18's
+  placement in ``shift`` and ``func_hi`` only (``build/hold_t4``), where ``shift`` now reads with
+  no endpoint or register untimed.
 - The shift view sets every clock gate's ENA and SE to don't-care. Where a gate's ENA is held
   at 1 and its SE at 0 (only the clock mux's scan gate), the second falling arc of the gate,
   whose condition is ``(!ENA * !SE)``, stays in too, which sign-off drops. It changes no figure
@@ -732,4 +828,6 @@ Not run or not met
 - The margin rests on r15's and r18's routed designs, both repaired to 20 ps. No design repaired
   to 10 ps has been routed, so the residue left to the repair on the routed design is not
   measured.
-- Detailed routing, extraction and sign-off were not run on any trial.
+- Detailed routing, extraction and sign-off were not run on any trial, and global routing not on
+  ``hold_t4`` and ``hold_t5``. Whether ``hold_t5``'s crossings into ``clk_mc`` and its
+  ``cfg_rdata`` ports meet hold after routing is not known.

@@ -231,6 +231,17 @@ with the real ports and macros while the RTL was written.
      - after the tree: 63.3% utilization
      - 63,578 after the tree
      - hold_cells.rst
+   * - hold_t5
+     - hold_t3 with the chains judging ``shift`` as sign-off times it (shift view), 20 ps between clock roots and at ports in ``shift`` (hold_t4, with 20 ps at every shift input, on the way)
+     - tree only, not routed
+     - -19.7, -464 after the tree (fitted estimate)
+     - +30.2 after the tree
+     - +8.5 functional, -6.7 in ``shift`` at ``clk_mc_out`` (no chain there), +8.5 elsewhere after the tree
+     -
+     -
+     - after the tree: 64.0% utilization
+     - 64,885 after the tree
+     - hold_cells.rst
 
 ``runs/route.png`` is the routed r18 (release 1.0) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
