@@ -237,7 +237,7 @@ hold-causes:
 		$(HOLD_REPORT)/endpoints_flow.txt $(HOLD_REPORT)/endpoints_func_lo.txt $(HOLD_REPORT)/endpoints_shift.txt | tee $(HOLD_REPORT)/summary.txt
 
 # shift hold in the flow's view of the mode (flow/shift_view.tcl) against sign-off's timing of the
-# same routed database, one corner a session: make shift-view-compare AREA=hold_view SHIFT_VIEW_CORNER=fast
+# same routed database, one corner at a time: make shift-view-compare AREA=hold_view SHIFT_VIEW_CORNER=fast
 # shift-view-bad reads the mode as the tree stage's probe did before the view, where the
 # comparison must fail.
 SHIFT_VIEW_DB ?= $(FINAL_DB)

@@ -25,7 +25,7 @@ proc yerres::read_shift {} {
 # The placement estimate gives the signal nets of scan_clk's network (the port buffer's net to
 # the five roots and the scan gate's output) the signal wire, where the router takes them high,
 # and on r18 it read the roots up to 28 ps apart at the fast corner against 5 ps extracted. A
-# session that estimates shift marks them as clock nets before its first estimate, so that the
+# timing run that estimates shift marks them as clock nets before its first estimate, so that the
 # port budgets see them too, and must not write the database afterwards. The walk follows
 # scan_clk forward through every cell that is not a register, latch or macro.
 proc yerres::shift_clock_nets {} {

@@ -240,7 +240,7 @@ at 1 from test_mode), so scan_clk's rising edge reached neither ``clk_mc`` nor a
 behind a gate. The port budgets then counted from the mean of the registers that remained.
 Sign-off reads the gates' Liberty with the condition taken off that falling arc.
 
-``flow/shift_view.tcl`` gives the flow one reading of the mode for every session that judges
+``flow/shift_view.tcl`` gives the flow one reading of the mode for every script that judges
 it: ``yerres::read_shift`` sets ENA and SE of every clock gate to don't-care and then reads
 ``constraints/shift.sdc`` unchanged, so that the case analysis on the test controls, the clocks
 and the port budgets are the SDC's own and the budgets count from every register. The
@@ -250,8 +250,8 @@ stage's probe (``flow/hold_probe.tcl``), the placement checks (``flow/check_cons
 which lifted the test controls before), ``make stage-timing`` and ``make hold-causes`` use it.
 
 ``make shift-view-compare`` times r18's routed database (``6_final.odb`` with the flow's
-``6_final.spef``, read before the constraints as in sign-off) in this view, one corner a
-session, and compares every endpoint with sign-off's timing of release 1.0 in
+``6_final.spef``, read before the constraints as in sign-off) in this view, one corner at a
+time, and compares every endpoint with sign-off's timing of release 1.0 in
 ``build/signoff/yerres_sched``. It fails when an endpoint that sign-off times is untimed, when
 one of sign-off's violators meets hold, or when an endpoint under 60 ps in either timing differs
 by more than ``SHIFT_VIEW_TOLERANCE`` (10 ps). Logs and lists are in ``build/hold_view``.
@@ -444,8 +444,8 @@ met 153 of them. The gap sits in scan_clk's net from its port buffer to the five
 in the database, which the estimate gives the signal wire. At FF it put the ``clk_cfg`` root
 185.5 ps and the scan gate 157.4 ps after the port buffer, against 74.1 and 69.3 ps extracted.
 ``yerres::shift_clock_nets`` therefore marks every signal net that scan_clk reaches through
-cells other than registers, latches and macros as a clock net before the first estimate, in the
-session only (82 nets in r18's tree database). The scan gate's branch then reads 57.9 ps against
+cells other than registers, latches and macros as a clock net before the first estimate, in
+memory only (82 nets in r18's tree database). The scan gate's branch then reads 57.9 ps against
 69.3 ps, the rest of the gap:
 
 .. code-block:: text
@@ -464,11 +464,12 @@ registers, down to -82.6 ps), and 11 above it, 10 of those behind ``scan_in`` (u
 on the long nets after the scan input gates). The tree stage's chains therefore aim 10 ps higher
 in ``shift`` than in the functional modes on the paths where the gap lies: 20 ps above the SDC's
 uncertainty on paths between clock roots and from or to ports, and 10 ps on paths inside one
-root. At 20 ps half of sign-off's violators keep 6 ps to spare after routing. If the tree routes as r18's did, the worst 1% of the violators may end up to 2 ps
-under 0, and the worst one 21 ps under. The probe finds each input's root from its worst hold
-path, by walking the launching and capturing clock pins up through buffers, inverters and clock
-gates to the first other driver (the root muxes, the clock mux's OR). The trial ``hold_t4`` took
-the 20 ps on every ``shift`` input, and its chains grew from 1,867 to 7,434 buffers (below).
+root. At 20 ps half of sign-off's violators keep 6 ps to spare after routing. If the tree routes
+as r18's did, the worst 1% of the violators may end up to 2 ps under 0, and the worst one 21 ps
+under. The probe finds each input's root from its worst hold path, by walking the launching and
+capturing clock pins up through buffers, inverters and clock gates to the first other driver
+(the root muxes, the clock mux's OR). The trial ``hold_t4`` took the 20 ps on every ``shift``
+input, and its chains grew from 1,867 to 7,434 buffers (below).
 
 The probe also times the output ports now, since sign-off's output hold in ``shift`` failed on
 ``cfg_rdata`` (-14.3 ps at FF), and a chain goes between the port buffer and the pin.
@@ -664,11 +665,12 @@ data pins at -93 ps): with the port budgets counted from every register, the fab
 longer ask the SRAMs for that delay in ``shift``, and ``func_lo`` setup rose from +21.1 to
 +30.2 ps.
 
-``hold_t5`` is the flow of this record. The first round asked for chains at 877 pins in
-``shift``, 840 of them between roots or at ports: 403 configuration shadow inputs, 280
-pass-through inputs, 107 inputs in the write and read FIFOs, 27 ``cfg_rdata`` ports and 4 rate
-switch inputs. ``hold_t4``'s first
-round had asked for 5,120 pins, 4,122 of them scan inputs.
+``hold_t5`` is the flow of this record. Its probe runs read ``flow/shift_view.tcl`` as of commit
+bf8385d, which adds only the list of don't-care pins for the placement checks. The first round
+asked for chains at 877 pins in ``shift``, 840 of them between roots or at ports: 403
+configuration shadow inputs, 280 pass-through inputs, 107 inputs in the write and read FIFOs, 27
+``cfg_rdata`` ports and 4 rate switch inputs. ``hold_t4``'s first round had asked for 5,120
+pins, 4,122 of them scan inputs.
 
 .. code-block:: text
 

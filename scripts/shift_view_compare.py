@@ -30,7 +30,7 @@ def read_signoff(path):
             elif fields[0] == "end":
                 ended = True
     if not ended:
-        fail(f"{path} has no end line, so sign-off's session did not finish")
+        fail(f"{path} has no end line, so sign-off's timing run did not finish")
     if not slacks:
         fail(f"{path} holds no hold slack")
     return slacks, reference
@@ -62,7 +62,7 @@ def read_flow(path):
             else:
                 fail(f"unparsed line in {path}: {line.strip()}")
     if count is None:
-        fail(f"{path} has no endpoint count, so the session did not finish")
+        fail(f"{path} has no endpoint count, so the report did not finish")
     if count != len(slacks):
         fail(f"{path} counts {count} endpoints and lists {len(slacks)}")
     return slacks, reference

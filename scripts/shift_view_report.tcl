@@ -1,4 +1,4 @@
-# hold slack of every endpoint in shift on a routed database, one corner a session
+# hold slack of every endpoint in shift on a routed database, one corner at a time
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SHIFT_VIEW_DB)
