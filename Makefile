@@ -214,6 +214,13 @@ stage-timing:
 		MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) $(RUN)=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$$mode NUM_CORES=2 > /dev/null & \
 	done; wait; cat $(foreach mode,$(MODES),$(REPORTS)/$(TIMING_STAGE)_$(mode).summary)
 
+# input pins over the slew limit on the placement estimate of a stage's database
+SLEW_STAGE ?= 4_cts
+.PHONY: estimate-slew
+estimate-slew:
+	@SLEW_DB=$(RESULTS)/$(SLEW_STAGE).odb $(ORFS_BACKEND) run RUN_SCRIPT=scripts/estimate_slew.tcl RUN_LOG_NAME_STEM=estimate_slew_$(SLEW_STAGE) NUM_CORES=1 \
+		| grep "^estimate_slew:"
+
 # setup of a routed run's worst endpoints under the placement estimate, the global router's
 # parasitics and the extraction, path by path and net by net:
 # make estimate-correlation AREA=band CORRELATION_RUN=r15
