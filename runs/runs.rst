@@ -242,6 +242,17 @@ with the real ports and macros while the RTL was written.
      - after the tree: 64.0% utilization
      - 64,885 after the tree
      - hold_cells.rst
+   * - r19
+     - port stage, clock mux output stage of inverters and a NAND3, hold_t5's tree stage, electrical repair after the gate clones, corrected ``place_near``
+     - global route; detailed routing started, not finished when recorded
+     - -34.5, -1,051 at global route (router's parasitics, fitted resistance); -21.7, -252 after the tree (fitted estimate)
+     - +26.5 at global route
+     - -17.5 at global route (fast corner); +9.3 functional, -14.0 in ``shift`` at ``clk_mc_out`` after the tree
+     - 0 (global route)
+     -
+     - 55.3% floorplan, 61.1% placed, 65.9% after the tree
+     - 65,097 after the tree
+     - r19.rst
 
 ``runs/route.png`` is the routed r18 (release 1.0) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,

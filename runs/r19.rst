@@ -1,0 +1,132 @@
+r19: port stage, clock mux output stage, hold and electrical repair after the tree
+==================================================================================
+
+r19 is the first run of the next database after release 1.0. It takes every change that r18
+could not carry without a new layout:
+
+- the fabric port register and the egress FIFOs that read a word again (run record Port stage),
+  which take every port off the SRAM pins,
+- the clock mux's output stage of three inverters and a NAND3 (run record Clock mux output
+  stage),
+- the tree stage's hold work: a 10 ps margin, SRAM clock pins on tree buffers of their own,
+  gate clones trimmed toward the median register, and shift judged in the view that times the
+  registers behind clock gates (run record Hold cells),
+- electrical repair once more after the gate clones are made (``flow/cts_pre.tcl``), since the
+  clones share their gate's enable net,
+- the corrected ``place_near`` for the pass-through's stage 2 flops and the global route stage's
+  timing on the router's parasitics with the fitted resistance (run records Pass-through band and
+  Estimate correlation).
+
+The run was made in the build area ``r19`` with the flow of commit 5c4e2d8 (``make final
+AREA=r19``). The tree stage ran on the inputs of commit 5c4e2d8, and a later commit changed only
+a comment in ``flow/shift_view.tcl``, so the stage was stamped again without running.
+
+Placement and the tree
+----------------------
+
+The floorplan sits at 55.3% on the frozen outline and passes the floorplan check, and the placed
+design at 61.1%. The check's new rule, every pass-through flop within 10 um of its edge, passes
+on the first placement made with the corrected ``place_near``. Setup repair at placement starts
+from -247.1 ps and meets timing (+0.1 ps) on the fitted estimate.
+
+The tree stage took 3,672 s. The repair after the tree ends at -21.1 ps with 22 failing
+endpoints and inserts 2,006 hold buffers (r18: 5,575), and the chains add 3,105 and 479 buffers
+in two rounds. Three pins stay under their mode's target, none under 0. On the fitted estimate
+(``make stage-timing AREA=r19 TIMING_STAGE=4_cts``):
+
+.. code-block:: text
+
+   4_cts func_hi setup_wns_ps -21.7 setup_tns_ps -251.6 hold_wns_ps 9.3
+   4_cts func_lo setup_wns_ps 19.4 setup_tns_ps 0.0 hold_wns_ps 9.3
+   4_cts shift setup_wns_ps 613.3 setup_tns_ps 0.0 hold_wns_ps -14.0
+
+The shift miss is ``clk_mc_out``'s output hold against the mean register arrival of scan_clk,
+which the chains leave alone, since a delay there would move the forwarded clock in the
+functional modes. Sign-off read it at -4.9 ps on r18.
+
+``make estimate-slew`` counts the input pins over the 320 ps slew limit on the placement estimate
+after the tree. The repair after cloning takes them from 437 on r18 (worst 1.2 ns at the
+pass-through's east gate enables) to 5 (worst 498.3 ps at ``u_cfg_root.u_mux/B1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - r18
+     - r19
+   * - instances
+     - 66,221
+     - 65,097
+   * - utilization (floorplan check)
+     - 65.8%
+     - 65.9%
+   * - hold buffers of the repair
+     - 5,575
+     - 2,006
+   * - input pins over the slew limit (estimate)
+     - 437
+     - 5
+   * - ``clk_mc`` insertion and skew at SS, ``func_hi`` (estimate)
+     - 403.4, 73.8 ps
+     - 441.1, 69.4 ps
+   * - ``clk_mc`` shortest pulse at the clock pins, SS, ``func_hi`` (estimate)
+     - not measured at this stage
+     - high 596.3, low 599.7 ps
+
+The hold cells fell by 3,569 against r18, but the port stage's area and the 313 gate clones
+(r18: 259) took the room back, so the utilization after the tree stays at 65.9%, above the
+floorplan check's 62%.
+
+Clock insertion and pulse
+-------------------------
+
+``scripts/clock_tree_report.tcl`` and ``scripts/clock_pulse_report.tcl`` were run on the tree
+database with the placement estimate (``CHECK_SPEF=placement``). At SS in ``func_hi`` the
+``clk_mc`` insertion is 441.1 ps against the specification's 400 ps: 114.6 ps from the
+``clk_hi`` pin to the mux output and 326.6 ps through the tree. On r18's tree the same script
+reads 403.4 ps (90.6 and 312.8 ps), and r18's extraction read 380.5 ps. The mux's new output
+stage costs 24 ps of the difference at SS: the inverter adds 14.2 ps, and the NAND3x1's rising
+output takes 38.7 ps against the OR3x4's 31.4 ps. The register tree adds 13.8 ps.
+
+The mux output's pulses now pass, with 610.0 ps high and 621.0 ps low at SS (r18 routed and
+extracted: 573.3 ps low), but the tree's own distortion of up to 12.1 ps leaves the shortest
+high pulse at the clock pins at 596.3 ps and the shortest low pulse at 599.7 ps. ``func_lo`` and
+the fast corner pass.
+
+So r19 trades the pulse miss for an insertion miss that r18 did not have. If the extraction
+reads the insertion about 23 ps lower than the estimate, as on r18, r19's routed figure is about
+418 ps. A stronger output stage (NAND3x2, or larger inverters) shortens the source path but
+moves the pulse: in the cell study the NAND3x2 left 593.7 ps at the shortest SS pin. Neither was
+tried on a tree.
+
+Global routing
+--------------
+
+Global routing met every edge with 724,961 um of wire (r18: 748,395 um) and 45.3% of the
+resources used (r18: 47.0%), in 583 s. On the router's parasitics with the fitted resistance
+(``make stage-timing AREA=r19 TIMING_STAGE=5_1_grt``), which read r18 at -102.9 ps against
+-112.7 ps extracted:
+
+.. code-block:: text
+
+   5_1_grt func_hi setup_wns_ps -34.5 setup_tns_ps -1050.6 hold_wns_ps -13.3
+   5_1_grt func_lo setup_wns_ps 26.5 setup_tns_ps 0.0 hold_wns_ps -17.5
+   5_1_grt shift setup_wns_ps 691.3 setup_tns_ps 0.0 hold_wns_ps -17.5
+
+The worst ``func_hi`` path runs from ``u_bank_timers.last_bank[3]`` to
+``u_bank_timers.rd_ok[9]``. ``func_lo`` now has 26.5 ps of setup where r18's routed design missed
+by 11.9 ps at the write FIFO's SRAM. With no overflow and setup within 35 ps on the reading that
+correlated within 30 ps on r15 and r18, r19 went on to detailed routing at 14 threads.
+
+Not run or not met
+------------------
+
+- Detailed routing was started at 20:08 UTC on this machine and had not ended when this record
+  was written. Extraction, sign-off, the own checks on the routed design and the ECO have not
+  run on r19.
+- The insertion of ``clk_mc`` at SS on the estimate misses by 41.1 ps in ``func_hi`` and 47.6 ps
+  in ``func_lo``, and the shortest pulse at the clock pins by up to 3.7 ps.
+- Utilization after the tree is 65.9% against the floorplan check's 62%, and the issue FIFO's
+  SRAM logic still centres behind its pin edge.
+- Gate-level simulation, the scan flush and the four-state reset simulation have not run on
+  r19's netlists.
