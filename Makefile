@@ -89,13 +89,19 @@ final: route
 		$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # timing ECO on the routed database, written as the eco variant's fill database, from which
-# the stock final report and GDS steps run again
+# the stock final report and GDS steps run again. eco_check.tcl then times the extracted eco
+# variant against the base one and fails the stage if any mode and corner lost setup or hold WNS.
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/eco
+ECO_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/eco
+ECO_FILES := flow/eco.tcl flow/eco_lib.tcl flow/eco_pass.tcl flow/eco_probe.tcl flow/eco_route.tcl flow/eco_check.tcl
 eco: final
-	@$(STAGE) eco $(BUILD)/stamps "$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_LIBRARY) flow/backend.mk flow/eco.tcl" \
-		"$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds" \
-		sh -c 'mkdir -p $(ECO_RESULTS) && ECO_BASE_DIR=$(RESULTS) $(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco && \
-		$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds'
+	@$(STAGE) eco $(BUILD)/stamps "$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(ECO_FILES)" \
+		"$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco_timing.txt" \
+		sh -c 'rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) && \
+		ECO_BASE_DIR=$(RESULTS) $(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco && \
+		$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_report do-gds && \
+		$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check'
 
 # picture of the routed block, committed as runs/route.png
 route-image: final

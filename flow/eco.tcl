@@ -1,94 +1,215 @@
 # timing ECO on the routed database
-# setup and hold are repaired on the extracted parasitics of the routed design, then only the
-# nets whose pins were touched are routed again. The result is written as 6_1_fill of the eco
-# variant, from which the stock final report and GDS steps run.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Every repair pass, timing probe and route runs in a session of its own (eco_pass.tcl,
+# eco_probe.tcl, eco_route.tcl), and a pass is kept only if no mode and corner lost setup or
+# hold WNS by it. The result is written as 6_1_fill of the eco variant.
 source flow/lib.tcl
+source flow/eco_lib.tcl
 
 set base [yerres::env ECO_BASE_DIR]
-read_db $base/6_final.odb
-set ::clock_tree_built 1
-read_sdc [yerres::env YERRES_SDC]
-source flow/wire_rc.tcl
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $base/6_final.spef
-}
-set_dont_use $::env(DONT_USE_CELLS)
-report_worst_slack -max
-report_worst_slack -min
+set work $::env(RESULTS_DIR)
+set logs $::env(LOG_DIR)
+set threads $::env(NUM_CORES)
 
-# cells and places before the repair
-set block [yerres::block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-remove_fillers
-source flow/grt_pre.tcl
-global_route -start_incremental
-# each repair step times the whole block again (about 7 s at this size), so the steps are
-# capped to keep the stage near 20 minutes. Buffers are not removed, because a removed buffer
-# joins two routed nets whose old wires no pin list here would name.
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_iterations 150 -skip_buffer_removal -verbose
-
-# only new and resized cells move in legalization: the others are locked around it, so that
-# few routed nets lose their wires
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] \
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    incr locked
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "eco: $locked cells held in place while the new and resized ones were legalized"
-check_placement -verbose
-
-# wires of every net on a new, resized or moved cell are removed, so that the router takes them again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { [dict exists $before $name] && [dict get $before $name] == $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+# nets of a touched list with their wires gone are dropped from the extraction, so that the
+# sessions time them on their new global routes
+proc yerres::eco_spef {source touched_file target} {
+  set drop [dict create]
+  set stream [open $touched_file]
+  foreach name [split [read $stream] "\n"] {
+    if { $name != "" } {
+      dict set drop [yerres::plain $name] 1
     }
   }
+  close $stream
+  set in [open $source]
+  set out [open $target w]
+  fconfigure $in -buffersize 1000000
+  fconfigure $out -buffersize 1000000
+  set ids [dict create]
+  set in_map 0
+  set skip 0
+  set dropped 0
+  while { [gets $in line] >= 0 } {
+    if { $skip } {
+      if { [string equal -length 4 $line "*END"] } {
+        set skip 0
+      }
+      continue
+    }
+    if { [string equal -length 9 $line "*NAME_MAP"] } {
+      set in_map 1
+    } elseif { $in_map && [regexp {^(\*\d+) (.*)$} $line -> id name] } {
+      if { [dict exists $drop [yerres::plain $name]] } {
+        dict set ids $id 1
+      }
+    } elseif { [string equal -length 6 $line "*D_NET"] } {
+      set in_map 0
+      if { [dict exists $ids [lindex [split $line " "] 1]] } {
+        set skip 1
+        incr dropped
+        continue
+      }
+    } elseif { [string index $line 0] == "*" && $line != "" } {
+      set in_map 0
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $dropped
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+
+# pins under the hold limit in some mode, and the buffers that each one can take
+# a chain buffer (BUFx2, LVT) adds about 9 ps at the fast corner and, with its wire, up to 31 ps
+# at the slow one (measured at the tree, cts_hold.tcl). 50 ps of setup are kept in every mode.
+proc yerres::eco_chain_plan {pins plan_file} {
+  set stream [open $plan_file w]
+  set buffers 0
+  set short 0
+  dict for {pin slacks} $pins {
+    lassign $slacks hold setup
+    set count [expr { int(ceil(($yerres::eco_hold_limit - $hold) / 9.0)) }]
+    set room [expr { max(int(floor(($setup - 50.0) / 31.0)), 0) }]
+    if { $room < $count } {
+      puts [format "eco: %s hold %.1f ps, setup %.1f ps: room for %d of %d buffers" $pin $hold $setup $room $count]
+      set count $room
+      incr short
+    }
+    if { $count > 0 } {
+      puts $stream "$pin $count"
+      incr buffers $count
+    }
+  }
+  close $stream
+  puts "eco: chain plan with $buffers buffers for [dict size $pins] pins, $short short of room"
+  return $buffers
+}
+
+# baseline
+set start [clock seconds]
+lassign [yerres::eco_probe 0 $base/6_final.odb $base/6_final.spef] before pins
+puts [yerres::eco_table "eco: timing of the routed design" $before $before]
+puts "eco: [dict size $pins] register inputs under $yerres::eco_hold_limit ps of hold in some mode"
+
+# repair passes
+# setup first, in three steps of at most 50 repair iterations each, then hold on the flow's SDC,
+# then hold chains for what the other modes still miss. The repair's iteration limit does not
+# hold in this OpenROAD version, so each setup step also takes only the worst 3% of the failing
+# endpoints. A pass that leaves any mode and corner with less setup or hold WNS than before it
+# is dropped, and a setup step is tried again with half the iterations, down to 12.
+set db $base/6_final.odb
+set spef $base/6_final.spef
+set touched $work/eco_touched_0.txt
+close [open $touched w]
+set timing $before
+set setup_left 150
+set kept {}
+set pass 0
+foreach kind {setup setup setup hold chains chains} {
+  set iterations [expr { min(50, $setup_left) }]
+  while { 1 } {
+    if { $kind == "setup" } {
+      if { $iterations < 12 } {
+        break
+      }
+      set step [list setup $iterations 3]
+      set label "setup $iterations"
+    } elseif { $kind == "chains" } {
+      set plan $work/eco_chains_[expr { $pass + 1 }].txt
+      if { [yerres::eco_chain_plan $pins $plan] == 0 } {
+        break
+      }
+      set step [list chains $plan]
+      set label chains
+    } else {
+      set step hold
+      set label hold
+    }
+    incr pass
+    set pass_db $work/eco_pass_$pass.odb
+    set pass_touched $work/eco_touched_$pass.txt
+    set pass_spef $work/eco_pass_$pass.spef
+    set failed [yerres::eco_run [list [list flow/eco_pass.tcl $logs/eco_pass_$pass.log $threads \
+      [dict create ECO_DB $db ECO_SPEF $spef ECO_TOUCHED $touched ECO_PASS $pass ECO_STEP $step \
+         ECO_DB_OUT $pass_db ECO_TOUCHED_OUT $pass_touched]]]]
+    if { [llength $failed] > 0 } {
+      error "eco: pass $pass ($label) failed, see $logs/eco_pass_$pass.log"
+    }
+    set dropped [yerres::eco_spef $base/6_final.spef $pass_touched $pass_spef]
+    lassign [yerres::eco_probe $pass $pass_db $pass_spef] after after_pins
+    puts [yerres::eco_table "eco: pass $pass ($label), $dropped nets on global routes" $timing $after]
+    set worse [yerres::eco_worse $timing $after]
+    if { [llength $worse] == 0 } {
+      puts "eco: pass $pass kept"
+      if { $spef != "$base/6_final.spef" } {
+        file delete -force $spef $db
+      }
+      set db $pass_db
+      set spef $pass_spef
+      set touched $pass_touched
+      set timing $after
+      set pins $after_pins
+      lappend kept "$pass ($label)"
+      if { $kind == "setup" } {
+        incr setup_left -$iterations
+      }
+      break
+    }
+    puts "eco: pass $pass dropped, worse in [join $worse {, }]"
+    file delete -force $pass_db $pass_spef
+    if { $kind != "setup" } {
+      break
+    }
+    set iterations [expr { $iterations / 2 }]
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+puts [yerres::eco_table "eco: before and after the repair passes (extraction, global routes for touched nets)" $before $timing]
+puts "eco: passes kept: [expr { [llength $kept] ? [join $kept {, }] : {none} }], [expr { [clock seconds] - $start }] s"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-                     DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-  if { [info exists ::env($name)] && $::env($name) != "" } {
-    lappend route_args $flag $::env($name)
+# detailed route
+# the router can stop with DRT-1231 (a pin without access point) on a net the ECO did not touch.
+# Such nets lose their wires too and the route starts again, three times at most.
+set route_pins $work/eco_route_pins.txt
+close [open $route_pins w]
+set drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete -force $drc
+if { [llength $kept] == 0 } {
+  puts "eco: no pass kept, the routed design stays as it is"
+  file copy -force $base/6_final.odb $work/6_1_fill.odb
+} else {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set route_start [clock seconds]
+    set log $logs/eco_route_$attempt.log
+    set failed [yerres::eco_run [list [list flow/eco_route.tcl $log $threads \
+      [dict create ECO_DB $db ECO_ROUTE_PINS $route_pins ECO_ROUTE_DRC $drc ECO_DB_OUT $work/6_1_fill.odb]]]]
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    puts "eco: detailed route attempt $attempt, [expr { [clock seconds] - $route_start }] s"
+    if { [llength $failed] == 0 } {
+      break
+    }
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if { [llength $found] == 0 || $attempt == 3 } {
+      error "eco: detailed route failed, see $log"
+    }
+    set stream [open $route_pins a]
+    foreach {match pin} $found {
+      puts $stream $pin
+      puts "eco: DRT-1231 at $pin, its net is routed again"
+    }
+    close $stream
+  }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if { [llength $counts] == 0 } {
+    error "eco: no violation count in $log"
+  }
+  set violations [lindex $counts end]
+  puts "eco: detailed route ends with $violations violations"
+  if { $violations > 0 } {
+    error "eco: $violations routing violations are left, see $drc"
   }
 }
-detailed_route {*}$route_args
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base/6_final.sdc $work/6_1_fill.sdc
+file copy -force $base/6_final.sdc $work/6_final.sdc
+puts "eco: done in [expr { [clock seconds] - $start }] s"

@@ -1,0 +1,128 @@
+namespace eval yerres {}
+
+set yerres::eco_modes {func_hi func_lo shift}
+set yerres::eco_corners {slow fast}
+set yerres::eco_hold_limit 10.0
+
+# sessions side by side, each a list of script, log, thread count and variables
+proc yerres::eco_run {jobs} {
+  set command ""
+  foreach job $jobs {
+    lassign $job script log threads vars
+    set assign ""
+    dict for {name value} $vars {
+      append assign "$name='$value' "
+    }
+    file delete -force $log.rc
+    append command "( env $assign $::env(OPENROAD_EXE) -no_init -no_splash -threads $threads -exit $script \
+      > $log 2>&1; echo \$? > $log.rc ) & "
+  }
+  append command "wait"
+  exec sh -c $command
+  set failed {}
+  foreach job $jobs {
+    set log [lindex $job 1]
+    if { ![file exists $log.rc] } {
+      lappend failed $log
+      continue
+    }
+    set stream [open $log.rc]
+    set status [string trim [read $stream]]
+    close $stream
+    if { $status != "0" } {
+      lappend failed $log
+    }
+  }
+  return $failed
+}
+
+# setup WNS and TNS and hold WNS of every mode and corner, and the hold pins under the limit
+# with their worst hold and setup over the modes
+proc yerres::eco_probe {tag db spef} {
+  set jobs {}
+  foreach mode $yerres::eco_modes {
+    set out $::env(RESULTS_DIR)/eco_probe_${tag}_$mode.txt
+    file delete -force $out
+    lappend jobs [list flow/eco_probe.tcl $::env(LOG_DIR)/eco_probe_${tag}_$mode.log 2 \
+      [dict create MODE $mode ECO_DB $db ECO_SPEF $spef ECO_PROBE_OUT $out ECO_HOLD_LIMIT $yerres::eco_hold_limit]]
+  }
+  set failed [yerres::eco_run $jobs]
+  if { [llength $failed] > 0 } {
+    error "eco: timing probe failed, see [join $failed {, }]"
+  }
+  return [yerres::eco_read_probe $tag]
+}
+
+proc yerres::eco_read_probe {tag} {
+  set timing [dict create]
+  set pins [dict create]
+  foreach mode $yerres::eco_modes {
+    set out $::env(RESULTS_DIR)/eco_probe_${tag}_$mode.txt
+    if { ![file exists $out] } {
+      error "eco: $out is missing"
+    }
+    set stream [open $out]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    set done 0
+    foreach line $lines {
+      if { [regexp {^corner (\S+) setup (\S+) tns (\S+) hold (\S+)$} $line -> corner setup tns hold]
+           && [string is double $setup] && [string is double $tns] && [string is double $hold] } {
+        dict set timing $mode $corner [list $setup $tns $hold]
+      } elseif { [regexp {^pin (\S+) (\S+) (\S+)$} $line -> pin hold setup]
+                 && [string is double $hold] && [string is double $setup] } {
+        if { [dict exists $pins $pin] } {
+          lassign [dict get $pins $pin] old_hold old_setup
+          set hold [expr { min($hold, $old_hold) }]
+          set setup [expr { min($setup, $old_setup) }]
+        }
+        dict set pins $pin [list $hold $setup]
+      } elseif { [regexp "^done $mode \\d+ \\d+$" $line] } {
+        set done 1
+      } else {
+        error "eco: unparsed line in $out: $line"
+      }
+    }
+    if { !$done } {
+      error "eco: $out has no closing line"
+    }
+    foreach corner $yerres::eco_corners {
+      if { ![dict exists $timing $mode $corner] } {
+        error "eco: $out has no $corner corner"
+      }
+    }
+  }
+  return [list $timing $pins]
+}
+
+# mode, corner and check where after is below before. Both are printed to 0.1 ps.
+proc yerres::eco_worse {before after} {
+  set worse {}
+  foreach mode $yerres::eco_modes {
+    foreach corner $yerres::eco_corners {
+      lassign [dict get $before $mode $corner] setup_before tns_before hold_before
+      lassign [dict get $after $mode $corner] setup_after tns_after hold_after
+      if { $setup_after < $setup_before } {
+        lappend worse "$mode $corner setup $setup_before -> $setup_after"
+      }
+      if { $hold_after < $hold_before } {
+        lappend worse "$mode $corner hold $hold_before -> $hold_after"
+      }
+    }
+  }
+  return $worse
+}
+
+proc yerres::eco_table {title before after} {
+  set lines [list $title [format "%-8s %-6s %11s %11s %12s %12s %11s %11s" \
+    mode corner "WNS before" "WNS after" "TNS before" "TNS after" "hold before" "hold after"]]
+  foreach mode $yerres::eco_modes {
+    foreach corner $yerres::eco_corners {
+      lassign [dict get $before $mode $corner] setup_before tns_before hold_before
+      lassign [dict get $after $mode $corner] setup_after tns_after hold_after
+      lappend lines [format "%-8s %-6s %11.1f %11.1f %12.1f %12.1f %11.1f %11.1f" $mode $corner \
+        $setup_before $setup_after $tns_before $tns_after $hold_before $hold_after]
+    }
+  }
+  return [join $lines "\n"]
+}

@@ -1,0 +1,246 @@
+# one repair pass of the timing ECO, run in a session of its own by eco.tcl
+# Nets that earlier passes touched have no wires and are timed on their global routes, the
+# others on the routed design's extraction less those nets (ECO_SPEF).
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/lib.tcl
+
+read_db [yerres::env ECO_DB]
+# fillers go before the parasitics are set up, since removing them later leaves the estimator
+# with invalid nets that stop the repair (EST-0104)
+remove_fillers
+set ::clock_tree_built 1
+read_sdc [yerres::env YERRES_SDC]
+source flow/wire_rc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner [yerres::env ECO_SPEF]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set block [yerres::block]
+set pass [yerres::env ECO_PASS]
+set step [yerres::env ECO_STEP]
+
+# cells and pin lists before the repair
+proc yerres::eco_cells {} {
+  set cells [dict create]
+  foreach inst [[yerres::block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# outline, pin shapes and routing obstructions of a master. A swap to another threshold voltage
+# keeps all three (only the implant layers differ), so such a cell stays where it is.
+proc yerres::eco_footprint {name} {
+  variable footprints
+  if { [info exists footprints($name)] } {
+    return $footprints($name)
+  }
+  set master [[ord::get_db] findMaster $name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    if { [[$box getTechLayer] getType] ni {ROUTING CUT} } {
+      continue
+    }
+    lappend obstructions [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend shapes [lsort $obstructions]
+  set footprints($name) [lsort $shapes]
+  return $footprints($name)
+}
+
+# new cells, moved cells and cells resized to another footprint
+proc yerres::eco_changed {inst before} {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    return 1
+  }
+  lassign [dict get $before $name] master x y orient
+  if { [list $x $y $orient] != [list {*}[$inst getLocation] [$inst getOrient]] } {
+    return 1
+  }
+  set now [[$inst getMaster] getName]
+  return [expr { $now != $master && [yerres::eco_footprint $now] != [yerres::eco_footprint $master] }]
+}
+
+proc yerres::eco_pins {} {
+  set pins [dict create]
+  foreach net [[yerres::block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set cells_before [yerres::eco_cells]
+set pins_before [yerres::eco_pins]
+
+# repair
+# a repair step on the routed design routes the nets it changes globally as it goes, so the
+# incremental global route is opened only for the legalization after it. Buffers are not
+# removed, which keeps the patch to added and resized cells.
+source flow/grt_pre.tcl
+switch [lindex $step 0] {
+  setup {
+    repair_timing -setup -setup_margin 5 -max_iterations [lindex $step 1] -repair_tns [lindex $step 2] \
+      -skip_buffer_removal -verbose
+    global_route -start_incremental
+  }
+  hold {
+    repair_timing -hold -setup_margin 5 -hold_margin 10 -skip_buffer_removal -verbose
+    global_route -start_incremental
+  }
+  chains {
+    # buffers in front of register and SRAM inputs that miss hold in a mode which the flow's
+    # SDC does not describe. The plan (pin and buffer count) comes from eco.tcl.
+    global_route -start_incremental
+    set added 0
+    set stream [open [lindex $step 1]]
+    foreach line [split [read $stream] "\n"] {
+      if { [string trim $line] == "" } {
+        continue
+      }
+      set fields [regexp -all -inline {\S+} $line]
+      if { [llength $fields] != 2 || ![string is integer [lindex $fields 1]] } {
+        error "eco_pass: unparsed line in [lindex $step 1]: $line"
+      }
+      lassign $fields pin count
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        error "eco_pass: no instance for $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [$inst getLocation] x y
+      }
+      # an SRAM's pins sit on its edge, so the chain goes just outside it
+      if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        if { abs($x - [$box xMin]) <= abs($x - [$box xMax]) } {
+          set x [expr { [$box xMin] - [yerres::dbu 2.0] }]
+        } else {
+          set x [expr { [$box xMax] + [yerres::dbu 2.0] }]
+        }
+      }
+      for { set k 0 } { $k < $count } { incr k } {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+          -location [list [yerres::um $x] [yerres::um $y]] \
+          -buffer_name eco_hold_${pass}_ -net_name eco_hold_net_${pass}_
+        incr added
+      }
+    }
+    close $stream
+    puts "eco_pass: $added hold buffers"
+  }
+  default {
+    error "eco_pass: unknown step $step"
+  }
+}
+
+# legalization
+# only new and resized cells move: the others are locked around it, so that few routed nets
+# lose their wires
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![yerres::eco_changed $inst $cells_before] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# touched nets
+# a net is touched when its pin list changed or one of its cells is new, moved or resized to
+# another footprint. Pin swaps and cloned gates change pin lists without moving a cell.
+set changed_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if { ![yerres::eco_changed $inst $cells_before] } {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [yerres::eco_pins] {
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
+    dict set touched $name 1
+  }
+}
+set stream [open [yerres::env ECO_TOUCHED]]
+foreach name [split [read $stream] "\n"] {
+  if { $name != "" && [$block findNet $name] != "NULL" } {
+    dict set touched $name 1
+  }
+}
+close $stream
+
+# wires of touched nets go, so that the detailed router takes them again. The incremental
+# global route removes the wires of every net it routes again as well, which includes the nets
+# of cells swapped to another threshold voltage, so every net left without a wire counts as touched.
+set destroyed 0
+dict for {name flag} $touched {
+  set wire [[$block findNet $name] getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+global_route -end_incremental
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] == "NULL" } {
+    dict set touched [$net getName] 1
+  }
+}
+
+# every touched net with two pins or more needs guides for the detailed router
+set unguided {}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+    lappend unguided $name
+  }
+}
+if { [llength $unguided] > 0 } {
+  error "eco_pass: [llength $unguided] touched nets without guides, first [lindex $unguided 0]"
+}
+
+set stream [open [yerres::env ECO_TOUCHED_OUT] w]
+foreach name [lsort [dict keys $touched]] {
+  puts $stream $name
+}
+close $stream
+write_db [yerres::env ECO_DB_OUT]
+puts "eco_pass: pass $pass ($step), $changed_cells cells new, moved or of another footprint, [llength $locked] held,\
+  $destroyed wires removed here, [dict size $touched] nets without wires in all"

@@ -1,0 +1,61 @@
+# timing of one sign-off mode for the timing ECO, run in a session of its own by eco.tcl
+# A mode's SDC cannot be swapped inside one session, hence a session a mode. The parasitics
+# are those of the repair passes: the extraction for nets that are still routed (ECO_SPEF),
+# global routes for the nets that the ECO touched.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/lib.tcl
+
+read_db [yerres::env ECO_DB]
+set mode [yerres::env MODE]
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+source flow/wire_rc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner [yerres::env ECO_SPEF]
+}
+
+set stream [open [yerres::env ECO_PROBE_OUT] w]
+foreach corner {slow fast} {
+  puts $stream [format "corner %s setup %.1f tns %.1f hold %.1f" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min]]
+}
+
+# register, latch and SRAM data inputs under the hold limit, worst corner, with their setup slack
+set limit [yerres::env ECO_HOLD_LIMIT]
+set clock_pins {CLK wclk rclk}
+set checked 0
+set count 0
+foreach inst [[yerres::block] getInsts] {
+  set master [$inst getMaster]
+  if { ![yerres::is_flop $master] && ![yerres::is_latch $master] && ![$master isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    if { [lsearch -exact $clock_pins $pin_name] >= 0 } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+    if { $pin == "" } {
+      error "eco_probe: no timing pin for [$inst getName]/$pin_name"
+    }
+    incr checked
+    set hold [get_property $pin slack_min]
+    if { $hold == "INF" || $hold == "" || $hold >= $limit } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    puts $stream [format "pin %s/%s %.1f %.1f" [$inst getName] $pin_name $hold [expr { $setup == "INF" ? 1e6 : $setup }]]
+    incr count
+  }
+}
+puts $stream "done $mode $checked $count"
+close $stream
+puts "eco_probe: $mode, $checked pins checked, $count under $limit ps of hold"
