@@ -103,6 +103,19 @@ eco: final
 		$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_report do-gds && \
 		$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check'
 
+# eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
+# and a baseline whose func_lo hold at the fast corner is raised to 1 ns
+ECO_BAD := $(BUILD)/results/asap7/$(DESIGN)/eco_bad
+eco-check-fails: eco
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@ln -s ../eco/6_final.odb $(ECO_BAD)/6_final.odb && ln -s ../eco/6_final.spef $(ECO_BAD)/6_final.spef
+	@cp $(ECO_RESULTS)/eco_probe_0_*.txt $(ECO_BAD)/
+	@sed -i -E 's/^(corner fast setup \S+ tns \S+ hold ).*$$/\11000.0/' $(ECO_BAD)/eco_probe_0_func_lo.txt
+	@if $(ORFS_BACKEND) FLOW_VARIANT=eco_bad run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check > /dev/null; then \
+		echo "eco-check-fails: FAIL, eco_check.tcl passed a worse result"; exit 1; fi
+	@grep "^eco: FAIL, worse in func_lo fast hold 1000.0 -> " $(BUILD)/logs/asap7/$(DESIGN)/eco_bad/eco_check.log
+	@echo "eco-check-fails: PASS"
+
 # picture of the routed block, committed as runs/route.png
 route-image: final
 	@QT_QPA_PLATFORM=offscreen timeout 300 $(ORFS_BACKEND) run RUN_SCRIPT=flow/route_image.tcl RUN_LOG_NAME_STEM=route_image > /dev/null
@@ -124,7 +137,7 @@ FINAL_DB := $(SIGNED_RESULTS)/6_final.odb
 OWN_CHECKS := check-cells check-outline check-clock-tree scan-flush reset-xcheck reset-xcheck-mutant bench-targets
 OPENROAD_CHECK = openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: route-image stage-timing supply-sources signoff signoff-run own-checks $(OWN_CHECKS)
+.PHONY: eco-check-fails route-image stage-timing supply-sources signoff signoff-run own-checks $(OWN_CHECKS)
 signoff: $(SIGNED_STAGE)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \

@@ -1,7 +1,7 @@
 # timing ECO on the routed database
 # Every repair pass, timing probe and route runs in a session of its own (eco_pass.tcl,
-# eco_probe.tcl, eco_route.tcl), and a pass is kept only if no mode and corner lost setup or
-# hold WNS by it. The result is written as 6_1_fill of the eco variant.
+# eco_probe.tcl, eco_route.tcl), and a pass is kept only if no mode and corner lost slack by it.
+# The result is written as 6_1_fill of the eco variant.
 source flow/lib.tcl
 source flow/eco_lib.tcl
 
@@ -11,7 +11,7 @@ set logs $::env(LOG_DIR)
 set threads $::env(NUM_CORES)
 
 # nets of a touched list with their wires gone are dropped from the extraction, so that the
-# sessions time them on their new global routes
+# sessions time them on the placement estimate
 proc yerres::eco_spef {source touched_file target} {
   set drop [dict create]
   set stream [open $touched_file]
@@ -87,24 +87,52 @@ proc yerres::eco_chain_plan {pins plan_file} {
 
 # baseline
 set start [clock seconds]
-lassign [yerres::eco_probe 0 $base/6_final.odb $base/6_final.spef] before pins
+close [open $work/eco_touched_0.txt w]
+lassign [yerres::eco_probe 0 $base/6_final.odb $base/6_final.spef $work/eco_touched_0.txt] before pins
 puts [yerres::eco_table "eco: timing of the routed design" $before $before]
 puts "eco: [dict size $pins] register inputs under $yerres::eco_hold_limit ps of hold in some mode"
 
+# one pass from a state (database, extraction and touched list), with its probe
+proc yerres::eco_try {step label state} {
+  set pass [incr ::pass]
+  set result [dict create db $::work/eco_pass_$pass.odb spef $::work/eco_pass_$pass.spef \
+    touched $::work/eco_touched_$pass.txt label "$pass ($label)"]
+  set failed [yerres::eco_run [list [list flow/eco_pass.tcl $::logs/eco_pass_$pass.log $::threads \
+    [dict create ECO_DB [dict get $state db] ECO_SPEF [dict get $state spef] ECO_TOUCHED [dict get $state touched] \
+       ECO_PASS $pass ECO_STEP $step ECO_DB_OUT [dict get $result db] ECO_TOUCHED_OUT [dict get $result touched]]]]]
+  if { [llength $failed] > 0 } {
+    error "eco: pass $pass ($label) failed, see $::logs/eco_pass_$pass.log"
+  }
+  set dropped [yerres::eco_spef $::base/6_final.spef [dict get $result touched] [dict get $result spef]]
+  lassign [yerres::eco_probe $pass [dict get $result db] [dict get $result spef] [dict get $result touched]] timing pins
+  puts [yerres::eco_table "eco: pass $pass ($label), $dropped nets on the placement estimate" [dict get $state timing] $timing]
+  dict set result timing $timing
+  dict set result pins $pins
+  return $result
+}
+
+proc yerres::eco_discard {state} {
+  if { [dict get $state db] != "$::base/6_final.odb" } {
+    file delete -force [dict get $state db] [dict get $state spef]
+  }
+}
+
 # repair passes
-# setup first, in three steps of at most 50 repair iterations each, then hold on the flow's SDC,
-# then hold chains for what the other modes still miss. The repair's iteration limit does not
-# hold in this OpenROAD version, so each setup step also takes only the worst 3% of the failing
-# endpoints. A pass that leaves any mode and corner with less setup or hold WNS than before it
-# is dropped, and a setup step is tried again with half the iterations, down to 12.
-set db $base/6_final.odb
-set spef $base/6_final.spef
-set touched $work/eco_touched_0.txt
-close [open $touched w]
-set timing $before
+# setup (with hold on the flow's SDC after it) in three steps of at most 50 repair iterations
+# each, then hold on the flow's SDC alone, then hold chains for what the other modes still miss.
+# The repair's iteration limit does not hold in this OpenROAD version, so each setup step also
+# takes only the worst 3% of the failing endpoints. A pass that leaves any mode and corner with
+# less setup or hold slack below its repair margin than before (eco_lib.tcl) is dropped. The
+# setup repair swaps hundreds of cells to faster threshold voltages, and the hold that this
+# takes is often seen only by the probes (other modes, or the nets it timed on extraction
+# before), so a setup pass that loses hold gets a chain pass on the probe's pins before it is
+# judged. A dropped setup step is tried again with half the iterations, down to 12, after which
+# no further setup step is tried.
+set pass 0
+set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $work/eco_touched_0.txt \
+  timing $before pins $pins label "0 (routed design)"]
 set setup_left 150
 set kept {}
-set pass 0
 foreach kind {setup setup setup hold chains chains} {
   set iterations [expr { min(50, $setup_left) }]
   while { 1 } {
@@ -112,58 +140,50 @@ foreach kind {setup setup setup hold chains chains} {
       if { $iterations < 12 } {
         break
       }
-      set step [list setup $iterations 3]
-      set label "setup $iterations"
+      set trial [yerres::eco_try [list setup $iterations 3] "setup $iterations" $state]
     } elseif { $kind == "chains" } {
       set plan $work/eco_chains_[expr { $pass + 1 }].txt
-      if { [yerres::eco_chain_plan $pins $plan] == 0 } {
+      if { [yerres::eco_chain_plan [dict get $state pins] $plan] == 0 } {
         break
       }
-      set step [list chains $plan]
-      set label chains
+      set trial [yerres::eco_try [list chains $plan] chains $state]
     } else {
-      set step hold
-      set label hold
+      set trial [yerres::eco_try hold hold $state]
     }
-    incr pass
-    set pass_db $work/eco_pass_$pass.odb
-    set pass_touched $work/eco_touched_$pass.txt
-    set pass_spef $work/eco_pass_$pass.spef
-    set failed [yerres::eco_run [list [list flow/eco_pass.tcl $logs/eco_pass_$pass.log $threads \
-      [dict create ECO_DB $db ECO_SPEF $spef ECO_TOUCHED $touched ECO_PASS $pass ECO_STEP $step \
-         ECO_DB_OUT $pass_db ECO_TOUCHED_OUT $pass_touched]]]]
-    if { [llength $failed] > 0 } {
-      error "eco: pass $pass ($label) failed, see $logs/eco_pass_$pass.log"
-    }
-    set dropped [yerres::eco_spef $base/6_final.spef $pass_touched $pass_spef]
-    lassign [yerres::eco_probe $pass $pass_db $pass_spef] after after_pins
-    puts [yerres::eco_table "eco: pass $pass ($label), $dropped nets on global routes" $timing $after]
-    set worse [yerres::eco_worse $timing $after]
-    if { [llength $worse] == 0 } {
-      puts "eco: pass $pass kept"
-      if { $spef != "$base/6_final.spef" } {
-        file delete -force $spef $db
+    set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
+    if { $kind == "setup" && [llength $worse] > 0 } {
+      set plan $work/eco_chains_[expr { $pass + 1 }].txt
+      if { [yerres::eco_chain_plan [dict get $trial pins] $plan] > 0 } {
+        set chained [yerres::eco_try [list chains $plan] "chains after pass [lindex [dict get $trial label] 0]" $trial]
+        yerres::eco_discard $trial
+        set trial $chained
+        set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
       }
-      set db $pass_db
-      set spef $pass_spef
-      set touched $pass_touched
-      set timing $after
-      set pins $after_pins
-      lappend kept "$pass ($label)"
+    }
+    if { [llength $worse] == 0 } {
+      puts "eco: pass [dict get $trial label] kept"
+      yerres::eco_discard $state
+      set state $trial
+      lappend kept [dict get $trial label]
       if { $kind == "setup" } {
         incr setup_left -$iterations
       }
       break
     }
-    puts "eco: pass $pass dropped, worse in [join $worse {, }]"
-    file delete -force $pass_db $pass_spef
+    puts "eco: pass [dict get $trial label] dropped, worse in [join $worse {, }]"
+    yerres::eco_discard $trial
     if { $kind != "setup" } {
       break
     }
     set iterations [expr { $iterations / 2 }]
+    if { $iterations < 12 } {
+      set setup_left 0
+    }
   }
 }
-puts [yerres::eco_table "eco: before and after the repair passes (extraction, global routes for touched nets)" $before $timing]
+set db [dict get $state db]
+puts [yerres::eco_table "eco: before and after the repair passes (extraction, placement estimate for touched nets)" \
+  $before [dict get $state timing]]
 puts "eco: passes kept: [expr { [llength $kept] ? [join $kept {, }] : {none} }], [expr { [clock seconds] - $start }] s"
 
 # detailed route

@@ -2,7 +2,32 @@ namespace eval yerres {}
 
 set yerres::eco_modes {func_hi func_lo shift}
 set yerres::eco_corners {slow fast}
+# repair margins: a worst slack above its margin counts as the margin when passes are compared
+set yerres::eco_setup_margin 5.0
 set yerres::eco_hold_limit 10.0
+
+# nets of the touched list on the placement estimate
+# read_spef drops the parasitics of every net that the file leaves out, so the touched nets,
+# which the extraction no longer describes, are estimated again one by one after it.
+proc yerres::eco_estimate {touched_file} {
+  set stream [open $touched_file]
+  set names [split [read $stream] "\n"]
+  close $stream
+  set count 0
+  foreach name $names {
+    if { $name == "" } {
+      continue
+    }
+    set net [get_nets -quiet $name]
+    if { $net == "" } {
+      error "eco: touched net $name is missing"
+    }
+    est::estimate_parasitic_net $net
+    incr count
+  }
+  sta::delays_invalid
+  return $count
+}
 
 # sessions side by side, each a list of script, log, thread count and variables
 proc yerres::eco_run {jobs} {
@@ -38,13 +63,14 @@ proc yerres::eco_run {jobs} {
 
 # setup WNS and TNS and hold WNS of every mode and corner, and the hold pins under the limit
 # with their worst hold and setup over the modes
-proc yerres::eco_probe {tag db spef} {
+proc yerres::eco_probe {tag db spef touched} {
   set jobs {}
   foreach mode $yerres::eco_modes {
     set out $::env(RESULTS_DIR)/eco_probe_${tag}_$mode.txt
     file delete -force $out
     lappend jobs [list flow/eco_probe.tcl $::env(LOG_DIR)/eco_probe_${tag}_$mode.log 2 \
-      [dict create MODE $mode ECO_DB $db ECO_SPEF $spef ECO_PROBE_OUT $out ECO_HOLD_LIMIT $yerres::eco_hold_limit]]
+      [dict create MODE $mode ECO_DB $db ECO_SPEF $spef ECO_TOUCHED $touched ECO_PROBE_OUT $out \
+         ECO_HOLD_LIMIT $yerres::eco_hold_limit]]
   }
   set failed [yerres::eco_run $jobs]
   if { [llength $failed] > 0 } {
@@ -95,17 +121,19 @@ proc yerres::eco_read_probe {tag} {
   return [list $timing $pins]
 }
 
-# mode, corner and check where after is below before. Both are printed to 0.1 ps.
+# mode, corner and check that lost slack below its repair margin. Both sides are printed to
+# 0.1 ps, and a slack above the margin counts as the margin, so that a hold slack of 41.7 ps
+# that falls to 20.8 ps is no loss, while one of 8.3 ps that falls to 4.0 ps is.
 proc yerres::eco_worse {before after} {
   set worse {}
   foreach mode $yerres::eco_modes {
     foreach corner $yerres::eco_corners {
       lassign [dict get $before $mode $corner] setup_before tns_before hold_before
       lassign [dict get $after $mode $corner] setup_after tns_after hold_after
-      if { $setup_after < $setup_before } {
+      if { min($setup_after, $yerres::eco_setup_margin) < min($setup_before, $yerres::eco_setup_margin) } {
         lappend worse "$mode $corner setup $setup_before -> $setup_after"
       }
-      if { $hold_after < $hold_before } {
+      if { min($hold_after, $yerres::eco_hold_limit) < min($hold_before, $yerres::eco_hold_limit) } {
         lappend worse "$mode $corner hold $hold_before -> $hold_after"
       }
     }
@@ -114,13 +142,13 @@ proc yerres::eco_worse {before after} {
 }
 
 proc yerres::eco_table {title before after} {
-  set lines [list $title [format "%-8s %-6s %11s %11s %12s %12s %11s %11s" \
-    mode corner "WNS before" "WNS after" "TNS before" "TNS after" "hold before" "hold after"]]
+  set lines [list "$title, worst slack and TNS in ps" [format "%-8s %-6s %12s %12s %12s %12s %12s %12s" \
+    mode corner "setup before" "setup after" "TNS before" "TNS after" "hold before" "hold after"]]
   foreach mode $yerres::eco_modes {
     foreach corner $yerres::eco_corners {
       lassign [dict get $before $mode $corner] setup_before tns_before hold_before
       lassign [dict get $after $mode $corner] setup_after tns_after hold_after
-      lappend lines [format "%-8s %-6s %11.1f %11.1f %12.1f %12.1f %11.1f %11.1f" $mode $corner \
+      lappend lines [format "%-8s %-6s %12.1f %12.1f %12.1f %12.1f %12.1f %12.1f" $mode $corner \
         $setup_before $setup_after $tns_before $tns_after $hold_before $hold_after]
     }
   }

@@ -1,22 +1,28 @@
 # one repair pass of the timing ECO, run in a session of its own by eco.tcl
-# Nets that earlier passes touched have no wires and are timed on their global routes, the
+# Nets that earlier passes touched have no wires and are timed on the placement estimate, the
 # others on the routed design's extraction less those nets (ECO_SPEF).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib.tcl
+source flow/eco_lib.tcl
 
 read_db [yerres::env ECO_DB]
 # fillers go before the parasitics are set up, since removing them later leaves the estimator
 # with invalid nets that stop the repair (EST-0104)
 remove_fillers
+# the global routes are read from the guides now, while every net still has them
+if { ![grt::have_routes] } {
+  error "eco_pass: [yerres::env ECO_DB] has no global routes"
+}
 set ::clock_tree_built 1
 read_sdc [yerres::env YERRES_SDC]
 source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [yerres::env ECO_SPEF]
 }
+yerres::eco_estimate [yerres::env ECO_TOUCHED]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [yerres::block]
 set pass [yerres::env ECO_PASS]
@@ -97,24 +103,32 @@ set cells_before [yerres::eco_cells]
 set pins_before [yerres::eco_pins]
 
 # repair
-# a repair step on the routed design routes the nets it changes globally as it goes, so the
-# incremental global route is opened only for the legalization after it. Buffers are not
-# removed, which keeps the patch to added and resized cells.
+# on a routed design the repair times the nets it changes on their global routes, which read
+# far less load than the extraction on short nets (3.9 fF against 15.3 fF on one scan net in
+# r15). The repair is therefore told that the design is not routed, so that it keeps the
+# placement estimate that the probes use too. The global router watches every change and routes
+# the changed nets again, and it removes their wires, also of cells that only change threshold
+# voltage. Buffers are not removed, which keeps the patch to added and resized cells.
+rename design_is_routed yerres::design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
 source flow/grt_pre.tcl
+global_route -start_incremental
 switch [lindex $step 0] {
   setup {
+    # the setup repair swaps hundreds of cells to faster threshold voltages, which shortens hold
+    # paths too, so hold is repaired in the same pass
     repair_timing -setup -setup_margin 5 -max_iterations [lindex $step 1] -repair_tns [lindex $step 2] \
       -skip_buffer_removal -verbose
-    global_route -start_incremental
+    repair_timing -hold -setup_margin 5 -hold_margin 10 -skip_buffer_removal -verbose
   }
   hold {
     repair_timing -hold -setup_margin 5 -hold_margin 10 -skip_buffer_removal -verbose
-    global_route -start_incremental
   }
   chains {
-    # buffers in front of register and SRAM inputs that miss hold in a mode which the flow's
-    # SDC does not describe. The plan (pin and buffer count) comes from eco.tcl.
-    global_route -start_incremental
+    # buffers in front of register, SRAM and clock-gate inputs that miss hold in a mode which
+    # the flow's SDC does not describe. The plan (pin and buffer count) comes from eco.tcl.
     set added 0
     set stream [open [lindex $step 1]]
     foreach line [split [read $stream] "\n"] {
@@ -159,6 +173,8 @@ switch [lindex $step 0] {
     error "eco_pass: unknown step $step"
   }
 }
+rename design_is_routed ""
+rename yerres::design_is_routed design_is_routed
 
 # legalization
 # only new and resized cells move: the others are locked around it, so that few routed nets
@@ -206,9 +222,8 @@ foreach name [split [read $stream] "\n"] {
 }
 close $stream
 
-# wires of touched nets go, so that the detailed router takes them again. The incremental
-# global route removes the wires of every net it routes again as well, which includes the nets
-# of cells swapped to another threshold voltage, so every net left without a wire counts as touched.
+# wires of touched nets go, so that the detailed router takes them again, and every net that the
+# global router took its wires from counts as touched too
 set destroyed 0
 dict for {name flag} $touched {
   set wire [[$block findNet $name] getWire]
@@ -224,16 +239,15 @@ foreach net [$block getNets] {
   }
 }
 
-# every touched net with two pins or more needs guides for the detailed router
+# every net with two pins or more needs guides for the detailed router
 set unguided {}
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
-    lappend unguided $name
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+    lappend unguided [$net getName]
   }
 }
 if { [llength $unguided] > 0 } {
-  error "eco_pass: [llength $unguided] touched nets without guides, first [lindex $unguided 0]"
+  error "eco_pass: [llength $unguided] nets without guides, first [lindex $unguided 0]"
 }
 
 set stream [open [yerres::env ECO_TOUCHED_OUT] w]

@@ -1,10 +1,11 @@
 # timing of one sign-off mode for the timing ECO, run in a session of its own by eco.tcl
 # A mode's SDC cannot be swapped inside one session, hence a session a mode. The parasitics
 # are those of the repair passes: the extraction for nets that are still routed (ECO_SPEF),
-# global routes for the nets that the ECO touched.
+# the placement estimate for the nets that the ECO touched.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib.tcl
+source flow/eco_lib.tcl
 
 read_db [yerres::env ECO_DB]
 set mode [yerres::env MODE]
@@ -12,10 +13,11 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [yerres::env ECO_SPEF]
 }
+yerres::eco_estimate [yerres::env ECO_TOUCHED]
 
 set stream [open [yerres::env ECO_PROBE_OUT] w]
 foreach corner {slow fast} {
@@ -24,14 +26,16 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -min]]
 }
 
-# register, latch and SRAM data inputs under the hold limit, worst corner, with their setup slack
+# register, latch, SRAM and clock-gate data inputs under the hold limit, worst corner, with
+# their setup slack
 set limit [yerres::env ECO_HOLD_LIMIT]
 set clock_pins {CLK wclk rclk}
 set checked 0
 set count 0
 foreach inst [[yerres::block] getInsts] {
   set master [$inst getMaster]
-  if { ![yerres::is_flop $master] && ![yerres::is_latch $master] && ![$master isBlock] } {
+  if { ![yerres::is_flop $master] && ![yerres::is_latch $master] && ![yerres::is_clock_gate $master]
+       && ![$master isBlock] } {
     continue
   }
   foreach iterm [$inst getITerms] {
