@@ -125,9 +125,9 @@ proc yerres::eco_discard {state} {
 # less setup or hold slack below its repair margin than before (eco_lib.tcl) is dropped. The
 # setup repair swaps hundreds of cells to faster threshold voltages, and the hold that this
 # takes is often seen only by the probes (other modes, or the nets it timed on extraction
-# before), so a setup pass that loses hold gets a chain pass on the probe's pins before it is
-# judged. A dropped setup step is tried again with half the iterations, down to 12, after which
-# no further setup step is tried.
+# before), so a setup pass that loses hold and nothing else gets a chain pass on the probe's
+# pins before it is judged. A dropped setup step is tried again with half the iterations, down
+# to 12, after which no further setup step is tried.
 set pass 0
 set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $work/eco_touched_0.txt \
   timing $before pins $pins label "0 (routed design)"]
@@ -151,7 +151,8 @@ foreach kind {setup setup setup hold chains chains} {
       set trial [yerres::eco_try hold hold $state]
     }
     set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
-    if { $kind == "setup" && [llength $worse] > 0 } {
+    set lost_setup [lsearch -all -inline $worse "* setup *"]
+    if { $kind == "setup" && [llength $worse] > 0 && [llength $lost_setup] == 0 } {
       set plan $work/eco_chains_[expr { $pass + 1 }].txt
       if { [yerres::eco_chain_plan [dict get $trial pins] $plan] > 0 } {
         set chained [yerres::eco_try [list chains $plan] "chains after pass [lindex [dict get $trial label] 0]" $trial]
