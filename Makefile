@@ -104,16 +104,17 @@ eco: final
 		$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check'
 
 # eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
-# and a baseline whose func_lo hold at the fast corner is raised to 1 ns
+# and a baseline whose func_hi setup at the slow corner is raised to 0 ps. A hold baseline would
+# not serve, since a slack above the 10 ps hold margin counts as the margin.
 ECO_BAD := $(BUILD)/results/asap7/$(DESIGN)/eco_bad
 eco-check-fails: eco
 	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
 	@ln -s ../eco/6_final.odb $(ECO_BAD)/6_final.odb && ln -s ../eco/6_final.spef $(ECO_BAD)/6_final.spef
 	@cp $(ECO_RESULTS)/eco_probe_0_*.txt $(ECO_BAD)/
-	@sed -i -E 's/^(corner fast setup \S+ tns \S+ hold ).*$$/\11000.0/' $(ECO_BAD)/eco_probe_0_func_lo.txt
+	@sed -i -E 's/^corner slow setup \S+ /corner slow setup 0.0 /' $(ECO_BAD)/eco_probe_0_func_hi.txt
 	@if $(ORFS_BACKEND) FLOW_VARIANT=eco_bad run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check > /dev/null; then \
 		echo "eco-check-fails: FAIL, eco_check.tcl passed a worse result"; exit 1; fi
-	@grep "^eco: FAIL, worse in func_lo fast hold 1000.0 -> " $(BUILD)/logs/asap7/$(DESIGN)/eco_bad/eco_check.log
+	@grep "^eco: FAIL, worse in func_hi slow setup 0.0 -> " $(BUILD)/logs/asap7/$(DESIGN)/eco_bad/eco_check.log
 	@echo "eco-check-fails: PASS"
 
 # picture of the routed block, committed as runs/route.png
