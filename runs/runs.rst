@@ -220,6 +220,17 @@ with the real ports and macros while the RTL was written.
      - after the tree: 65.8% utilization
      - 68,623 after the tree
      - r17_pick_depth.rst
+   * - eco on r15
+     - r15's routed design, timing ECO (``make eco``, route and check by hand)
+     - routed, filled, GDS
+     - -305.7, -135,784 (extracted, from -428.2, -222,743)
+     - +15.3 (from +15.6)
+     - +10.0 in ``shift`` at FF (from -20.0; sign-off's shift misses behind clock gates not seen)
+     -
+     - 0 after the second route attempt
+     -
+     - 92 chain, 17 repair buffers added
+     - eco_stage.rst
 
 ``runs/route.png`` is the routed r15 and ``runs/place.png`` its placement, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
