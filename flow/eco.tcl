@@ -126,60 +126,50 @@ proc yerres::eco_discard {state} {
 # setup repair swaps hundreds of cells to faster threshold voltages, and the hold that this
 # takes is often seen only by the probes (other modes, or the nets it timed on extraction
 # before), so a setup pass that loses hold and nothing else gets a chain pass on the probe's
-# pins before it is judged. A dropped setup step is tried again with half the iterations, down
-# to 12, after which no further setup step is tried.
+# pins before it is judged. A dropped setup pass ends the setup steps: in the r15 trial, steps
+# of 25 and 12 iterations after a dropped one of 50 lost setup WNS in the same way.
 set pass 0
 set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $work/eco_touched_0.txt \
   timing $before pins $pins label "0 (routed design)"]
-set setup_left 150
+set setup_open 1
 set kept {}
 foreach kind {setup setup setup hold chains chains} {
-  set iterations [expr { min(50, $setup_left) }]
-  while { 1 } {
-    if { $kind == "setup" } {
-      if { $iterations < 12 } {
-        break
-      }
-      set trial [yerres::eco_try [list setup $iterations 3] "setup $iterations" $state]
-    } elseif { $kind == "chains" } {
-      set plan $work/eco_chains_[expr { $pass + 1 }].txt
-      if { [yerres::eco_chain_plan [dict get $state pins] $plan] == 0 } {
-        break
-      }
-      set trial [yerres::eco_try [list chains $plan] chains $state]
-    } else {
-      set trial [yerres::eco_try hold hold $state]
+  if { $kind == "setup" } {
+    if { !$setup_open } {
+      continue
     }
-    set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
-    set lost_setup [lsearch -all -inline $worse "* setup *"]
-    if { $kind == "setup" && [llength $worse] > 0 && [llength $lost_setup] == 0 } {
-      set plan $work/eco_chains_[expr { $pass + 1 }].txt
-      if { [yerres::eco_chain_plan [dict get $trial pins] $plan] > 0 } {
-        set chained [yerres::eco_try [list chains $plan] "chains after pass [lindex [dict get $trial label] 0]" $trial]
-        yerres::eco_discard $trial
-        set trial $chained
-        set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
-      }
+    set trial [yerres::eco_try [list setup 50 3] "setup 50" $state]
+  } elseif { $kind == "chains" } {
+    set plan $work/eco_chains_[expr { $pass + 1 }].txt
+    if { [yerres::eco_chain_plan [dict get $state pins] $plan] == 0 } {
+      continue
     }
-    if { [llength $worse] == 0 } {
-      puts "eco: pass [dict get $trial label] kept"
-      yerres::eco_discard $state
-      set state $trial
-      lappend kept [dict get $trial label]
-      if { $kind == "setup" } {
-        incr setup_left -$iterations
-      }
-      break
+    set trial [yerres::eco_try [list chains $plan] chains $state]
+  } else {
+    set trial [yerres::eco_try hold hold $state]
+  }
+  set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
+  set lost_setup [lsearch -all -inline $worse "* setup *"]
+  if { $kind == "setup" && [llength $worse] > 0 && [llength $lost_setup] == 0 } {
+    set plan $work/eco_chains_[expr { $pass + 1 }].txt
+    if { [yerres::eco_chain_plan [dict get $trial pins] $plan] > 0 } {
+      set chained [yerres::eco_try [list chains $plan] "chains after pass [lindex [dict get $trial label] 0]" $trial]
+      yerres::eco_discard $trial
+      set trial $chained
+      set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
     }
-    puts "eco: pass [dict get $trial label] dropped, worse in [join $worse {, }]"
-    yerres::eco_discard $trial
-    if { $kind != "setup" } {
-      break
-    }
-    set iterations [expr { $iterations / 2 }]
-    if { $iterations < 12 } {
-      set setup_left 0
-    }
+  }
+  if { [llength $worse] == 0 } {
+    puts "eco: pass [dict get $trial label] kept"
+    yerres::eco_discard $state
+    set state $trial
+    lappend kept [dict get $trial label]
+    continue
+  }
+  puts "eco: pass [dict get $trial label] dropped, worse in [join $worse {, }]"
+  yerres::eco_discard $trial
+  if { $kind == "setup" } {
+    set setup_open 0
   }
 }
 set db [dict get $state db]
