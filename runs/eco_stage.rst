@@ -39,8 +39,9 @@ while one of 8.3 ps that falls to 4.0 ps at FF is.
 stage of r18 ran 641 iterations with a limit of 150), so a setup pass is also limited to the worst
 3% of the failing endpoints. Each setup pass ends with a critical threshold-voltage swap of several
 hundred cells, which also shortens hold paths. A setup pass that loses hold and nothing else gets
-a chain pass on the probe's hold pins before it is judged. A dropped setup pass is tried again with half the
-iterations, down to 12, and no later setup pass is tried after that.
+a chain pass on the probe's hold pins before it is judged. A dropped setup pass ends the setup
+steps, since in the trial steps of 25 and 12 iterations after a dropped one of 50 lost setup WNS
+in the same way.
 
 Parasitics
 ----------
@@ -253,6 +254,6 @@ Weaknesses and what went unchecked
 - A DRT-1231 costs a whole route attempt (61 minutes in the trial), since the route starts again
   from the last kept pass.
 - The dropped setup passes 3 to 8 took 45 minutes. The repair itself ended each of them with a
-  worse WNS and a better TNS (pass 3: -228.9 to -234.8 ps on the flow's SDC), and the driver tries
-  the next, smaller step all the same.
+  worse WNS and a better TNS (pass 3: -228.9 to -234.8 ps on the flow's SDC). From commit 14369d0 a
+  dropped setup pass ends the setup steps, which has not run yet.
 - ``flow/hold_probe.tcl``, which ``cts_hold.tcl`` runs, is not in the tree stage's key.
