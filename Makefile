@@ -28,7 +28,8 @@ orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	WORK_HOME=$(BUILD) NUM_CORES=$(if $(2),$(2),$(NUM_CORES)) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ORFS = $(call orfs,flow/config.mk)
 TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
-STAGE = STAGE_KEY="$(TOOLS) $(NUM_CORES) $(ROUTE_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_ARGS)" flow/stage.sh
+STAGE_TEXT = $(TOOLS) $(NUM_CORES) $(ROUTE_CORES) $(DONT_USE_CELLS) $(RTL_FILES) $(FLOW_ARGS)
+STAGE = STAGE_KEY="$(STAGE_TEXT)" flow/stage.sh
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIBRARY := flow/config.mk flow/lib.tcl flow/wire_rc.tcl
 # the clock tree and later stages read their own settings on top of config.mk, so that a change
@@ -73,8 +74,11 @@ cts: place
 		"$(RESULTS)/4_cts.odb" \
 		$(ORFS_BACKEND) do-4_1_cts do-4_cts
 
+# GRT_REPAIR given on the command line or in the environment joins the stage's key, so that the
+# stage runs again when it is switched
+GRT_KEY = $(if $(filter command line environment,$(origin GRT_REPAIR)),GRT_REPAIR=$(GRT_REPAIR))
 grt: cts
-	@$(STAGE) grt $(BUILD)/stamps "$(RESULTS)/4_cts.odb $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl" \
+	@STAGE_KEY="$(STAGE_TEXT)$(if $(GRT_KEY), $(GRT_KEY))" flow/stage.sh grt $(BUILD)/stamps "$(RESULTS)/4_cts.odb $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_rc.tcl" \
 		"$(RESULTS)/5_1_grt.odb" \
 		$(ORFS_BACKEND) do-5_1_grt
 
@@ -222,13 +226,41 @@ place-report: place
 		$(RUN)=flow/report_place.tcl RUN_LOG_NAME_STEM=place_summary && \
 		QT_QPA_PLATFORM=offscreen timeout 300 $(RUN)=flow/place_image.tcl RUN_LOG_NAME_STEM=place_image'
 
-# timing of a later database on placement parasitics, the three modes side by side:
-# make stage-timing TIMING_STAGE=4_cts
+# timing of a later database on placement parasitics, or 5_1_grt on the router's parasitics,
+# the three modes side by side: make stage-timing TIMING_STAGE=4_cts
 TIMING_STAGE ?= 4_cts
 stage-timing:
 	@for mode in $(MODES); do \
 		MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) $(RUN)=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$$mode NUM_CORES=2 > /dev/null & \
 	done; wait; cat $(foreach mode,$(MODES),$(REPORTS)/$(TIMING_STAGE)_$(mode).summary)
+
+# setup of a routed run's worst endpoints under the placement estimate, the global router's
+# parasitics and the extraction, path by path and net by net:
+# make estimate-correlation AREA=band CORRELATION_RUN=r15
+CORRELATION_RUN ?= $(AREA)
+CORRELATION_RESULTS = build/$(CORRELATION_RUN)/results/asap7/$(DESIGN)/base
+CORRELATION_DB ?= $(CORRELATION_RESULTS)/6_final.odb
+CORRELATION_SPEF ?= $(CORRELATION_RESULTS)/6_final.spef
+.PHONY: estimate-correlation
+estimate-correlation:
+	@CORRELATION_DB=$(CORRELATION_DB) CORRELATION_SPEF=$(CORRELATION_SPEF) \
+		CORRELATION_OUT=$(abspath $(REPORTS))/estimate_correlation_$(CORRELATION_RUN).txt \
+		$(ORFS_BACKEND) run RUN_SCRIPT=scripts/estimate_correlation.tcl RUN_LOG_NAME_STEM=estimate_correlation_$(CORRELATION_RUN) NUM_CORES=4 \
+		| grep "^estimate_correlation:"
+
+# tracks of the pass-through bus, from a routed run and its global route:
+# make pass-through-tracks AREA=band TRACKS_RUN=r15
+TRACKS_RUN ?= $(AREA)
+TRACKS_RESULTS = build/$(TRACKS_RUN)/results/asap7/$(DESIGN)/base
+TRACKS_OUT = $(REPORTS)/pass_through_tracks_$(TRACKS_RUN).txt
+.PHONY: pass-through-tracks
+pass-through-tracks:
+	@mkdir -p $(REPORTS)
+	@TRACKS_DB=$(TRACKS_RESULTS)/6_final.odb TRACKS_PART=routed TRACKS_OUT=$(TRACKS_OUT) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/pass_through_tracks.tcl | grep "^pass_through_tracks:"
+	@TRACKS_DB=$(TRACKS_RESULTS)/5_1_grt.odb TRACKS_PART=global TRACKS_OUT=$(TRACKS_OUT) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/pass_through_tracks.tcl | grep "^pass_through_tracks:"
+	@cat $(TRACKS_OUT)
 
 # the checks rebuild the placement when it is stale, except under ci-place, which has just
 # built it and must not pick up sources that change while it runs.
