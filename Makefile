@@ -99,13 +99,17 @@ ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/eco
 ECO_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/eco
 ECO_FILES := flow/eco.tcl flow/eco_lib.tcl flow/eco_pass.tcl flow/eco_probe.tcl flow/eco_route.tcl flow/eco_check.tcl
+# every OpenROAD session of the stage, the detailed route and the three probes together included,
+# runs on ECO_CORES threads, and the count is part of the stage's key
+ECO_CORES := 6
+ORFS_ECO = $(call orfs,flow/backend.mk,$(ECO_CORES))
 eco: final
-	@$(STAGE) eco $(BUILD)/stamps "$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(ECO_FILES)" \
+	@STAGE_KEY="$(STAGE_TEXT) ECO_CORES=$(ECO_CORES)" flow/stage.sh eco $(BUILD)/stamps "$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(ECO_FILES)" \
 		"$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco_timing.txt" \
 		sh -c 'rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) && \
-		ECO_BASE_DIR=$(RESULTS) $(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco && \
-		$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_report do-gds && \
-		$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check'
+		ECO_BASE_DIR=$(RESULTS) $(ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco && \
+		$(ORFS_ECO) FLOW_VARIANT=eco do-6_report do-gds && \
+		$(ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check'
 
 # eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
 # and a baseline whose func_hi setup at the slow corner is raised to 0 ps. A hold baseline would
@@ -116,7 +120,7 @@ eco-check-fails: eco
 	@ln -s ../eco/6_final.odb $(ECO_BAD)/6_final.odb && ln -s ../eco/6_final.spef $(ECO_BAD)/6_final.spef
 	@cp $(ECO_RESULTS)/eco_probe_0_*.txt $(ECO_BAD)/
 	@sed -i -E 's/^corner slow setup \S+ /corner slow setup 0.0 /' $(ECO_BAD)/eco_probe_0_func_hi.txt
-	@if $(ORFS_BACKEND) FLOW_VARIANT=eco_bad run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check > /dev/null; then \
+	@if $(ORFS_ECO) FLOW_VARIANT=eco_bad run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check > /dev/null; then \
 		echo "eco-check-fails: FAIL, eco_check.tcl passed a worse result"; exit 1; fi
 	@grep "^eco: FAIL, worse in func_hi slow setup 0.0 -> " $(BUILD)/logs/asap7/$(DESIGN)/eco_bad/eco_check.log
 	@echo "eco-check-fails: PASS"

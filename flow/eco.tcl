@@ -118,23 +118,27 @@ proc yerres::eco_discard {state} {
 }
 
 # repair passes
-# setup (with hold on the flow's SDC after it) in three steps of at most 50 repair iterations
-# each, then hold on the flow's SDC alone, then hold chains for what the other modes still miss.
-# The repair's iteration limit does not hold in this OpenROAD version, so each setup step also
-# takes only the worst 3% of the failing endpoints. A pass that leaves any mode and corner with
-# less setup or hold slack below its repair margin than before (eco_lib.tcl) is dropped. The
-# setup repair swaps hundreds of cells to faster threshold voltages, and the hold that this
-# takes is often seen only by the probes (other modes, or the nets it timed on extraction
-# before), so a setup pass that loses hold and nothing else gets a chain pass on the probe's
-# pins before it is judged. A dropped setup pass ends the setup steps: in the r15 trial, steps
-# of 25 and 12 iterations after a dropped one of 50 lost setup WNS in the same way.
+# slew and load first (repair_design with the flow's margins), then setup (with hold on the
+# flow's SDC after it) in three steps of at most 50 repair iterations each, then hold on the
+# flow's SDC alone, then hold chains for what the other modes still miss. The repair's
+# iteration limit does not hold in this OpenROAD version, so each setup step also takes only
+# the worst 3% of the failing endpoints. A pass is dropped if it leaves any mode and corner with
+# less setup or hold slack below its repair margin, or any mode with more slew or load
+# violations, than before (eco_lib.tcl). The setup repair swaps hundreds of cells to faster
+# threshold voltages, and the hold that this takes is often seen only by the probes (other
+# modes, or the nets it timed on extraction before), so a setup pass that loses hold and nothing
+# else gets a chain pass on the probe's pins before it is judged. A dropped setup pass ends the
+# setup steps: in the r15 trial, steps of 25 and 12 iterations after a dropped one of 50 lost
+# setup WNS in the same way.
 set pass 0
 set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $work/eco_touched_0.txt \
   timing $before pins $pins label "0 (routed design)"]
 set setup_open 1
 set kept {}
-foreach kind {setup setup setup hold chains chains} {
-  if { $kind == "setup" } {
+foreach kind {design setup setup setup hold chains chains} {
+  if { $kind == "design" } {
+    set trial [yerres::eco_try design "slew and load" $state]
+  } elseif { $kind == "setup" } {
     if { !$setup_open } {
       continue
     }
@@ -149,8 +153,8 @@ foreach kind {setup setup setup hold chains chains} {
     set trial [yerres::eco_try hold hold $state]
   }
   set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
-  set lost_setup [lsearch -all -inline $worse "* setup *"]
-  if { $kind == "setup" && [llength $worse] > 0 && [llength $lost_setup] == 0 } {
+  set lost_other [lsearch -all -inline -not $worse "* hold *"]
+  if { $kind == "setup" && [llength $worse] > 0 && [llength $lost_other] == 0 } {
     set plan $work/eco_chains_[expr { $pass + 1 }].txt
     if { [yerres::eco_chain_plan [dict get $trial pins] $plan] > 0 } {
       set chained [yerres::eco_try [list chains $plan] "chains after pass [lindex [dict get $trial label] 0]" $trial]

@@ -64,11 +64,12 @@ proc yerres::eco_run {jobs} {
 # setup WNS and TNS and hold WNS of every mode and corner, and the hold pins under the limit
 # with their worst hold and setup over the modes
 proc yerres::eco_probe {tag db spef touched} {
+  set threads [expr { max($::env(NUM_CORES) / [llength $yerres::eco_modes], 1) }]
   set jobs {}
   foreach mode $yerres::eco_modes {
     set out $::env(RESULTS_DIR)/eco_probe_${tag}_$mode.txt
     file delete -force $out
-    lappend jobs [list flow/eco_probe.tcl $::env(LOG_DIR)/eco_probe_${tag}_$mode.log 2 \
+    lappend jobs [list flow/eco_probe.tcl $::env(LOG_DIR)/eco_probe_${tag}_$mode.log $threads \
       [dict create MODE $mode ECO_DB $db ECO_SPEF $spef ECO_TOUCHED $touched ECO_PROBE_OUT $out \
          ECO_HOLD_LIMIT $yerres::eco_hold_limit]]
   }
@@ -95,6 +96,8 @@ proc yerres::eco_read_probe {tag} {
       if { [regexp {^corner (\S+) setup (\S+) tns (\S+) hold (\S+)$} $line -> corner setup tns hold]
            && [string is double $setup] && [string is double $tns] && [string is double $hold] } {
         dict set timing $mode $corner [list $setup $tns $hold]
+      } elseif { [regexp {^electrical slew (\d+) cap (\d+)$} $line -> slew cap] } {
+        dict set timing $mode electrical [list $slew $cap]
       } elseif { [regexp {^pin (\S+) (\S+) (\S+)$} $line -> pin hold setup]
                  && [string is double $hold] && [string is double $setup] } {
         if { [dict exists $pins $pin] } {
@@ -117,13 +120,17 @@ proc yerres::eco_read_probe {tag} {
         error "eco: $out has no $corner corner"
       }
     }
+    if { ![dict exists $timing $mode electrical] } {
+      error "eco: $out has no slew and load count"
+    }
   }
   return [list $timing $pins]
 }
 
-# mode, corner and check that lost slack below its repair margin. Both sides are printed to
-# 0.1 ps, and a slack above the margin counts as the margin, so that a hold slack of 41.7 ps
-# that falls to 20.8 ps is no loss, while one of 8.3 ps that falls to 4.0 ps is.
+# mode, corner and check that lost slack below its repair margin, and modes with more slew or
+# load violations than before. Both slacks are printed to 0.1 ps, and a slack above the margin
+# counts as the margin, so that a hold slack of 41.7 ps that falls to 20.8 ps is no loss, while
+# one of 8.3 ps that falls to 4.0 ps is.
 proc yerres::eco_worse {before after} {
   set worse {}
   foreach mode $yerres::eco_modes {
@@ -136,6 +143,14 @@ proc yerres::eco_worse {before after} {
       if { min($hold_after, $yerres::eco_hold_limit) < min($hold_before, $yerres::eco_hold_limit) } {
         lappend worse "$mode $corner hold $hold_before -> $hold_after"
       }
+    }
+    lassign [dict get $before $mode electrical] slew_before cap_before
+    lassign [dict get $after $mode electrical] slew_after cap_after
+    if { $slew_after > $slew_before } {
+      lappend worse "$mode slew violations $slew_before -> $slew_after"
+    }
+    if { $cap_after > $cap_before } {
+      lappend worse "$mode load violations $cap_before -> $cap_after"
     }
   }
   return $worse
@@ -151,6 +166,12 @@ proc yerres::eco_table {title before after} {
       lappend lines [format "%-8s %-6s %12.1f %12.1f %12.1f %12.1f %12.1f %12.1f" $mode $corner \
         $setup_before $setup_after $tns_before $tns_after $hold_before $hold_after]
     }
+  }
+  lappend lines [format "%-8s %12s %12s %12s %12s" mode "slew before" "slew after" "load before" "load after"]
+  foreach mode $yerres::eco_modes {
+    lassign [dict get $before $mode electrical] slew_before cap_before
+    lassign [dict get $after $mode electrical] slew_after cap_after
+    lappend lines [format "%-8s %12d %12d %12d %12d" $mode $slew_before $slew_after $cap_before $cap_after]
   }
   return [join $lines "\n"]
 }

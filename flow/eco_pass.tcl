@@ -116,6 +116,12 @@ proc design_is_routed {args} {
 source flow/grt_pre.tcl
 global_route -start_incremental
 switch [lindex $step 0] {
+  design {
+    # test_mode is held at 0 in the flow's constraints, so the timer gives its net no slew,
+    # while sign-off judges slew without case analysis. It is freed for this repair only.
+    unset_case_analysis [get_ports test_mode]
+    repair_design_helper
+  }
   setup {
     # the setup repair swaps hundreds of cells to faster threshold voltages, which shortens hold
     # paths too, so hold is repaired in the same pass

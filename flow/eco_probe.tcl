@@ -25,6 +25,7 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min]]
 }
+puts $stream [format "electrical slew %d cap %d" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # register, latch, SRAM and clock-gate data inputs under the hold limit, worst corner, with
 # their setup slack
