@@ -138,7 +138,9 @@ route-image: final
 VARIANT ?= base
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)
-SIGNOFF_OUT := build/signoff/yerres_sched
+# the sign-off configuration reads the build area that AREA names, and another area than the
+# flow's keeps its own output
+SIGNOFF_OUT := $(if $(filter flow,$(AREA)),build/signoff/yerres_sched,$(BUILD)/signoff)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against
 SIGNOFF_FLAGS ?=
 CHECKS := build/checks
@@ -157,7 +159,7 @@ signoff: $(SIGNED_STAGE)
 	exit $$status
 
 signoff-run: $(SIGNED_STAGE)
-	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_FLAGS)
+	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) -D area=$(AREA) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 

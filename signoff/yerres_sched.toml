@@ -5,16 +5,18 @@ design = "design.json"
 # the flat block holds about 60,000 cells, so every tool gets three times its time-out
 patience = 3
 
-# stage = "3_place" judges an earlier database while the layout is being built, and
-# variant = "eco" the routed database after the timing ECO (make eco)
+# stage = "3_place" judges an earlier database while the layout is being built,
+# variant = "eco" the routed database after the timing ECO (make eco), and area another build
+# area than the flow's (make ... AREA=name)
 [vars]
 stage = "6_final"
 variant = "base"
+area = "flow"
 
 [files]
-synth = "build/flow/results/asap7/yerres_sched/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/yerres_sched/$variant/$stage.odb"
-gds = "build/flow/results/asap7/yerres_sched/$variant/6_final.gds"
+synth = "build/$area/results/asap7/yerres_sched/base/1_2_yosys.v"
+odb = "build/$area/results/asap7/yerres_sched/$variant/$stage.odb"
+gds = "build/$area/results/asap7/yerres_sched/$variant/6_final.gds"
 
 [[mode]]
 name = "func_hi"
