@@ -126,10 +126,10 @@ proc yerres::eco_discard {state} {
 # less setup or hold slack below its repair margin, or any mode with more slew or load
 # violations, than before (eco_lib.tcl). The setup repair swaps hundreds of cells to faster
 # threshold voltages, and the hold that this takes is often seen only by the probes (other
-# modes, or the nets it timed on extraction before), so a setup pass that loses hold and nothing
-# else gets a chain pass on the probe's pins before it is judged. A dropped setup pass ends the
-# setup steps: in the r15 trial, steps of 25 and 12 iterations after a dropped one of 50 lost
-# setup WNS in the same way.
+# modes, or the nets it timed on extraction before), so a setup or electrical pass that loses
+# hold and nothing else gets a chain pass on the probe's pins before it is judged. A dropped
+# setup pass ends the setup steps: in the r15 trial, steps of 25 and 12 iterations after a
+# dropped one of 50 lost setup WNS in the same way.
 set pass 0
 set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $work/eco_touched_0.txt \
   timing $before pins $pins label "0 (routed design)"]
@@ -154,7 +154,7 @@ foreach kind {design setup setup setup hold chains chains} {
   }
   set worse [yerres::eco_worse [dict get $state timing] [dict get $trial timing]]
   set lost_other [lsearch -all -inline -not $worse "* hold *"]
-  if { $kind == "setup" && [llength $worse] > 0 && [llength $lost_other] == 0 } {
+  if { $kind in {design setup} && [llength $worse] > 0 && [llength $lost_other] == 0 } {
     set plan $work/eco_chains_[expr { $pass + 1 }].txt
     if { [yerres::eco_chain_plan [dict get $trial pins] $plan] > 0 } {
       set chained [yerres::eco_try [list chains $plan] "chains after pass [lindex [dict get $trial label] 0]" $trial]

@@ -121,6 +121,9 @@ switch [lindex $step 0] {
     # while sign-off judges slew without case analysis. It is freed for this repair only.
     unset_case_analysis [get_ports test_mode]
     repair_design_helper
+    set_case_analysis 0 [get_ports test_mode]
+    # on r18 the buffers alone took 6 ps of hold at the fast corner in both functional modes
+    repair_timing -hold -setup_margin 5 -hold_margin 10 -skip_buffer_removal -verbose
   }
   setup {
     # the setup repair swaps hundreds of cells to faster threshold voltages, which shortens hold
