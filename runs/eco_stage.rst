@@ -13,10 +13,12 @@ Passes
 Every pass runs in an OpenROAD session of its own (``flow/eco_pass.tcl``) on the flow's SDC
 (``func_hi`` with the scan enable free) at both corners. After the pass, each of the three sign-off
 modes is timed in a session of its own (``flow/eco_probe.tcl``), since a mode's SDC cannot be
-swapped inside one session. The driver (``flow/eco.tcl``) keeps a pass only if no mode and corner
-lost worst setup or hold slack by it. A slack above the repair margin (5 ps for setup, 10 ps for
-hold) counts as the margin, so that a hold slack of 41.7 ps that falls to 20.8 ps at SS is no loss,
-while one of 8.3 ps that falls to 4.0 ps at FF is.
+swapped inside one session. A probe gives the worst setup and hold slack and the setup TNS at each
+corner, and the count of pins over their slew limit and of drivers over their load limit. The
+driver (``flow/eco.tcl``) keeps a pass only if no mode and corner lost worst setup or hold slack by
+it and no mode has more slew or load violations than before. A slack above the repair margin
+(5 ps for setup, 10 ps for hold) counts as the margin, so that a hold slack of 41.7 ps that falls
+to 20.8 ps at SS is no loss, while one of 8.3 ps that falls to 4.0 ps at FF is.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +26,10 @@ while one of 8.3 ps that falls to 4.0 ps at FF is.
    * - pass
      - repair
      - bound
+   * - slew and load
+     - ``repair_design`` with the flow's 20% slew and load margins and ``test_mode`` free, then
+       ``repair_timing -hold`` with a 10 ps margin
+     - the resizer's own
    * - setup, three times
      - ``repair_timing -setup``, then ``repair_timing -hold`` with a 10 ps margin
      - 50 iterations and the worst 3% of the failing endpoints
@@ -35,11 +41,16 @@ while one of 8.3 ps that falls to 4.0 ps at FF is.
        hold in any mode
      - 9 ps of hold and 31 ps of setup a buffer, 50 ps of setup kept in every mode
 
+The electrical pass frees ``test_mode``, because the flow's constraints hold it at 0 and the timer
+then gives its net no slew, while sign-off judges slew without case analysis. The ``repair_design``
+buffers alone took 6 ps of hold at FF in both functional modes on r18 (6.6 to 0.6 ps), hence the
+hold repair in the same pass.
+
 ``repair_timing -max_iterations`` does not stop the repair in this OpenROAD version (the tree
 stage of r18 ran 641 iterations with a limit of 150), so a setup pass is also limited to the worst
 3% of the failing endpoints. Each setup pass ends with a critical threshold-voltage swap of several
-hundred cells, which also shortens hold paths. A setup pass that loses hold and nothing else gets
-a chain pass on the probe's hold pins before it is judged. A dropped setup pass ends the setup
+hundred cells, which also shortens hold paths. A setup or electrical pass that loses hold and
+nothing else gets a chain pass on the probe's hold pins before it is judged. A dropped setup pass ends the setup
 steps, since in the trial steps of 25 and 12 iterations after a dropped one of 50 lost setup WNS
 in the same way.
 
@@ -80,14 +91,131 @@ Judgement
 After the final report has extracted the eco variant, ``flow/eco_check.tcl`` times its
 ``6_final`` in every mode at both corners and compares it with the first probe of the base variant.
 It writes the table to ``reports/asap7/yerres_sched/eco/eco_timing.txt`` and fails the stage when
-any mode and corner lost slack below its repair margin. ``make eco-check-fails`` gives the check a
+any mode and corner lost slack below its repair margin or any mode has more slew or load
+violations. ``make eco-check-fails`` gives the check a
 baseline whose ``func_hi`` setup at the slow corner is raised to 0 ps, and passes only if the check
 fails on it.
 
-The stage key holds the base variant's ``6_final`` database, extraction and SDC, every constraint
-file, ``config.mk``, ``backend.mk``, ``lib.tcl``, ``wire_rc.tcl``, ``grt_pre.tcl`` and the six
-``eco`` scripts. Like every other stage key it leaves out the platform files, the ORFS scripts and
-the sign-off command's ``sdc.tcl``, which the SDC sources.
+Every OpenROAD session of the stage runs on ``ECO_CORES`` threads (6): each pass, the detailed
+route, the final report and GDS and the check. The three probes of a pass run side by side on a
+third of them each. The stage key holds the base variant's ``6_final`` database, extraction and
+SDC, every constraint file, ``config.mk``, ``backend.mk``, ``lib.tcl``, ``wire_rc.tcl``,
+``grt_pre.tcl``, the six ``eco`` scripts and ``ECO_CORES``, beside the tool versions,
+``NUM_CORES`` and ``ROUTE_CORES`` that every stage key holds. Like every other stage key it
+leaves out the platform files, the ORFS scripts and the sign-off command's ``sdc.tcl``, which the
+SDC sources.
+
+Run on r18
+----------
+
+The stage ran on a copy of r18's routed stages (release 1.0) in ``build/eco_r18``, stamped through
+``make final AREA=eco_r18 ORFS=true ORFS_BACKEND=true ORFS_ROUTE=true``, as
+``nice -n 10 make eco AREA=eco_r18`` at commit d53b811 with ``ECO_CORES`` at 6. The stage keys of
+the copy hold the current flow scripts, and r18 was built with those of its own commit, which
+differ only in the global route stage. A first start at commit 516661c was stopped after its
+electrical pass, which took the slew violations from 581 to 4 and the load violation away but
+was dropped for hold at FF (6.6 to 0.6 ps in both functional modes). The repair after it
+(``repair_timing -hold`` in the same pass) came with commit d53b811.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - changes
+     - func_hi SS setup after (ps)
+     - minutes with probes
+     - result
+   * - 1, slew and load
+     - 209 buffers in 166 nets, 35 cells resized (176 slew and 1 load violation found at the
+       flow's margins), 6 hold buffers
+     - -112.7
+     - 6
+     - kept, slew violations from 581 to 4, load from 1 to 0
+   * - 2, setup 50
+     - 5 buffers, 9 sized up, 539 threshold-voltage swaps, 27 pin swaps
+     - -36.7
+     - 9
+     - kept
+   * - 3, setup 50
+     - 2 sized up, 40 swaps, 3 pin swaps
+     - +5.9
+     - 6
+     - kept
+   * - 4, setup 50
+     - none, no endpoint under the 5 ps margin
+     - +5.9
+     - 5
+     - kept
+   * - 5, hold
+     - none, the flow's SDC had no hold pin under 10 ps
+     - +5.9
+     - 6
+     - kept
+   * - 6, chains
+     - 14 buffers in front of 14 pins
+     - +5.9
+     - 5
+     - kept, shift hold at FF from 1.3 to 11.0 ps
+
+The second chain pass found no pin under 10 ps of hold and did not run. The baseline probe took
+2.5 minutes and the passes 40 minutes (2,420 s), and 1,953 nets had no wires after them. Passes 4
+and 5 changed nothing and still cost their probes. The probes before and after the passes, on the
+flow's extraction with the touched nets on the placement estimate (worst slack and TNS in ps):
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow         -112.7          5.9     -27891.0          0.0         33.4         38.8
+   func_hi  fast          238.7        247.8          0.0          0.0          6.6         10.7
+   func_lo  slow          -11.4          5.9        -15.7          0.0         33.4         38.8
+   func_lo  fast          238.7        247.8          0.0          0.0          6.6         10.7
+   shift    slow          720.1        720.1          0.0          0.0         25.0         48.1
+   shift    fast          841.2        841.2          0.0          0.0          1.2         11.0
+   mode      slew before   slew after  load before   load after
+   func_hi           581            4            1            0
+   func_lo           581            4            1            0
+   shift             581            4            1            0
+
+The detailed route ended clean in its first attempt, with no DRT-1231, after 27 iterations and
+2 h 48 min of routing on 6 threads (10,555 s for the session with filler and write, 10.9 GB at
+most). It spent five iterations of about 10 minutes each near 70 violations and ten short ones on
+a single violation, much as the flow's own route of r18 did on 14 threads:
+
+.. code-block:: text
+
+   violations after each iteration: 14897 1956 1360 436 148 98 77 74 69 73 40 29 29 8 8 8
+                                    1 1 1 1 1 1 1 1 1 1 0
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DPL-0001] Placed 57587 filler instances.
+
+The final report with its extraction took 166 s, the GDS 9 s and ``eco_check.tcl`` 108 s. On the
+routed and extracted eco variant, against the base variant
+(``reports/asap7/yerres_sched/eco/eco_timing.txt``):
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow         -112.7        -93.0     -27891.0     -24068.2         33.4         35.8
+   func_hi  fast          238.7        247.4          0.0          0.0          6.6          9.6
+   func_lo  slow          -11.4          4.9        -15.7          0.0         33.4         35.8
+   func_lo  fast          238.7        247.4          0.0          0.0          6.6          9.6
+   shift    slow          720.1        717.3          0.0          0.0         25.0         47.4
+   shift    fast          841.2        839.5          0.0          0.0          1.2         10.9
+   mode      slew before   slew after  load before   load after
+   func_hi           581           12            1            0
+   func_lo           581           12            1            0
+   shift             581           12            1            0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+The ``func_lo`` setup miss is repaired, every hold slack that was under its margin is now at or
+near it, and 569 of the 581 slew violations and the load violation are gone. ``func_hi`` at SS
+gained only 19.7 ps (TNS -27.9 to -24.1 ns), where the passes read +5.9 ps: on the nets that the
+ECO touched the placement estimate was 99 ps optimistic, against 77 ps on r15. Routed, 12 pins
+are over the slew limit where the passes left 4. Setup in ``shift`` lost 2.8 ps at SS and
+1.7 ps at FF, far above the 5 ps margin, which the stage accepts and a strict comparison would not.
+
+The stage took 3 h 41 min (13,261 s): 2.5 minutes for the baseline probe, 40 minutes of passes,
+2 h 56 min for the route session and 5 minutes for the final report, GDS and check.
 
 Trial on r15
 ------------
@@ -213,11 +341,12 @@ sign-off configuration reads the databases of ``build/flow`` only.
 Signed variant
 --------------
 
-``make signoff`` still judges the base variant by default, and ``make signoff VARIANT=eco``
-runs the ECO first. The eco stage has run once, in two pieces, on a design that its current key
-does not describe, and its route needed a second attempt. Until one ``make eco`` has run through on
-a current routed design, a default of ``eco`` would put four hours of unproven stage in front of
-every sign-off run.
+``make signoff`` judges the base variant by default, and ``make signoff VARIANT=eco`` runs the
+ECO stage first and signs its result. With ``AREA`` given, the sign-off configuration reads that
+build area and writes its output there (``build/AREA/signoff``), so that a trial area's eco
+variant can be signed without touching the flow's.
+
+@@SIGNED@@
 
 Weaknesses and what went unchecked
 ----------------------------------
@@ -248,12 +377,26 @@ Weaknesses and what went unchecked
 - A slack above the repair margin counts as the margin in every comparison. The stage therefore
   lets a met check lose slack down to the margin (41.7 to 20.8 ps of hold at SS in an earlier
   trial), which a strict reading of no worse would not.
-- The stage was run once, on r15, with the driver stopped after the passes by an edit of its own
-  script. The rest was run by hand with the same scripts. A stage that keeps no pass, which copies
-  the routed design unchanged, has not run, and neither has a third route attempt.
+- On r15 the driver was stopped after the passes by an edit of its own script and the rest was
+  run by hand. A stage that keeps no pass, which copies the routed design unchanged, has not run,
+  and neither has a DRT-1231 retry inside the driver nor a third route attempt.
 - A DRT-1231 costs a whole route attempt (61 minutes in the trial), since the route starts again
   from the last kept pass.
-- The dropped setup passes 3 to 8 took 45 minutes. The repair itself ended each of them with a
-  worse WNS and a better TNS (pass 3: -228.9 to -234.8 ps on the flow's SDC). From commit 14369d0 a
-  dropped setup pass ends the setup steps, which has not run yet.
+- The dropped setup passes 3 to 8 of the r15 trial took 45 minutes. The repair itself ended each
+  of them with a worse WNS and a better TNS (pass 3: -228.9 to -234.8 ps on the flow's SDC). From
+  commit 14369d0 a dropped setup pass ends the setup steps. On r18 no setup pass was dropped, so
+  that rule has not acted yet.
+- A pass that changes nothing is still probed. On r18 passes 4 and 5 changed no cell and took
+  11 minutes together.
+- The probes count slew and load violations against Liberty's limits, with the mode's case
+  analysis. Sign-off's limit at SS is the same 320 ps and judges without case analysis, and on
+  r18's routed design the two counts agree (581 pins). Clock pins are repaired by no pass, so the
+  eight register clock pins over 60 ps of slew at TT stay as they are, and the probes do not time
+  the typical corner.
+- The electrical pass repairs on the placement estimate of the nets it buffers, with the flow's
+  20% margins. Whether the 4 pins that it left over the limit, and the new nets, hold the limit on
+  their routed wires is known only from the extraction after routing.
+- Detailed routing is most of the stage at 6 threads, and on r18 it stopped improving at about 70
+  violations for five iterations of about 10 minutes each before it went on, as the flow's own
+  route of r18 did.
 - ``flow/hold_probe.tcl``, which ``cts_hold.tcl`` runs, is not in the tree stage's key.
