@@ -133,9 +133,10 @@ route-image: final
 # sign-off of the routed design
 # make signoff runs the sign-off command and every own check, and fails if any of them fails.
 # Each own check writes build/checks/NAME.log and ends on a PASS or FAIL line.
-# VARIANT names the routed database that is judged: base (make final) or eco (make eco, the
-# timing ECO on base)
-VARIANT ?= base
+# VARIANT names the routed database that is judged: eco (make eco, the timing ECO on the base
+# variant, whose own check fails if any mode and corner got worse) or base (make final). The
+# ECO stage signs by default since its run on r18 routed clean and lost no mode and corner.
+VARIANT ?= eco
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)
 # the sign-off configuration reads the build area that AREA names, and another area than the
