@@ -231,6 +231,17 @@ with the real ports and macros while the RTL was written.
      -
      - 92 chain, 17 repair buffers added
      - eco_stage.rst
+   * - eco on r18
+     - r18's routed design (release 1.0), ``make eco`` at 6 threads
+     - routed, filled, GDS
+     - -93.0, -24,068 (extracted, from -112.7, -27,891)
+     - +4.9 (from -11.4)
+     - +9.6 in ``func_hi`` at FF, +10.9 in ``shift`` at FF (from +6.6 and +1.2; sign-off's shift misses behind clock gates not seen)
+     -
+     - 0 after 27 iterations, first attempt
+     -
+     - 215 electrical and hold, 5 setup, 14 chain buffers added
+     - eco_stage.rst
 
 ``runs/route.png`` is the routed r18 (release 1.0) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
