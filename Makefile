@@ -112,17 +112,19 @@ eco: final
 		$(ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check'
 
 # eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
-# and a baseline whose func_hi setup at the slow corner is raised to 0 ps. A hold baseline would
-# not serve, since a slack above the 10 ps hold margin counts as the margin.
+# and a baseline whose func_hi setup at the slow corner is raised to 0 ps and whose func_lo slew
+# count is lowered to 0. A hold baseline would not serve, since a slack above the 10 ps hold
+# margin counts as the margin.
 ECO_BAD := $(BUILD)/results/asap7/$(DESIGN)/eco_bad
 eco-check-fails: eco
 	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
 	@ln -s ../eco/6_final.odb $(ECO_BAD)/6_final.odb && ln -s ../eco/6_final.spef $(ECO_BAD)/6_final.spef
 	@cp $(ECO_RESULTS)/eco_probe_0_*.txt $(ECO_BAD)/
 	@sed -i -E 's/^corner slow setup \S+ /corner slow setup 0.0 /' $(ECO_BAD)/eco_probe_0_func_hi.txt
+	@sed -i -E 's/^electrical slew [0-9]+ /electrical slew 0 /' $(ECO_BAD)/eco_probe_0_func_lo.txt
 	@if $(ORFS_ECO) FLOW_VARIANT=eco_bad run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check > /dev/null; then \
 		echo "eco-check-fails: FAIL, eco_check.tcl passed a worse result"; exit 1; fi
-	@grep "^eco: FAIL, worse in func_hi slow setup 0.0 -> " $(BUILD)/logs/asap7/$(DESIGN)/eco_bad/eco_check.log
+	@grep "^eco: FAIL, worse in func_hi slow setup 0.0 -> .*, func_lo slew violations 0 -> " $(BUILD)/logs/asap7/$(DESIGN)/eco_bad/eco_check.log
 	@echo "eco-check-fails: PASS"
 
 # picture of the routed block, committed as runs/route.png
