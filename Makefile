@@ -135,10 +135,11 @@ route-image: final
 # sign-off of the routed design
 # make signoff runs the sign-off command and every own check, and fails if any of them fails.
 # Each own check writes build/checks/NAME.log and ends on a PASS or FAIL line.
-# VARIANT names the routed database that is judged: eco (make eco, the timing ECO on the base
-# variant, whose own check fails if any mode and corner got worse) or base (make final). The
-# ECO stage signs by default since its run on r18 routed clean and lost no mode and corner.
-VARIANT ?= eco
+# VARIANT names the routed database that is judged: base (make final) or eco (make eco, the
+# timing ECO on base, whose own check fails if any mode and corner got worse). base stays the
+# default: on r18 the eco variant passed its own check, but sign-off found shift hold up to
+# 1.3 ps worse behind the clock gates that the stage's shift timing does not see.
+VARIANT ?= base
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)
 # the sign-off configuration reads the build area that AREA names, and another area than the

@@ -341,12 +341,28 @@ sign-off configuration reads the databases of ``build/flow`` only.
 Signed variant
 --------------
 
-``make signoff`` judges the base variant by default, and ``make signoff VARIANT=eco`` runs the
-ECO stage first and signs its result. With ``AREA`` given, the sign-off configuration reads that
-build area and writes its output there (``build/AREA/signoff``), so that a trial area's eco
-variant can be signed without touching the flow's.
+``make signoff`` still signs the base variant by default, and ``make signoff VARIANT=eco`` runs
+the ECO stage first and signs its result, with the views (``make views``) and the gate-level runs
+on it too. The run on r18 went through as one ``make eco`` from committed scripts, routed clean
+in its first attempt and lost no mode and corner in the stage's own check. Sign-off on the same
+eco variant (below) finds ``shift`` hold worse than on the base variant at every corner, by
+1.2 ps at SS, 0.9 ps at TT and 0.2 ps at FF, on the paths behind clock gates that ``test_mode``
+holds open, which the stage's ``shift`` timing does not see (weaknesses). The eco variant
+therefore does not leave all three modes at every corner no worse, and the default stays base
+until the stage times those paths. The stage would add about 3 h 40 min at 6 threads to a
+sign-off run whose eco variant is not yet built.
 
-@@SIGNED@@
+With ``AREA`` given, the sign-off configuration reads that build area (its ``area`` variable) and
+the output goes to ``build/AREA/signoff``, so that a trial area's eco variant can be signed
+without touching the flow's output. ``make eco-check-fails`` now also lowers the baseline's
+``func_lo`` slew count to 0. On r18's eco variant it gave:
+
+.. code-block:: text
+
+   eco: FAIL, worse in func_hi slow setup 0.0 -> -93.0, func_lo slew violations 0 -> 12
+   eco-check-fails: PASS
+
+@@SIGNOFF@@
 
 Weaknesses and what went unchecked
 ----------------------------------
