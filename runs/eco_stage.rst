@@ -362,7 +362,34 @@ without touching the flow's output. ``make eco-check-fails`` now also lowers the
    eco: FAIL, worse in func_hi slow setup 0.0 -> -93.0, func_lo slew violations 0 -> 12
    eco-check-fails: PASS
 
-@@SIGNOFF@@
+Sign-off ran on the eco variant as ``signoff run signoff/yerres_sched.toml -D variant=eco
+-D area=eco_r18 --only timing --out build/eco_r18/signoff_timing -j 6``. Its worst slacks and
+slew counts against release 1.0's run on the base variant (ps, pins over 320 ps):
+
+.. code-block:: text
+
+   mode     corner  setup base  setup eco  hold base  hold eco  slew base  slew eco
+   func_hi  SS          -112.7      -93.0       33.4      35.8        581        12
+   func_hi  TT           148.1      157.8       19.4      22.2        126         3
+   func_hi  FF           234.7      243.3        6.6       9.6         76         2
+   func_lo  SS           -11.9        6.2       33.4      35.8        581        12
+   func_lo  TT           148.1      157.8       19.4      22.2        126         3
+   func_lo  FF           234.7      243.3        6.6       9.6         76         2
+   shift    SS           720.1      717.3      -57.4     -58.7        581        12
+   shift    TT           798.1      795.9      -54.6     -55.5        126         3
+   shift    FF           841.2      839.5      -58.9     -59.1         76         2
+
+``func_hi`` setup at SS misses at 538 endpoints (TNS -24.07 ns) from 615, the worst now from
+``u_pick.issued_op[1]`` into the same activation counter. ``func_lo`` passes at every corner. The
+load limit is met everywhere (60.5 fF at ``_51316_/Y`` before), and the worst slew is 516.7 ps at
+``_55497_/A`` at SS, from 1.109 ns. Output hold of ``cfg_rdata`` in ``shift`` is 0.4 to 0.7 ps
+worse (-3.3 ps at TT, -15.0 ps at FF). Against the stage's own table, sign-off reads setup at SS
+and the functional hold within 1.3 ps, setup at FF in the functional modes 4.1 ps lower, and
+``shift`` hold about 100 ps lower, on the paths that the stage does not time.
+The clock, constraint and exception checks of the timing group (``clocks``, ``sdc``,
+``constrained``, ``exceptions``) had not ended when this record was written, and the rest of
+sign-off (routing, DRC, LVS, equivalence, gate-level simulation, power and drop) was not run on
+the eco variant.
 
 Weaknesses and what went unchecked
 ----------------------------------
