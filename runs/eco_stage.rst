@@ -403,13 +403,19 @@ Weaknesses and what went unchecked
   scan gate. Sign-off times them and finds r15's worst shift hold, -81.2 ps at FF
   into ``u_rate_switch.u_ack_sync``, which the ECO neither sees nor repairs (its own worst shift
   hold was -20.0 ps). A trial that set every clock-gate enable to a don't-care read -123.8 ps at
-  an SI pin that sign-off puts at -54.3 ps, so it was not taken over.
+  an SI pin that sign-off puts at -54.3 ps, so it was not taken over. On r18 these paths got
+  1.2 ps worse at SS through the ECO, which its own check could not see, and that keeps the eco
+  variant from being the signed default.
 - Touched nets are timed on the placement estimate until they are routed, which scatters by 16%
   (RMS) a net about the extraction. Only the final check after routing and extraction uses the
-  real wires. Kept nets also keep their coupling to the old wires of touched nets.
+  real wires. Kept nets also keep their coupling to the old wires of touched nets. On r18 the
+  passes read ``func_hi`` at SS +5.9 ps and the routed result -93.0 ps, so the setup passes stopped
+  (pass 4 found no endpoint under its margin) with 99 ps of the miss still there. The global
+  router's corrected parasitics (``flow/grt_rc.tcl``) were not tried in the passes.
 - A setup pass ends in a critical threshold-voltage swap of 250 to 650 cells. The incremental
   global router removes the wires of every net on those cells, although their pins and
-  obstructions do not change, so most of the 2,922 rerouted nets of the trial come from swaps.
+  obstructions do not change, so most of the 2,922 rerouted nets of the r15 trial and of the
+  1,953 of the r18 run come from swaps.
 - ``repair_timing -max_iterations`` is not a limit in this OpenROAD version. The tree stage's
   comment in ``flow/cts_post.tcl`` calls its limit of 150 a cap, and r18's tree repair ran 641
   iterations under it.
@@ -437,8 +443,8 @@ Weaknesses and what went unchecked
   eight register clock pins over 60 ps of slew at TT stay as they are, and the probes do not time
   the typical corner.
 - The electrical pass repairs on the placement estimate of the nets it buffers, with the flow's
-  20% margins. Whether the 4 pins that it left over the limit, and the new nets, hold the limit on
-  their routed wires is known only from the extraction after routing.
+  20% margins. It left 4 pins over the slew limit on that estimate, and the routed result has 12
+  at SS (the worst 516.7 ps at ``_55497_/A``), which no pass after routing repairs.
 - Detailed routing is most of the stage at 6 threads, and on r18 it stopped improving at about 70
   violations for five iterations of about 10 minutes each before it went on, as the flow's own
   route of r18 did.
