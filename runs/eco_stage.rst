@@ -336,7 +336,7 @@ setup baseline at SS.
 On r15 the stage takes about four and a half hours: 99 minutes of passes (45 of them in the
 setup passes 3 to 8 that were dropped), two route attempts of 61 and 83 minutes, 4 minutes for
 the final report and GDS and 3 for the check. Sign-off was not run on the trial, since the
-sign-off configuration reads the databases of ``build/flow`` only.
+sign-off configuration then read the databases of ``build/flow`` only.
 
 Signed variant
 --------------
