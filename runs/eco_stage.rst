@@ -386,10 +386,12 @@ load limit is met everywhere (60.5 fF at ``_51316_/Y`` before), and the worst sl
 worse (-3.3 ps at TT, -15.0 ps at FF). Against the stage's own table, sign-off reads setup at SS
 and the functional hold within 1.3 ps, setup at FF in the functional modes 4.1 ps lower, and
 ``shift`` hold about 100 ps lower, on the paths that the stage does not time.
-The clock, constraint and exception checks of the timing group (``clocks``, ``sdc``,
-``constrained``, ``exceptions``) had not ended when this record was written, and the rest of
-sign-off (routing, DRC, LVS, equivalence, gate-level simulation, power and drop) was not run on
-the eco variant.
+The run ended SIGNOFF PARTIAL after 925 s with ``slack``, ``clocks`` and ``electrical`` open and
+``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` passed. The clock check
+finds the same eight register clock pins over 60 ps at TT, the worst 86.5 ps at
+``u_fifo_wr.wr_pointer[1]`` (86.4 ps on the base variant). The rest of sign-off (routing, DRC,
+LVS, equivalence, gate-level simulation, power, drop and the record) was not run on the eco
+variant, and neither were the own checks of ``make signoff``.
 
 Weaknesses and what went unchecked
 ----------------------------------
