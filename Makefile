@@ -93,13 +93,39 @@ final: route
 		$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # timing ECO on the routed database, written as the eco variant's fill database, from which
-# the stock final report and GDS steps run again
+# the stock final report and GDS steps run again. eco_check.tcl then times the extracted eco
+# variant against the base one and fails the stage if any mode and corner lost setup or hold WNS.
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/eco
+ECO_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/eco
+ECO_FILES := flow/eco.tcl flow/eco_lib.tcl flow/eco_pass.tcl flow/eco_probe.tcl flow/eco_route.tcl flow/eco_check.tcl
+# every OpenROAD session of the stage, the detailed route and the three probes together included,
+# runs on ECO_CORES threads, and the count is part of the stage's key
+ECO_CORES := 6
+ORFS_ECO = $(call orfs,flow/backend.mk,$(ECO_CORES))
 eco: final
-	@$(STAGE) eco $(BUILD)/stamps "$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_LIBRARY) flow/backend.mk flow/eco.tcl" \
-		"$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds" \
-		sh -c 'mkdir -p $(ECO_RESULTS) && ECO_BASE_DIR=$(RESULTS) $(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco && \
-		$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds'
+	@STAGE_KEY="$(STAGE_TEXT) ECO_CORES=$(ECO_CORES)" flow/stage.sh eco $(BUILD)/stamps "$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(ECO_FILES)" \
+		"$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco_timing.txt" \
+		sh -c 'rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) && \
+		ECO_BASE_DIR=$(RESULTS) $(ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco && \
+		$(ORFS_ECO) FLOW_VARIANT=eco do-6_report do-gds && \
+		$(ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check'
+
+# eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
+# and a baseline whose func_hi setup at the slow corner is raised to 0 ps and whose func_lo slew
+# count is lowered to 0. A hold baseline would not serve, since a slack above the 10 ps hold
+# margin counts as the margin.
+ECO_BAD := $(BUILD)/results/asap7/$(DESIGN)/eco_bad
+eco-check-fails: eco
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@ln -s ../eco/6_final.odb $(ECO_BAD)/6_final.odb && ln -s ../eco/6_final.spef $(ECO_BAD)/6_final.spef
+	@cp $(ECO_RESULTS)/eco_probe_0_*.txt $(ECO_BAD)/
+	@sed -i -E 's/^corner slow setup \S+ /corner slow setup 0.0 /' $(ECO_BAD)/eco_probe_0_func_hi.txt
+	@sed -i -E 's/^electrical slew [0-9]+ /electrical slew 0 /' $(ECO_BAD)/eco_probe_0_func_lo.txt
+	@if $(ORFS_ECO) FLOW_VARIANT=eco_bad run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check > /dev/null; then \
+		echo "eco-check-fails: FAIL, eco_check.tcl passed a worse result"; exit 1; fi
+	@grep "^eco: FAIL, worse in func_hi slow setup 0.0 -> .*, func_lo slew violations 0 -> " $(BUILD)/logs/asap7/$(DESIGN)/eco_bad/eco_check.log
+	@echo "eco-check-fails: PASS"
 
 # picture of the routed block, committed as runs/route.png
 route-image: final
@@ -110,11 +136,15 @@ route-image: final
 # make signoff runs the sign-off command and every own check, and fails if any of them fails.
 # Each own check writes build/checks/NAME.log and ends on a PASS or FAIL line.
 # VARIANT names the routed database that is judged: base (make final) or eco (make eco, the
-# timing ECO on base)
+# timing ECO on base, whose own check fails if any mode and corner got worse). base stays the
+# default: on r18 the eco variant passed its own check, but sign-off found shift hold up to
+# 1.3 ps worse behind the clock gates that the stage's shift timing does not see.
 VARIANT ?= base
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)
-SIGNOFF_OUT := build/signoff/yerres_sched
+# the sign-off configuration reads the build area that AREA names, and another area than the
+# flow's keeps its own output
+SIGNOFF_OUT := $(if $(filter flow,$(AREA)),build/signoff/yerres_sched,$(BUILD)/signoff)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against
 SIGNOFF_FLAGS ?=
 CHECKS := build/checks
@@ -122,7 +152,7 @@ FINAL_DB := $(SIGNED_RESULTS)/6_final.odb
 OWN_CHECKS := check-cells check-outline check-clock-tree check-clock-pulse check-command-window scan-flush reset-xcheck reset-xcheck-mutant bench-targets check-views
 OPENROAD_CHECK = openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: route-image stage-timing supply-sources signoff signoff-run own-checks $(OWN_CHECKS)
+.PHONY: eco-check-fails route-image stage-timing supply-sources signoff signoff-run own-checks $(OWN_CHECKS)
 # the own checks run beside the sign-off command, three at a time, and their lines follow its own
 signoff: $(SIGNED_STAGE)
 	@mkdir -p $(CHECKS); status=0; \
@@ -133,7 +163,7 @@ signoff: $(SIGNED_STAGE)
 	exit $$status
 
 signoff-run: $(SIGNED_STAGE)
-	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_FLAGS)
+	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) -D area=$(AREA) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 

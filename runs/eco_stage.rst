@@ -1,0 +1,453 @@
+ECO stage: timing repair on the routed design
+=============================================
+
+``make eco`` repairs timing on the routed and extracted design of the base variant and writes the
+result as the ``eco`` variant, from which the stock final report and GDS steps run again. It starts
+from ``6_final.odb`` and the flow's extraction ``6_final.spef``, repairs in a series of passes,
+routes the changed nets again and ends with a judgement of the routed and extracted result against
+the design it started from. ``make signoff VARIANT=eco`` judges the eco variant.
+
+Passes
+------
+
+Every pass runs in an OpenROAD session of its own (``flow/eco_pass.tcl``) on the flow's SDC
+(``func_hi`` with the scan enable free) at both corners. After the pass, each of the three sign-off
+modes is timed in a session of its own (``flow/eco_probe.tcl``), since a mode's SDC cannot be
+swapped inside one session. A probe gives the worst setup and hold slack and the setup TNS at each
+corner, and the count of pins over their slew limit and of drivers over their load limit. The
+driver (``flow/eco.tcl``) keeps a pass only if no mode and corner lost worst setup or hold slack by
+it and no mode has more slew or load violations than before. A slack above the repair margin
+(5 ps for setup, 10 ps for hold) counts as the margin, so that a hold slack of 41.7 ps that falls
+to 20.8 ps at SS is no loss, while one of 8.3 ps that falls to 4.0 ps at FF is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - repair
+     - bound
+   * - slew and load
+     - ``repair_design`` with the flow's 20% slew and load margins and ``test_mode`` free, then
+       ``repair_timing -hold`` with a 10 ps margin
+     - the resizer's own
+   * - setup, three times
+     - ``repair_timing -setup``, then ``repair_timing -hold`` with a 10 ps margin
+     - 50 iterations and the worst 3% of the failing endpoints
+   * - hold
+     - ``repair_timing -hold`` on the flow's SDC
+     - the resizer's own buffer limit
+   * - chains, twice
+     - BUFx2 chains in front of register, SRAM and clock-gate inputs that have less than 10 ps of
+       hold in any mode
+     - 9 ps of hold and 31 ps of setup a buffer, 50 ps of setup kept in every mode
+
+The electrical pass frees ``test_mode``, because the flow's constraints hold it at 0 and the timer
+then gives its net no slew, while sign-off judges slew without case analysis. The ``repair_design``
+buffers alone took 6 ps of hold at FF in both functional modes on r18 (6.6 to 0.6 ps), hence the
+hold repair in the same pass.
+
+``repair_timing -max_iterations`` does not stop the repair in this OpenROAD version (the tree
+stage of r18 ran 641 iterations with a limit of 150), so a setup pass is also limited to the worst
+3% of the failing endpoints. Each setup pass ends with a critical threshold-voltage swap of several
+hundred cells, which also shortens hold paths. A setup or electrical pass that loses hold and
+nothing else gets a chain pass on the probe's hold pins before it is judged. A dropped setup pass ends the setup
+steps, since in the trial steps of 25 and 12 iterations after a dropped one of 50 lost setup WNS
+in the same way.
+
+Parasitics
+----------
+
+Nets that the ECO has not touched keep the flow's extraction. A touched net has lost its wires, and
+every session times it on the placement estimate (``flow/wire_rc.tcl``). The driver writes a copy
+of the extraction without the touched nets for each pass, and the sessions estimate those nets one
+by one after ``read_spef``, because ``read_spef`` drops the parasitics of every net that the file
+leaves out. Without that step the touched nets carried their pin loads only, and a scan net that
+carries 15.3 fF read 3.9 fF.
+
+On a routed design ``repair_timing`` times the nets it changes on their global routes. Read back
+from the stored guides, those routes gave the same scan net 3.9 fF as well, so the pass session
+reports the design as unrouted to the repair (``design_is_routed``), which then keeps the placement
+estimate that the probes use. In the trial the two views agree: the repair of pass 3 started from
+-228.859 ps on the flow's SDC, where the probes of pass 2 read -228.9 ps in ``func_hi``.
+
+Touched nets and routing
+------------------------
+
+A net is touched when its pin list changed or one of its cells is new, moved or resized to another
+footprint. New and resized cells are legalized with every other cell locked, and a cell swapped
+to another threshold voltage counts as unchanged for that, since only its implant layers differ.
+The incremental global router watches each pass, routes the changed nets again and removes their
+wires. It also removes the wires of every cell that only changes its threshold voltage, so every net
+without wires after a pass counts as touched. Every routable net must have guides when a pass ends.
+
+The detailed route runs in a session of its own (``flow/eco_route.tcl``) on the last kept pass.
+When the router stops with DRT-1231 (a pin without access point), the nets of the pins that it
+names lose their wires too, and the route starts again, three times at most. The stage fails when
+the route ends with a violation.
+
+Judgement
+---------
+
+After the final report has extracted the eco variant, ``flow/eco_check.tcl`` times its
+``6_final`` in every mode at both corners and compares it with the first probe of the base variant.
+It writes the table to ``reports/asap7/yerres_sched/eco/eco_timing.txt`` and fails the stage when
+any mode and corner lost slack below its repair margin or any mode has more slew or load
+violations. ``make eco-check-fails`` gives the check a
+baseline whose ``func_hi`` setup at the slow corner is raised to 0 ps, and passes only if the check
+fails on it.
+
+Every OpenROAD session of the stage runs on ``ECO_CORES`` threads (6): each pass, the detailed
+route, the final report and GDS and the check. The three probes of a pass run side by side on a
+third of them each. The stage key holds the base variant's ``6_final`` database, extraction and
+SDC, every constraint file, ``config.mk``, ``backend.mk``, ``lib.tcl``, ``wire_rc.tcl``,
+``grt_pre.tcl``, the six ``eco`` scripts and ``ECO_CORES``, beside the tool versions,
+``NUM_CORES`` and ``ROUTE_CORES`` that every stage key holds. Like every other stage key it
+leaves out the platform files, the ORFS scripts and the sign-off command's ``sdc.tcl``, which the
+SDC sources.
+
+Run on r18
+----------
+
+The stage ran on a copy of r18's routed stages (release 1.0) in ``build/eco_r18``, stamped through
+``make final AREA=eco_r18 ORFS=true ORFS_BACKEND=true ORFS_ROUTE=true``, as
+``nice -n 10 make eco AREA=eco_r18`` at commit d53b811 with ``ECO_CORES`` at 6. The stage keys of
+the copy hold the current flow scripts, and r18 was built with those of its own commit, which
+differ only in the global route stage. A first start at commit 516661c was stopped after its
+electrical pass, which took the slew violations from 581 to 4 and the load violation away but
+was dropped for hold at FF (6.6 to 0.6 ps in both functional modes). The repair after it
+(``repair_timing -hold`` in the same pass) came with commit d53b811.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - changes
+     - func_hi SS setup after (ps)
+     - minutes with probes
+     - result
+   * - 1, slew and load
+     - 209 buffers in 166 nets, 35 cells resized (176 slew and 1 load violation found at the
+       flow's margins), 6 hold buffers
+     - -112.7
+     - 6
+     - kept, slew violations from 581 to 4, load from 1 to 0
+   * - 2, setup 50
+     - 5 buffers, 9 sized up, 539 threshold-voltage swaps, 27 pin swaps
+     - -36.7
+     - 9
+     - kept
+   * - 3, setup 50
+     - 2 sized up, 40 swaps, 3 pin swaps
+     - +5.9
+     - 6
+     - kept
+   * - 4, setup 50
+     - none, no endpoint under the 5 ps margin
+     - +5.9
+     - 5
+     - kept
+   * - 5, hold
+     - none, the flow's SDC had no hold pin under 10 ps
+     - +5.9
+     - 6
+     - kept
+   * - 6, chains
+     - 14 buffers in front of 14 pins
+     - +5.9
+     - 5
+     - kept, shift hold at FF from 1.3 to 11.0 ps
+
+The second chain pass found no pin under 10 ps of hold and did not run. The baseline probe took
+2.5 minutes and the passes 40 minutes (2,420 s), and 1,953 nets had no wires after them. Passes 4
+and 5 changed nothing and still cost their probes. The probes before and after the passes, on the
+flow's extraction with the touched nets on the placement estimate (worst slack and TNS in ps):
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow         -112.7          5.9     -27891.0          0.0         33.4         38.8
+   func_hi  fast          238.7        247.8          0.0          0.0          6.6         10.7
+   func_lo  slow          -11.4          5.9        -15.7          0.0         33.4         38.8
+   func_lo  fast          238.7        247.8          0.0          0.0          6.6         10.7
+   shift    slow          720.1        720.1          0.0          0.0         25.0         48.1
+   shift    fast          841.2        841.2          0.0          0.0          1.2         11.0
+   mode      slew before   slew after  load before   load after
+   func_hi           581            4            1            0
+   func_lo           581            4            1            0
+   shift             581            4            1            0
+
+The detailed route ended clean in its first attempt, with no DRT-1231, after 27 iterations and
+2 h 48 min of routing on 6 threads (10,555 s for the session with filler and write, 10.9 GB at
+most). It spent five iterations of about 10 minutes each near 70 violations and ten short ones on
+a single violation, much as the flow's own route of r18 did on 14 threads:
+
+.. code-block:: text
+
+   violations after each iteration: 14897 1956 1360 436 148 98 77 74 69 73 40 29 29 8 8 8
+                                    1 1 1 1 1 1 1 1 1 1 0
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DPL-0001] Placed 57587 filler instances.
+
+The final report with its extraction took 166 s, the GDS 9 s and ``eco_check.tcl`` 108 s. On the
+routed and extracted eco variant, against the base variant
+(``reports/asap7/yerres_sched/eco/eco_timing.txt``):
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow         -112.7        -93.0     -27891.0     -24068.2         33.4         35.8
+   func_hi  fast          238.7        247.4          0.0          0.0          6.6          9.6
+   func_lo  slow          -11.4          4.9        -15.7          0.0         33.4         35.8
+   func_lo  fast          238.7        247.4          0.0          0.0          6.6          9.6
+   shift    slow          720.1        717.3          0.0          0.0         25.0         47.4
+   shift    fast          841.2        839.5          0.0          0.0          1.2         10.9
+   mode      slew before   slew after  load before   load after
+   func_hi           581           12            1            0
+   func_lo           581           12            1            0
+   shift             581           12            1            0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+The ``func_lo`` setup miss is repaired, every hold slack that was under its margin is now at or
+near it, and 569 of the 581 slew violations and the load violation are gone. ``func_hi`` at SS
+gained only 19.7 ps (TNS -27.9 to -24.1 ns), where the passes read +5.9 ps: on the nets that the
+ECO touched the placement estimate was 99 ps optimistic, against 77 ps on r15. Routed, 12 pins
+are over the slew limit where the passes left 4. Setup in ``shift`` lost 2.8 ps at SS and
+1.7 ps at FF, far above the 5 ps margin, which the stage accepts and a strict comparison would not.
+
+The stage took 3 h 41 min (13,261 s): 2.5 minutes for the baseline probe, 40 minutes of passes,
+2 h 56 min for the route session and 5 minutes for the final report, GDS and check.
+
+Trial on r15
+------------
+
+The trial ran on a copy of r15's routed stages in ``build/eco_r15``, stamped through
+``make final AREA=eco_r15 ORFS=true ORFS_BACKEND=true ORFS_ROUTE=true``, which runs no tool
+because every output already exists (``ORFS_ROUTE`` too, since the route stage calls the router
+through it). The copy is a test bed only: r15 was built with the flow
+scripts of commit bd1a6e3, the stage keys now hold the current ones, and r15 misses setup by
+428 ps. The repair passes ran in ``make eco AREA=eco_r15`` at commit be49c28. The driver stopped
+after them with STA-0341, because ``flow/eco.tcl`` was edited while it ran and OpenROAD reads a
+script as it goes, so the kept pass was routed and judged by hand with the same scripts: the
+route session twice (``eco_route.tcl``), then ``do-6_report``, ``do-gds`` and ``eco_check.tcl``
+in a scratch variant ``eco_try``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - changes
+     - func_hi SS setup after (ps)
+     - result
+   * - 1, setup 50
+     - 8 buffers, 31 cells sized up, 638 threshold-voltage swaps, 17 pin swaps, 1 hold buffer
+     - -251.7
+     - kept
+   * - 2, setup 50
+     - 8 buffers, 20 sized up, 492 swaps, 22 pin swaps
+     - -228.9
+     - kept
+   * - 3, setup 50
+     - 4 buffers, 19 sized up, 258 swaps, 24 pin swaps
+     - -238.2
+     - dropped, setup WNS lost
+   * - 4, chains after 3
+     - 83 buffers
+     - -238.2
+     - dropped
+   * - 5 and 6, setup 25 and chains
+     - 3 buffers, 17 sized up, 271 swaps, 14 pin swaps
+     - -249.9
+     - dropped
+   * - 7 and 8, setup 12 and chains
+     - 1 buffer, 13 sized up, 276 swaps, 8 pin swaps
+     - -238.5
+     - dropped
+   * - 9, hold
+     - none, the flow's SDC had no hold pin under 10 ps
+     - -228.9
+     - kept
+   * - 10, chains
+     - 83 buffers in front of 69 pins
+     - -228.9
+     - kept, shift hold at FF from -20.0 to -1.7 ps
+   * - 11, chains
+     - 9 buffers in front of 7 pins
+     - -228.9
+     - kept, shift hold at FF 10.1 ps
+
+Passes 4, 6 and 8 follow setup passes that lost setup WNS, which chains cannot give back. From
+commit b7b00c0 a chain pass follows a setup pass only when it lost hold and nothing else. After
+the passes 2,922 nets had no wires. The passes took 5,932 s: about 10 minutes a setup pass,
+4 minutes a chain or hold pass and 3 minutes for the three probes of a pass.
+
+The probes before and after the passes, on the flow's extraction with the touched nets on the
+placement estimate (worst slack and TNS in ps):
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow         -428.2       -228.9    -222743.0     -85194.4         41.7         41.7
+   func_hi  fast           81.5        228.6          0.0          0.0          8.3         10.4
+   func_lo  slow           15.6         15.6          0.0          0.0         41.7         41.7
+   func_lo  fast          255.5        255.5          0.0          0.0          8.3         10.4
+   shift    slow          679.7        679.7          0.0          0.0        -11.3         44.2
+   shift    fast          820.4        820.4          0.0          0.0        -20.0         10.1
+
+The first route attempt stopped after 61 minutes, in its third iteration, with DRT-1231 at
+``u_config_shadow.shadow_control[13]$_SDFFE_PP1P_/SE``, a scan-enable pin of a flop that the ECO
+had not touched. With that pin's net unrouted as well, the second attempt ended clean after 83
+minutes (78 of them in detailed routing, 11.5 GB at most on 8 threads):
+
+.. code-block:: text
+
+   violations after each iteration: 12161 1289 794 184 69 56 52 52 2 1 1 0
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DPL-0001] Placed 57425 filler instances.
+
+The final report and the GDS took 227 s, and ``eco_check.tcl`` 171 s. On the routed and
+extracted eco variant, against the base variant (``reports/asap7/yerres_sched/eco_try/eco_timing.txt``):
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow         -428.2       -305.7    -222743.0    -135783.8         41.7         41.7
+   func_hi  fast           81.5        152.7          0.0          0.0          8.3         10.3
+   func_lo  slow           15.6         15.3          0.0          0.0         41.7         41.7
+   func_lo  fast          255.5        255.4          0.0          0.0          8.3         10.3
+   shift    slow          679.7        680.4          0.0          0.0        -11.3         44.4
+   shift    fast          820.4        820.8          0.0          0.0        -20.0         10.0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+Setup in ``func_hi`` at SS gained 122.5 ps and TNS fell from -222.7 to -135.8 ns, and every hold
+check that was under its margin before is now at or above it. Routed and extracted, ``func_hi`` reads
+-305.7 ps where the passes read -228.9 ps, so the placement estimate was 77 ps optimistic on the
+nets that the ECO touched. ``func_lo`` lost 0.3 ps of setup at SS and 0.1 ps at FF, both far above
+the 5 ps margin, which the stage accepts and a strict comparison would not. ``make
+eco-check-fails`` was run by hand on the same result in the scratch variant ``eco_try_bad``:
+
+.. code-block:: text
+
+   eco: FAIL, worse in func_hi slow setup 0.0 -> -305.7
+
+Its first form raised the ``func_lo`` hold baseline at FF to 1 ns, and the check passed on it,
+because a slack above the hold margin counts as the margin. The target now raises the ``func_hi``
+setup baseline at SS.
+
+On r15 the stage takes about four and a half hours: 99 minutes of passes (45 of them in the
+setup passes 3 to 8 that were dropped), two route attempts of 61 and 83 minutes, 4 minutes for
+the final report and GDS and 3 for the check. Sign-off was not run on the trial, since the
+sign-off configuration then read the databases of ``build/flow`` only.
+
+Signed variant
+--------------
+
+``make signoff`` still signs the base variant by default, and ``make signoff VARIANT=eco`` runs
+the ECO stage first and signs its result, with the views (``make views``) and the gate-level runs
+on it too. The run on r18 went through as one ``make eco`` from committed scripts, routed clean
+in its first attempt and lost no mode and corner in the stage's own check. Sign-off on the same
+eco variant (below) finds ``shift`` hold worse than on the base variant at every corner, by
+1.2 ps at SS, 0.9 ps at TT and 0.2 ps at FF, on the paths behind clock gates that ``test_mode``
+holds open, which the stage's ``shift`` timing does not see (weaknesses). The eco variant
+therefore does not leave all three modes at every corner no worse, and the default stays base
+until the stage times those paths. The stage would add about 3 h 40 min at 6 threads to a
+sign-off run whose eco variant is not yet built.
+
+With ``AREA`` given, the sign-off configuration reads that build area (its ``area`` variable) and
+the output goes to ``build/AREA/signoff``, so that a trial area's eco variant can be signed
+without touching the flow's output. ``make eco-check-fails`` now also lowers the baseline's
+``func_lo`` slew count to 0. On r18's eco variant it gave:
+
+.. code-block:: text
+
+   eco: FAIL, worse in func_hi slow setup 0.0 -> -93.0, func_lo slew violations 0 -> 12
+   eco-check-fails: PASS
+
+Sign-off ran on the eco variant as ``signoff run signoff/yerres_sched.toml -D variant=eco
+-D area=eco_r18 --only timing --out build/eco_r18/signoff_timing -j 6``. Its worst slacks and
+slew counts against release 1.0's run on the base variant (ps, pins over 320 ps):
+
+.. code-block:: text
+
+   mode     corner  setup base  setup eco  hold base  hold eco  slew base  slew eco
+   func_hi  SS          -112.7      -93.0       33.4      35.8        581        12
+   func_hi  TT           148.1      157.8       19.4      22.2        126         3
+   func_hi  FF           234.7      243.3        6.6       9.6         76         2
+   func_lo  SS           -11.9        6.2       33.4      35.8        581        12
+   func_lo  TT           148.1      157.8       19.4      22.2        126         3
+   func_lo  FF           234.7      243.3        6.6       9.6         76         2
+   shift    SS           720.1      717.3      -57.4     -58.7        581        12
+   shift    TT           798.1      795.9      -54.6     -55.5        126         3
+   shift    FF           841.2      839.5      -58.9     -59.1         76         2
+
+``func_hi`` setup at SS misses at 538 endpoints (TNS -24.07 ns) from 615, the worst now from
+``u_pick.issued_op[1]`` into the same activation counter. ``func_lo`` passes at every corner. The
+load limit is met everywhere (60.5 fF at ``_51316_/Y`` before), and the worst slew is 516.7 ps at
+``_55497_/A`` at SS, from 1.109 ns. Output hold of ``cfg_rdata`` in ``shift`` is 0.4 to 0.7 ps
+worse (-3.3 ps at TT, -15.0 ps at FF). Against the stage's own table, sign-off reads setup at SS
+and the functional hold within 1.3 ps, setup at FF in the functional modes 4.1 ps lower, and
+``shift`` hold about 100 ps lower, on the paths that the stage does not time.
+The run ended SIGNOFF PARTIAL after 925 s with ``slack``, ``clocks`` and ``electrical`` open and
+``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` passed. The clock check
+finds the same eight register clock pins over 60 ps at TT, the worst 86.5 ps at
+``u_fifo_wr.wr_pointer[1]`` (86.4 ps on the base variant). The rest of sign-off (routing, DRC,
+LVS, equivalence, gate-level simulation, power, drop and the record) was not run on the eco
+variant, and neither were the own checks of ``make signoff``.
+
+Weaknesses and what went unchecked
+----------------------------------
+
+- The ECO times on the flow's extraction (the stock final report's OpenRCX run), not on sign-off's.
+  On r15's routed design the two agree in ``func_hi`` (-428.2 ps at SS in both) but not everywhere:
+  ``func_lo`` setup at SS reads 15.6 ps here and 11.3 ps in sign-off.
+- In ``shift`` the timer passes no clock edge through a clock gate whose enable ``test_mode`` or
+  the scan enable holds at 1, so registers clocked through such a gate are untimed in the probes,
+  as in the tree stage's hold probes, among them the ``clk_mc`` registers behind the clock mux's
+  scan gate. Sign-off times them and finds r15's worst shift hold, -81.2 ps at FF
+  into ``u_rate_switch.u_ack_sync``, which the ECO neither sees nor repairs (its own worst shift
+  hold was -20.0 ps). A trial that set every clock-gate enable to a don't-care read -123.8 ps at
+  an SI pin that sign-off puts at -54.3 ps, so it was not taken over. On r18 these paths got
+  1.2 ps worse at SS through the ECO, which its own check could not see, and that keeps the eco
+  variant from being the signed default.
+- Touched nets are timed on the placement estimate until they are routed, which scatters by 16%
+  (RMS) a net about the extraction. Only the final check after routing and extraction uses the
+  real wires. Kept nets also keep their coupling to the old wires of touched nets. On r18 the
+  passes read ``func_hi`` at SS +5.9 ps and the routed result -93.0 ps, so the setup passes stopped
+  (pass 4 found no endpoint under its margin) with 99 ps of the miss still there. The global
+  router's corrected parasitics (``flow/grt_rc.tcl``) were not tried in the passes.
+- A setup pass ends in a critical threshold-voltage swap of 250 to 650 cells. The incremental
+  global router removes the wires of every net on those cells, although their pins and
+  obstructions do not change, so most of the 2,922 rerouted nets of the r15 trial and of the
+  1,953 of the r18 run come from swaps.
+- ``repair_timing -max_iterations`` is not a limit in this OpenROAD version. The tree stage's
+  comment in ``flow/cts_post.tcl`` calls its limit of 150 a cap, and r18's tree repair ran 641
+  iterations under it.
+- The pass session replaces ``design_is_routed`` during the repair, which depends on how this
+  OpenROAD version's ``repair_timing`` chooses its parasitics.
+- The chain constants (9 ps of hold and 31 ps of setup a buffer) were measured at the tree stage
+  on r13's and r16's trees and are not measured again on extracted wires.
+- A slack above the repair margin counts as the margin in every comparison. The stage therefore
+  lets a met check lose slack down to the margin (41.7 to 20.8 ps of hold at SS in an earlier
+  trial), which a strict reading of no worse would not.
+- On r15 the driver was stopped after the passes by an edit of its own script and the rest was
+  run by hand. A stage that keeps no pass, which copies the routed design unchanged, has not run,
+  and neither has a DRT-1231 retry inside the driver nor a third route attempt.
+- A DRT-1231 costs a whole route attempt (61 minutes in the trial), since the route starts again
+  from the last kept pass.
+- The dropped setup passes 3 to 8 of the r15 trial took 45 minutes. The repair itself ended each
+  of them with a worse WNS and a better TNS (pass 3: -228.9 to -234.8 ps on the flow's SDC). From
+  commit 14369d0 a dropped setup pass ends the setup steps. On r18 no setup pass was dropped, so
+  that rule has not acted yet.
+- A pass that changes nothing is still probed. On r18 passes 4 and 5 changed no cell and took
+  11 minutes together.
+- The probes count slew and load violations against Liberty's limits, with the mode's case
+  analysis. Sign-off's limit at SS is the same 320 ps and judges without case analysis, and on
+  r18's routed design the two counts agree (581 pins). Clock pins are repaired by no pass, so the
+  eight register clock pins over 60 ps of slew at TT stay as they are, and the probes do not time
+  the typical corner.
+- The electrical pass repairs on the placement estimate of the nets it buffers, with the flow's
+  20% margins. It left 4 pins over the slew limit on that estimate, and the routed result has 12
+  at SS (the worst 516.7 ps at ``_55497_/A``), which no pass after routing repairs.
+- Detailed routing is most of the stage at 6 threads, and on r18 it stopped improving at about 70
+  violations for five iterations of about 10 minutes each before it went on, as the flow's own
+  route of r18 did.
+- ``flow/hold_probe.tcl``, which ``cts_hold.tcl`` runs, is not in the tree stage's key.
