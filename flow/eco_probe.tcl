@@ -10,7 +10,13 @@ source flow/eco_lib.tcl
 read_db [yerres::env ECO_DB]
 set mode [yerres::env MODE]
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# shift is read as sign-off times it, with the registers behind the clock gates (shift_view.tcl)
+source flow/shift_view.tcl
+if { $mode == "shift" } {
+  yerres::read_shift
+} else {
+  read_sdc constraints/$mode.sdc
+}
 source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
