@@ -9,6 +9,10 @@ if { ![dict exists $limits $mode] } {
   puts "clock_tree_report: FAIL no limits for mode $mode"
   exit 1
 }
+# a lower INSERTION_LIMIT shows the check failing on a limit below the real insertion
+if { [info exists ::env(INSERTION_LIMIT)] } {
+  dict set limits $mode clk_mc [list $::env(INSERTION_LIMIT) 80]
+}
 
 # one corner a session, so that latencies of two corners are never mixed
 set kit /opt/orfs/flow/platforms/asap7/lib/NLDM
@@ -42,20 +46,75 @@ if { $parasitics == "placement" } {
   estimate_parasitics -placement
 }
 
-# rise to rise, as report_clock_latency prints it: latency (min max) and skew
-proc measure {clock} {
+# rise to rise, as report_clock_latency prints it: source latency, network latency and skew
+proc latency_report {clock} {
   sta::redirect_string_begin
   report_clock_latency -clocks $clock -digits 1
   set text [sta::redirect_string_end]
   set block ""
   regexp "rise -> rise\n(.*?)\n\n" "$text\n\n" -> block
+  set source_early 0.0
+  set source_late 0.0
+  regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) source latency\n} "\n$block\n" -> source_early source_late
+  if { ![regexp {\n\s*([-0-9.]+)\s+network latency } "\n$block\n" -> network_early]
+       || ![regexp {\n\s+([-0-9.]+) network latency } "\n$block\n" -> network_late] } {
+    error "no network latency lines for $clock in:\n$text"
+  }
   if { ![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} "\n$block\n" -> early late] } {
     error "no latency line for $clock in:\n$text"
   }
-  if { ![regexp {\n\s*([-0-9.]+) skew\n} "\n$block\n" -> skew] } {
-    error "no skew line for $clock in:\n$text"
+  return [list $source_early $source_late $network_early $network_late $early $late]
+}
+
+# earliest and latest rising arrival of the clock at a register clock pin, from its pin
+proc register_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set early ""
+  set late ""
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { ![regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name != $clock } {
+          continue
+        }
+        set time [sta::time_sta_ui [$path arrival]]
+        if { $side == "min" && ($early == "" || $time < $early) } {
+          set early $time
+        }
+        if { $side == "max" && ($late == "" || $time > $late) } {
+          set late $time
+        }
+      }
+      $paths finish
+    }
   }
-  return [list $early $late $skew]
+  if { $early == "" || $late == "" } {
+    error "$clock reaches no register clock pin"
+  }
+  return [list $early $late]
+}
+
+# For clk_mc, generated at the mux output, the timer's network latency already runs from the
+# clk_hi or clk_lo pin through the mux, and its latency line adds the source latency a second
+# time (r19 on the estimate: 114.6 ps twice, 441.1 ps against 326.6 ps at the latest register).
+# The insertion is therefore taken from the register arrivals, and the report must agree with
+# them in one of the two readings.
+proc measure {clock} {
+  lassign [latency_report $clock] source_early source_late network_early network_late report_early report_late
+  lassign [register_arrivals $clock] early late
+  set tolerance 0.15
+  if { abs($late - $network_late) <= $tolerance && abs($early - $network_early) <= $tolerance } {
+    set reading network
+  } elseif { abs($late - $report_late) <= $tolerance && abs($early - $report_early) <= $tolerance } {
+    set reading latency
+  } else {
+    error [format "the latency report of %s (network %.1f to %.1f ps, source %.1f to %.1f ps) matches neither reading of the register arrivals %.1f to %.1f ps" \
+      $clock $network_early $network_late $source_early $source_late $early $late]
+  }
+  return [list $early $late [expr { $late - $early }] $source_late $reading]
 }
 
 # the tree is judged at the corner's nominal delays. The 5% derates of the SDC are printed
@@ -80,15 +139,15 @@ dict for {clock bounds} [dict get $limits $mode] {
     puts "clock_tree_report: FAIL $figures"
     exit 1
   }
-  lassign $figures early late skew
+  lassign $figures early late skew source
   lassign [dict get $derated $clock] derated_early derated_late derated_skew
   set verdict pass
   if { $late > $insertion_limit || $skew > $skew_limit } {
     set verdict FAIL
     set failed 1
   }
-  puts [format "clock_tree_report: %s %s %s %s insertion %.1f ps (limit %d), earliest register %.1f ps, skew %.1f ps (limit %d), with OCV derates %.1f and %.1f ps: %s" \
-    $mode $corner [expr { $parasitics == "placement" ? "estimate" : "extracted" }] $clock $late $insertion_limit $early $skew $skew_limit \
+  puts [format "clock_tree_report: %s %s %s %s insertion %.1f ps (limit %g) with %.1f ps to the clock's source, earliest register %.1f ps, skew %.1f ps (limit %g), with OCV derates %.1f and %.1f ps: %s" \
+    $mode $corner [expr { $parasitics == "placement" ? "estimate" : "extracted" }] $clock $late $insertion_limit $source $early $skew $skew_limit \
     $derated_late $derated_skew $verdict]
 }
 if { $failed } {
