@@ -253,6 +253,17 @@ with the real ports and macros while the RTL was written.
      - 55.3% floorplan, 61.1% placed, 65.9% after the tree
      - 65,097 after the tree
      - r19.rst
+   * - tree_t1
+     - r19's placement; the clock mux's NAND3 and inverters on SLVT and dont_touch, the gate trim on SLVT gates only
+     - tree only, not routed
+     - -21.7, -252 after the tree (fitted estimate)
+     - +22.6 after the tree
+     - +9.3 functional, -13.8 in ``shift`` at ``clk_mc_out`` after the tree
+     -
+     -
+     - after the tree: 65.8% utilization
+     - 64,865 after the tree
+     - clock_insertion.rst
 
 ``runs/route.png`` is the routed r18 (release 1.0) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
