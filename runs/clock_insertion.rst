@@ -564,6 +564,12 @@ can balance the two pulses there:
 Only the INVx6 reaches 600.0 ps low, with 601.2 ps high, and no form reaches 601 ps in both. The
 flow keeps the INVx3.
 
+Stronger tree buffers were swapped in the same way on tree_t1's tree. With the two root buffers
+on BUFx16f or BUFx24 the mux output is 9.7 ps later under their input load, and the shortest high
+pulse falls to 597.5 ps. With every buffer above the leaves on BUFx16f the latest register is
+14.4 ps earlier (286.0 ps) and the pins have 598.4 ps high and 600.0 ps low. A NAND3x2 on top of
+that gives 275.0 ps, 602.1 ps high and 596.1 ps low. None of these was put into the flow.
+
 Not run
 -------
 
