@@ -66,9 +66,9 @@ pass-through's east gate enables) to 5 (worst 498.3 ps at ``u_cfg_root.u_mux/B1`
    * - input pins over the slew limit (estimate)
      - 437
      - 5
-   * - ``clk_mc`` insertion and skew at SS, ``func_hi`` (estimate)
-     - 403.4, 73.8 ps
-     - 441.1, 69.4 ps
+   * - ``clk_mc`` insertion and skew at SS, ``func_hi`` (estimate, corrected report)
+     - 312.8, 69.6 ps
+     - 326.6, 59.6 ps
    * - ``clk_mc`` shortest pulse at the clock pins, SS, ``func_hi`` (estimate)
      - not measured at this stage
      - high 596.3, low 599.7 ps
@@ -81,23 +81,21 @@ Clock insertion and pulse
 -------------------------
 
 ``scripts/clock_tree_report.tcl`` and ``scripts/clock_pulse_report.tcl`` were run on the tree
-database with the placement estimate (``CHECK_SPEF=placement``). At SS in ``func_hi`` the
-``clk_mc`` insertion is 441.1 ps against the specification's 400 ps: 114.6 ps from the
-``clk_hi`` pin to the mux output and 326.6 ps through the tree. On r18's tree the same script
-reads 403.4 ps (90.6 and 312.8 ps), and r18's extraction read 380.5 ps. The mux's new output
-stage costs 24 ps of the difference at SS: the inverter adds 14.2 ps, and the NAND3x1's rising
-output takes 38.7 ps against the OR3x4's 31.4 ps. The register tree adds 13.8 ps.
+database with the placement estimate (``CHECK_SPEF=placement``). The tree report first read a
+``clk_mc`` insertion of 441.1 ps at SS in ``func_hi``, against the specification's 400 ps. The
+timer's latency report adds the 114.6 ps from the ``clk_hi`` pin to the mux output to register
+arrivals that already hold it, so the report is now taken from the register arrivals (run record
+Clock insertion). Corrected, the latest register is 326.6 ps after the pin at SS in ``func_hi``
+(r18's tree: 312.8 ps) and 329.8 ps in ``func_lo``. The mux's new output stage costs 24 ps of it
+at SS: the inverter adds 14.2 ps, and the NAND3x1's rising output takes 38.7 ps against the
+OR3x4's 31.4 ps, with a slower edge into the root buffers.
 
 The mux output's pulses now pass, with 610.0 ps high and 621.0 ps low at SS (r18 routed and
 extracted: 573.3 ps low), but the tree's own distortion of up to 12.1 ps leaves the shortest
 high pulse at the clock pins at 596.3 ps and the shortest low pulse at 599.7 ps. ``func_lo`` and
-the fast corner pass.
-
-So r19 trades the pulse miss for an insertion miss that r18 did not have. If the extraction
-reads the insertion about 23 ps lower than the estimate, as on r18, r19's routed figure is about
-418 ps. A stronger output stage (NAND3x2, or larger inverters) shortens the source path but
-moves the pulse: in the cell study the NAND3x2 left 593.7 ps at the shortest SS pin. Neither was
-tried on a tree.
+the fast corner pass. The trial tree_t1 on r19's placement puts the mux cells and the gate trim
+on SLVT and reads 602.7 and 599.3 ps there, with the low pulse short at leaves six tree buffers
+below the mux.
 
 Global routing
 --------------
@@ -124,8 +122,7 @@ Not run or not met
 - Detailed routing was started at 20:08 UTC on this machine and had not ended when this record
   was written. Extraction, sign-off, the own checks on the routed design and the ECO have not
   run on r19.
-- The insertion of ``clk_mc`` at SS on the estimate misses by 41.1 ps in ``func_hi`` and 47.6 ps
-  in ``func_lo``, and the shortest pulse at the clock pins by up to 3.7 ps.
+- The shortest ``clk_mc`` pulse at the SS clock pins misses by up to 3.7 ps on the estimate.
 - Utilization after the tree is 65.9% against the floorplan check's 62%, and the issue FIFO's
   SRAM logic still centres behind its pin edge.
 - Gate-level simulation, the scan flush and the four-state reset simulation have not run on
