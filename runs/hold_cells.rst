@@ -785,6 +785,11 @@ at the fast one, and the insertion 23 to 29 ps below it. On that showing the tri
 route at about 42 ps of skew and 370 ps of insertion (the three trials share it), which is not
 measured.
 
+The ``clk_mc`` figures of this table come from the clock report before its correction, which
+added the mux path to register arrivals that already held it. Corrected, r18's routed design
+reads 301.9 ps of insertion and 69.2 ps of skew at SS in ``func_hi`` (run record Clock
+insertion).
+
 Not run or not met
 ------------------
 
