@@ -116,6 +116,28 @@ The worst ``func_hi`` path runs from ``u_bank_timers.last_bank[3]`` to
 by 11.9 ps at the write FIFO's SRAM. With no overflow and setup within 35 ps on the reading that
 correlated within 30 ps on r15 and r18, r19 went on to detailed routing at 14 threads.
 
+r20: tree_t1 to global routing
+------------------------------
+
+The trial tree_t1 (run record Clock insertion) put the mux cells and the gate trim on SLVT on
+r19's placement. Its areas were copied to ``build/r20``, stamped through the tree stage, and
+globally routed with the flow of commit 02c286a (``make grt AREA=r20``, 748 s). The router met
+every edge with 739,846 um of wire. On the router's corrected parasitics:
+
+.. code-block:: text
+
+   5_1_grt func_hi setup_wns_ps -106.2 setup_tns_ps -27588.4 hold_wns_ps -7.2
+   5_1_grt func_lo setup_wns_ps 24.2 setup_tns_ps 0.0 hold_wns_ps -12.3
+   5_1_grt shift setup_wns_ps 699.0 setup_tns_ps 0.0 hold_wns_ps -39.5
+
+Both trees read -21.7 ps in ``func_hi`` on the placement estimate, yet r20 reads 71.7 ps worse
+than r19 at global route. Its worst path runs from ``u_refresh.ref_urgent[1]`` through the pick
+into ``u_refresh.g_bank[8].activations[0]``, with 122.8 ps in a ``BUFx2`` behind a detour and
+110.4 ps in an ``OR5x2``, and the clocks of both ends differ by about 10 ps, so the loss is in
+the data path's wires and not in the tree. The placement estimate does not see such detours
+(run record Estimate correlation), and one global route is not enough to tell the tree
+change's part from the router's scatter. r20 was not routed.
+
 Not run or not met
 ------------------
 

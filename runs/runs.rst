@@ -286,6 +286,17 @@ with the real ports and macros while the RTL was written.
      - after the tree: 65.8% utilization
      - 64,865 after the tree
      - clock_insertion.rst
+   * - r20
+     - tree_t1's tree on r19's placement, globally routed
+     - global route, not routed
+     - -106.2, -27,588 at global route (router's parasitics, fitted resistance)
+     - +24.2 at global route
+     - -12.3 functional, -39.5 in ``shift`` at global route (fast corner)
+     - 0 (global route)
+     -
+     - 65.8% after the tree
+     - 64,865 after the tree
+     - r19.rst
 
 ``runs/route.png`` is the routed r18 (release 1.0) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
