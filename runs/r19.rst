@@ -116,6 +116,20 @@ The worst ``func_hi`` path runs from ``u_bank_timers.last_bank[3]`` to
 by 11.9 ps at the write FIFO's SRAM. With no overflow and setup within 35 ps on the reading that
 correlated within 30 ps on r15 and r18, r19 went on to detailed routing at 14 threads.
 
+Gate-level runs
+---------------
+
+The scan flush, the four-state reset simulation and its run on the surviving mutant passed on
+the netlist written from r19's global route database (``make scan-flush reset-xcheck
+reset-xcheck-mutant AREA=r19 NETLIST=build/gate/5_1_grt.v``), which carries the port stage and
+the new mux output stage:
+
+.. code-block:: text
+
+   scan-flush: PASS 16 chains of 498 to 499 flops, 594 shift cycles, 96 bits compared per chain, 36 s
+   reset-xcheck: PASS 13 outputs known, checked 120.0 to 2000.0 ns, 1504 clk_mc_out, 1880 clk_fab and 376 clk_cfg edges, 1881 samples, 35 s
+   reset-xcheck-mutant: PASS the four-state run fails on the mutant
+
 r20: tree_t1 to global routing
 ------------------------------
 
@@ -147,5 +161,4 @@ Not run or not met
 - The shortest ``clk_mc`` pulse at the SS clock pins misses by up to 3.7 ps on the estimate.
 - Utilization after the tree is 65.9% against the floorplan check's 62%, and the issue FIFO's
   SRAM logic still centres behind its pin edge.
-- Gate-level simulation, the scan flush and the four-state reset simulation have not run on
-  r19's netlists.
+- The sign-off command's gate-level simulation has not run on r19's netlists.
