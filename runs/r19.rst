@@ -116,6 +116,55 @@ The worst ``func_hi`` path runs from ``u_bank_timers.last_bank[3]`` to
 by 11.9 ps at the write FIFO's SRAM. With no overflow and setup within 35 ps on the reading that
 correlated within 30 ps on r15 and r18, r19 went on to detailed routing at 14 threads.
 
+Routed
+------
+
+Detailed routing ended with no violation after 2 h 21 min at 14 threads (r18: 4 h 16 min),
+with 593,062 um of wire (r18: 614,696 um), and the fill, final report and GDS followed
+(``make final AREA=r19``). The violations after each iteration began at 38,339, 11,600 and
+10,917 (r18: 40,557, 13,270, 12,903), and a few tens stayed for seven iterations of about
+14 minutes each before the last went.
+
+The sign-off command's timing check ran on the routed database of the build area with its own
+output (``signoff run signoff/yerres_sched.toml -D area=r19 --only timing --out
+build/r19/signoff_timing``); its other checks were not run. Against r18 at release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, sign-off
+     - r18
+     - r19
+   * - setup ``func_hi`` at SS
+     - -112.7 ps, 615 endpoints, TNS -27.9 ns
+     - -69.1 ps, 492 endpoints, TNS -12.2 ns
+   * - setup ``func_lo`` at SS
+     - -11.9 ps, 2 endpoints
+     - met
+   * - hold, functional modes at FF
+     - met
+     - -6.0 ps, 9 endpoints (``u_fifo_rd``'s write stage into its SRAM data pins)
+   * - hold ``shift`` at FF, TT
+     - -58.9 ps (425 endpoints), -54.6 ps
+     - -16.0 ps (28 endpoints, ``scan_in[2]`` into ``u_refresh.load_refi``), -8.4 ps
+   * - output hold ``shift`` at FF
+     - -14.3 ps at ``cfg_rdata``
+     - -11.8 ps at ``clk_mc_out`` only
+   * - pins over the slew limit at SS
+     - 581, worst 1.109 ns
+     - 17, worst 396.2 ps at ``_76324_/A``; load met
+   * - clocks check (clock slew and the rest)
+     - open, 86.4 ps at 8 register clock pins at TT
+     - passes
+
+The worst ``func_hi`` path is the one that global routing read at -34.5 ps, from
+``u_bank_timers.last_bank[3]`` to ``u_bank_timers.rd_ok[9]``, so the corrected router's reading
+was 34.6 ps optimistic on it. On the flow's extraction the own clock scripts read ``clk_mc``
+insertion of 309.7 and 313.7 ps and skew of 64.1 and 63.1 ps at SS in ``func_hi`` and
+``func_lo``, all within the limits, and the shortest ``func_hi`` pulses at the SS clock pins
+of 596.5 ps high and 598.7 ps low (mux output 609.7 and 622.6 ps), which fail by up to 3.5 ps.
+The floorplan check reads 65.9% and fails, as after the tree. Logs are in ``build/r19/checks``.
+
 Gate-level runs
 ---------------
 
@@ -155,10 +204,14 @@ change's part from the router's scatter. r20 was not routed.
 Not run or not met
 ------------------
 
-- Detailed routing was started at 20:08 UTC on this machine and had not ended when this record
-  was written. Extraction, sign-off, the own checks on the routed design and the ECO have not
-  run on r19.
-- The shortest ``clk_mc`` pulse at the SS clock pins misses by up to 3.7 ps on the estimate.
-- Utilization after the tree is 65.9% against the floorplan check's 62%, and the issue FIFO's
-  SRAM logic still centres behind its pin edge.
+- Only the timing check of the sign-off command ran on r19. The rest of sign-off, the ECO
+  stage, the views and the own checks other than the clock, pulse and outline scripts were not
+  run on the routed design, and ``make signoff`` on the main branch would build the tree stage
+  again, since the tree-stage changes of tree_t1 came after r19's tree.
+- Setup misses by 69.1 ps in ``func_hi`` at SS, functional hold by 6.0 ps and ``shift`` hold
+  by 16.0 ps at FF, ``clk_mc_out``'s output hold in ``shift`` by 11.8 ps, and 17 pins exceed
+  the slew limit.
+- The shortest ``clk_mc`` pulse at the SS clock pins misses by up to 3.5 ps.
+- Utilization is 65.9% against the floorplan check's 62%, and the issue FIFO's SRAM logic still
+  centres behind its pin edge.
 - The sign-off command's gate-level simulation has not run on r19's netlists.

@@ -244,13 +244,13 @@ with the real ports and macros while the RTL was written.
      - hold_cells.rst
    * - r19
      - port stage, clock mux output stage of inverters and a NAND3, hold_t5's tree stage, electrical repair after the gate clones, corrected ``place_near``
-     - global route; detailed routing started, not finished when recorded
-     - -34.5, -1,051 at global route (router's parasitics, fitted resistance); -21.7, -252 after the tree (fitted estimate)
-     - +26.5 at global route
-     - -17.5 at global route (fast corner); +9.3 functional, -14.0 in ``shift`` at ``clk_mc_out`` after the tree
+     - routed, filled, GDS; sign-off timing only
+     - -69.1, -12,230 (extracted, sign-off); -34.5, -1,051 at global route (router's parasitics, fitted resistance)
+     - met (extracted, sign-off); +26.5 at global route
+     - -16.0 in ``shift`` at FF, -6.0 functional at FF (extracted, sign-off)
      - 0 (global route)
-     -
-     - 55.3% floorplan, 61.1% placed, 65.9% after the tree
+     - 0 (detailed route, 2 h 21 min at 14 threads)
+     - 55.3% floorplan, 61.1% placed, 65.9% routed
      - 65,097 after the tree
      - r19.rst
    * - eco on r15
