@@ -135,10 +135,6 @@ estimate_parasitics -placement
 # the median register of clk_mc, and three of 21 to 23 registers on ICGx5 were 15 ps after it.
 # A clone more than 6 ps off takes the ICG whose registers arrive nearest the median, as long
 # as their clock slew stays within the worst of all register clock pins.
-# Only SLVT gates are offered. On r19 the trim slowed early clones with RVT and LVT gates, and
-# their registers had the shortest high pulses of clk_mc at SS (596.3 ps behind ICGx1 RVT and
-# LVT against 600), since these gates' rising output is slow and their early and late
-# arrivals lie 23 to 25 ps apart (run record Clock insertion).
 proc yerres::gate_sinks {gate} {
   set sinks {}
   set net [[$gate findITerm GCLK] getNet]
@@ -181,7 +177,9 @@ dict for {root values} $arrivals {
 
 set gate_masters {}
 foreach size {1 2 3 5} {
-  lappend gate_masters ICGx${size}_ASAP7_75t_SL
+  foreach vt {SL L R} {
+    lappend gate_masters ICGx${size}_ASAP7_75t_$vt
+  }
 }
 lappend gate_masters ICGx8DC_ASAP7_75t_SL
 set trimmed 0

@@ -8,37 +8,6 @@ set db [ord::get_db]
 # M5's figures keep the tree builder from inserting buffers for resistance that is not there.
 set_wire_rc -clock -layer M5
 
-# clock mux output stage on SLVT
-# the RTL's NAND3x1 and INVx3 are RVT. On r19's tree at SS they took 14.2 and 39.2 ps, and the
-# NAND3's 75 ps output slew slowed the root buffers. The SLVT cells of the same sizes take the
-# clk_hi path to the mux output from 114.6 to 96.7 ps and the latest register from 326.6 to
-# 305.9 ps, and keep the output's fall 3 ps ahead of its rise (run record Clock insertion).
-# The inverters are found as the NAND3's drivers, since placement may rename them. The cells
-# are marked dont_touch so that no repair resizes them afterwards.
-set mux_nand [$block findInst u_clk_mux.u_or]
-if { $mux_nand == "NULL" } {
-  error "cts: no clock mux output cell u_clk_mux.u_or"
-}
-set mux_cells [list [list $mux_nand NAND3x1_ASAP7_75t_SL]]
-foreach pin {A B C} {
-  set net [[$mux_nand findITerm $pin] getNet]
-  set driver [expr { $net == "NULL" ? "NULL" : [yerres::driver $net] }]
-  if { $driver == "NULL" || ![regexp {^INV} [[[$driver getInst] getMaster] getName]] } {
-    error "cts: u_clk_mux.u_or/$pin is not driven by an inverter"
-  }
-  lappend mux_cells [list [$driver getInst] INVx3_ASAP7_75t_SL]
-}
-foreach entry $mux_cells {
-  lassign $entry inst name
-  set master [$db findMaster $name]
-  if { $master == "NULL" } {
-    error "cts: no master $name"
-  }
-  $inst swapMaster $master
-  $inst setDoNotTouch 1
-  puts "cts: [$inst getName] on $name"
-}
-
 # SRAM clock pins
 # the tree builder would put the six macros on a tree of their own, balanced apart from the
 # registers. Their clock pins are taken off before the tree and hung on a leaf of the register
