@@ -20,8 +20,8 @@ reason = "the controller side's fabric reset back into clk_fab through reset_syn
 # request and record FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_rd.wr_gray", "u_fifo_rd.rd_gray", "u_fifo_wr.wr_gray", "u_fifo_wr.rd_gray", "u_fifo_iss.wr_gray", "u_fifo_iss.rd_gray", "u_fifo_cpl.wr_gray", "u_fifo_cpl.rd_gray"]
-reason = "Gray-coded FIFO pointers, each bit into its own two-stage sync_cell on the other side. The words stay in the SRAM and are read only behind the synchronized pointer"
+from = ["u_fifo_rd.wr_gray", "u_fifo_rd.rd_address_gray", "u_fifo_wr.wr_gray", "u_fifo_wr.rd_address_gray", "u_fifo_iss.wr_gray", "u_fifo_iss.rd_gray", "u_fifo_cpl.wr_gray", "u_fifo_cpl.rd_gray"]
+reason = "Gray-coded FIFO pointers, each bit into its own two-stage sync_cell on the other side. The words stay in the SRAM and are read only behind the synchronized pointer. In the two FIFOs that pop without show-ahead (u_fifo_rd, u_fifo_wr) the read side's Gray pointer also addresses the reads, and synthesis names its flops rd_address_gray"
 
 # reset control
 [[crossing]]
