@@ -201,17 +201,74 @@ the data path's wires and not in the tree. The placement estimate does not see s
 (run record Estimate correlation), and one global route is not enough to tell the tree
 change's part from the router's scatter. r20 was not routed.
 
+Full sign-off
+-------------
+
+With the tree stage of the main branch set back to r19's (commit dd439e6), every stage key of
+the main branch matches r19's database through the final stage. The whole sign-off command then
+ran on it (``signoff run signoff/yerres_sched.toml -D area=r19 -D variant=base --out
+build/r19/signoff -j 6``, 1,422 s for the longest group). It ended in ``SIGNOFF FAIL``: 25 checks
+passed, slack and electrical are open on the pending list, and two failed:
+
+- crossings, 14 of 17: since the port stage, the read Gray pointer of the two FIFOs that pop
+  without show-ahead also addresses the reads, and synthesis names its flops
+  ``rd_address_gray``, so the pointer crossing's entry matched nothing for ``u_fifo_rd`` and
+  ``u_fifo_wr``. With the entry naming those flops, the crossings check alone passed 17 of 17
+  (``--only crossings --out build/r19/signoff_crossings``).
+- record, 11 of 18: the recorded figures are release 1.0's (r18). The differences are the new
+  database's: setup -69.1 against -112.7 ps, hold -16.0 against -58.9 ps, 54,896 synthesized
+  cells against 53,469 (the port stage), 593,060 against 614,700 um of wire, 51,579 timed
+  endpoints, two more excepted endpoints and a rate-switch gap of 20 ``clk_lo`` cycles against
+  19.
+
+Passed: lock, placement, size, structure, grid, design, equiv, lvs, coverage, parasitics,
+bench, rtl, corners, macros, power, routing, drc, ir, gatesim, mutants (the two known survivors
+in the clock mux's test-mode logic), constrained, clocks, exceptions, sdc and goals. Slack and
+electrical read as the timing check alone had read them (table above).
+
+The own checks ran on the same database (``make -k -j2 own-checks AREA=r19``, logs copied to
+``build/r19/checks_full``):
+
+.. code-block:: text
+
+   check_cells: PASS SLVT share 15.9%, limit 25.0%
+   check_floorplan: FAIL utilization 65.9% after placement, above 62%
+   check_floorplan: FAIL u_fifo_iss.u_sram.u_macro faces west, but its logic centres at x 123.7 um
+   clock_tree_report: func_hi slow extracted clk_mc insertion 309.7 ps (limit 400) ... skew 64.1 ps (limit 80): pass
+   clock_tree_report: func_lo slow extracted clk_mc insertion 313.7 ps (limit 400) ... skew 63.1 ps (limit 80): pass
+   clock_pulse_report: func_hi slow 6916 clock pins, shortest high 596.5 ps at u_wrq.row[73]$_DFFE_PP_/CLK, shortest low 598.7 ps ... (limit 600): FAIL
+   clock_pulse_report: func_hi fast, func_lo slow, func_lo fast: PASS
+   command_window_report: func_hi slow, func_hi fast, func_lo slow, func_lo fast: PASS
+   scan-flush: PASS 16 chains of 498 to 499 flops, 594 shift cycles, 96 bits compared per chain, 37 s
+   reset-xcheck: PASS 13 outputs known, checked 120.0 to 2000.0 ns, 1504 clk_mc_out, 1880 clk_fab and 376 clk_cfg edges
+   reset-xcheck-mutant: PASS the four-state run fails on the mutant
+   bench-targets: PASS
+   check-views: PASS
+
+Forwarded clock in ``shift``
+----------------------------
+
+The shift constraints strobed ``clk_mc_out`` as a tester output at the scan budget, so the
+forwarded copy of scan_clk was timed as data against scan_clk's mean register arrival. Its one
+path runs down the tree to a leaf buffer and the port buffer (199.3 ps at FF) and is compared
+with the median register's clock (201.2 ps) and 10 ps of hold uncertainty, so it misses by the
+tree's skew between that leaf and the median register, a relation that no receiver uses. The
+sign-off command's timing reference says a forwarded clock is a generated clock on its output
+port. A trial in the shift constraints defines ``clk_mc_out`` so, as the functional modes do,
+leaves it out of the tester's outputs, and leaves it out of the project's shift port budgets.
+Sign-off's timing check on r19 with it (``--only timing --out build/r19/signoff_sdc_trial``)
+passes the three ``output_hold/shift`` items (49 of 54 slack items against 46) and changes no
+other figure. The constraint checks with it (``--only sdc,constrained,clocks,exceptions --out
+build/r19/signoff_sdc_trial2``) pass as before: sdc 33 of 33, constrained 26 of 26, clocks 27 of
+27 and exceptions 3 of 3. The constraints are an input of every stage from scan insertion on, so the change
+waits for the next database; it is not on the main branch.
+
 Not run or not met
 ------------------
 
-- Only the timing check of the sign-off command ran on r19. The rest of sign-off, the ECO
-  stage, the views and the own checks other than the clock, pulse and outline scripts were not
-  run on the routed design, and ``make signoff`` on the main branch would build the tree stage
-  again, since the tree-stage changes of tree_t1 came after r19's tree.
 - Setup misses by 69.1 ps in ``func_hi`` at SS, functional hold by 6.0 ps and ``shift`` hold
   by 16.0 ps at FF, ``clk_mc_out``'s output hold in ``shift`` by 11.8 ps, and 17 pins exceed
   the slew limit.
 - The shortest ``clk_mc`` pulse at the SS clock pins misses by up to 3.5 ps.
 - Utilization is 65.9% against the floorplan check's 62%, and the issue FIFO's SRAM logic still
   centres behind its pin edge.
-- The sign-off command's gate-level simulation has not run on r19's netlists.
