@@ -217,6 +217,82 @@ are over the slew limit where the passes left 4. Setup in ``shift`` lost 2.8 ps 
 The stage took 3 h 41 min (13,261 s): 2.5 minutes for the baseline probe, 40 minutes of passes,
 2 h 56 min for the route session and 5 minutes for the final report, GDS and check.
 
+Run on r19
+----------
+
+With the tree stage set back to r19's, the stage keys of the main branch match r19's database
+through the final stage, so r19 was copied to ``build/flow``, stamped, and the stage ran there as
+``make eco`` at commit dd439e6 (the copy of its result is kept in ``build/r19``, variant ``eco``).
+The passes read ``shift`` in the flow's shift view (commit 8f3715c), which r18's run did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - changes
+     - func_hi SS setup after (ps)
+     - result
+   * - 1, slew and load
+     - 45 buffers in 52 nets, 3 cells resized, 73 hold buffers
+     - -69.1
+     - kept, slew violations from 17 to 4, hold at FF from -6.0 to 10.0 ps in ``func_hi`` and
+       4.1 ps in ``func_lo``
+   * - 2, setup 50
+     - 10 cells resized (4 up, 6 threshold-voltage swaps), 9 pin swaps
+     - +5.0
+     - kept
+   * - 3, 4, setup 50
+     - none, no endpoint under the margin
+     - +5.0
+     - kept
+   * - 5, hold
+     - none
+     - +5.0
+     - kept
+   * - 6, chains
+     - 286 buffers in front of 265 pins
+     - +5.0
+     - kept, every register and SRAM input at 8.8 ps of hold or more in every mode
+
+The baseline's worst ``shift`` hold, -17.9 ps at SS and -17.1 ps at FF, is ``clk_mc_out``'s
+output hold, the forwarded clock timed as data, and no pass touches it. The register inputs under
+0 in ``shift`` (``scan_in[2]`` into ``u_refresh.load_refi`` at -10.7 ps, and four more) were
+repaired by the chain pass. The passes took 32 minutes. The first route attempt stopped after
+31 minutes with DRT-1231 at ``u_rate_switch.timing[11]``'s SE pin, a net the ECO did not touch,
+and the second, with that net routed again, ended clean after 49 minutes:
+
+.. code-block:: text
+
+   violations after each iteration: 3562 454 340 89 16 16 0
+
+The whole stage took 1 h 52 min (6,738 s to the end of routing). The stage's own check on the
+routed and extracted eco variant (``reports/asap7/yerres_sched/eco/eco_timing.txt``):
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow          -69.1        -53.6     -12227.1      -1689.7         10.7         16.0
+   func_hi  fast          286.5        286.8          0.0          0.0         -6.0          8.8
+   func_lo  slow           45.3         45.9          0.0          0.0         10.7         16.0
+   func_lo  fast          286.5        286.8          0.0          0.0         -6.0          8.8
+   shift    slow          685.5        686.1          0.0          0.0        -17.9        -18.0
+   shift    fast          817.4        817.6          0.0          0.0        -17.1        -17.2
+   mode      slew before   slew after  load before   load after
+   func_hi            17            4            0            0
+   func_lo            17            4            0            0
+   shift              17            4            0            0
+   eco: FAIL, worse in shift slow hold -17.9 -> -18.0, shift fast hold -17.1 -> -17.2
+
+The check fails, so the stage left no stamp and ``make signoff`` signs the base variant. The
+0.1 ps is on ``clk_mc_out``'s output hold, whose path down the tree the ECO did not change; the
+extraction of its wires moved with the new wires beside them. Every other figure is better:
+``func_hi`` setup at SS by 15.5 ps (TNS -12.2 to -1.7 ns), the functional hold at FF from -6.0
+to 8.8 ps, and 13 of the 17 slew violations are gone. The passes read +5.0 ps in ``func_hi``,
+so on the ten resized cells' nets the placement estimate was 58.6 ps optimistic, against 99 ps
+on r18. With ``clk_mc_out`` defined as a generated clock in ``shift`` (run record r19, section
+Forwarded clock in shift), that output hold is no longer a data check and the same result would
+pass the stage's check.
+
 Trial on r15
 ------------
 
