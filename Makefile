@@ -138,7 +138,9 @@ route-image: final
 # VARIANT names the routed database that is judged: base (make final) or eco (make eco, the
 # timing ECO on base, whose own check fails if any mode and corner got worse). base stays the
 # default: on r18 the eco variant passed its own check, but sign-off found shift hold up to
-# 1.3 ps worse behind the clock gates that the stage's shift timing does not see.
+# 1.3 ps worse behind the clock gates that the stage's shift timing does not see, and on r19 the
+# stage's own check failed on clk_mc_out's shift output hold, 0.1 ps worse on a path it did not
+# change.
 VARIANT ?= base
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Yerres-SCHED is delivered as one hard block per LPDDR5 channel, four to an SoC. The block is 176.418 x 90.450 um, has its signal pins on all four edges and its supply pins on M7 straps, and leaves M8 and M9 to the SoC over its whole outline. This document gives what chip integration needs beyond the interface document. Every figure names the run that made it. The figures are those of run r19, the routed base variant before the timing ECO, which is the database after release 1.0 (run r18). r19 is neither released nor signed off (Known limits and open items), so its views serve integration trials only. Figures of r18 are given where they compare.
+Yerres-SCHED is delivered as one hard block per LPDDR5 channel, four to an SoC. The block is 176.418 x 90.450 um, has its signal pins on all four edges and its supply pins on M7 straps, and leaves M8 and M9 to the SoC over its whole outline. This document gives what chip integration needs beyond the interface document. Every figure names the run that made it. The figures are those of run r19, the routed base variant of release 1.1 (commit e486801). r19 is not signed off (Known limits and open items), so its views serve integration trials only. Figures of r18 (release 1.0) are given where they compare.
 
 Pins
 ----
@@ -406,7 +406,7 @@ Most of the setup and latest-output differences are the port drivers and the der
 Known limits and open items
 ---------------------------
 
-- r19 is not signed off. The sign-off command on it at commit dd439e6 ends in ``SIGNOFF FAIL`` with 25 checks passed. Setup misses by 69.1 ps at SS in ``func_hi`` (492 endpoints), and ``func_lo`` is met. Hold misses by 6.0 ps at FF in both functional modes at the data pins of the read FIFO's SRAM (9 endpoints), and by 16.0 ps at FF in ``shift``, where the output hold of ``clk_mc_out`` misses by up to 11.8 ps. The slew exceeds its 320 ps limit at 17 pins at SS (worst 396.2 ps). The crossings check failed on the new name of the read Gray pointer's flops (``rd_address_gray``), which the sign-off configuration has named since, and the crossings check alone then passes all 17 items on r19. The record check failed because the recorded figures are still r18's. Of the own checks, the floorplan check fails on the routed utilization (65.9% against 62%) and on the issue FIFO's SRAM facing away from its logic, and the shortest ``clk_mc`` pulse at the register clock pins at SS in ``func_hi`` is 596.5 ps high and 598.7 ps low against 600 ps. The pulse passes at the mux output and at ``clk_mc_out``, whose shortest low phase at SS is 606.4 ps, 579.8 ps with the OCV derates. Its views are for integration trials.
+- r19 (release 1.1) is not signed off. The sign-off command in the release run ends in ``SIGNOFF OPEN`` with 26 checks passed. Setup misses by 69.1 ps at SS in ``func_hi`` (492 endpoints), and ``func_lo`` is met. Hold misses by 6.0 ps at FF in both functional modes at the data pins of the read FIFO's SRAM (9 endpoints), and by 16.0 ps at FF in ``shift``, where the output hold of ``clk_mc_out`` misses by up to 11.8 ps. The slew exceeds its 320 ps limit at 17 pins at SS (worst 396.2 ps). Of the own checks, the floorplan check fails on the routed utilization (65.9% against 62%) and on the issue FIFO's SRAM facing away from its logic, and the shortest ``clk_mc`` pulse at the register clock pins at SS in ``func_hi`` is 596.5 ps high and 598.7 ps low against 600 ps. The pulse passes at the mux output and at ``clk_mc_out``, whose shortest low phase at SS is 606.4 ps, 579.8 ps with the OCV derates. Its views are for integration trials.
 - The hold margin of ``cmd_`` and ``tag_`` at ``clk_mc_out`` is 41.9 ps at FF on r19 (Command bus data window). The sequencer's own wire delay and hold requirement come out of it, and the interface document gives no figure for either.
 - The models carry no on-chip variation and no earliest clock-to-output, and they lump the top's load at the port driver. The differences are in the table above, for a sample of 20 ports, and are not known for the other ports. Even as written, the latest clock-to-output of ``fab_rd_ready`` is 0.5 ps earlier than the block's at SS on r19, which makes the top's setup check on that port optimistic (on r18, ``pt_in_credit`` by 29.1 ps).
 - The SRAM views are typical-only, so timing and power that rest on them are estimates, and the SRAM instances are empty in the GDS.

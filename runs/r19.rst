@@ -245,6 +245,12 @@ The own checks ran on the same database (``make -k -j2 own-checks AREA=r19``, lo
    bench-targets: PASS
    check-views: PASS
 
+After the sign-off configuration named the FIFO pointer flops as synthesis names them, the
+record was renewed from r19 (``make signoff-run SIGNOFF_FLAGS=--record``, ``SIGNOFF OPEN`` with 26
+checks passed), and commit e486801 became release 1.1. From a fresh clone of it one ``make
+signoff`` kept every stage and ended the same way, with the record check passing 18 of 18 and the
+own checks as above (runs/r19_release.txt).
+
 Forwarded clock in ``shift``
 ----------------------------
 
@@ -272,3 +278,5 @@ Not run or not met
 - The shortest ``clk_mc`` pulse at the SS clock pins misses by up to 3.5 ps.
 - Utilization is 65.9% against the floorplan check's 62%, and the issue FIFO's SRAM logic still
   centres behind its pin edge.
+- The ECO stage's result on r19 fails its own check by 0.1 ps (run record ECO stage, Run on
+  r19), and sign-off has not run on the eco variant.

@@ -244,7 +244,7 @@ with the real ports and macros while the RTL was written.
      - hold_cells.rst
    * - r19
      - port stage, clock mux output stage of inverters and a NAND3, hold_t5's tree stage, electrical repair after the gate clones, corrected ``place_near``
-     - routed, filled, GDS; sign-off timing only
+     - routed, filled, GDS; full sign-off, release 1.1 (``SIGNOFF OPEN``)
      - -69.1, -12,230 (extracted, sign-off); -34.5, -1,051 at global route (router's parasitics, fitted resistance)
      - met (extracted, sign-off); +26.5 at global route
      - -16.0 in ``shift`` at FF, -6.0 functional at FF (extracted, sign-off)
@@ -275,6 +275,17 @@ with the real ports and macros while the RTL was written.
      -
      - 215 electrical and hold, 5 setup, 14 chain buffers added
      - eco_stage.rst
+   * - eco on r19
+     - r19's routed design, ``make eco`` at 6 threads in ``build/flow``
+     - routed, filled, GDS; the stage's check fails (``clk_mc_out`` shift output hold 0.1 ps worse)
+     - -53.6, -1,690 (extracted, from -69.1, -12,227)
+     - +45.9 (from +45.3)
+     - +8.8 functional at FF (from -6.0), every register input in ``shift`` at 8.8 or more; ``clk_mc_out`` output hold -18.0 (from -17.9)
+     -
+     - 0 after the second route attempt (DRT-1231 in the first)
+     -
+     - 45 electrical, 73 hold, 286 chain buffers added, 10 cells resized
+     - eco_stage.rst
    * - tree_t1
      - r19's placement; the clock mux's NAND3 and inverters on SLVT and dont_touch, the gate trim on SLVT gates only
      - tree only, not routed
@@ -298,7 +309,7 @@ with the real ports and macros while the RTL was written.
      - 64,865 after the tree
      - r19.rst
 
-``runs/route.png`` is the routed r18 (release 1.0) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed r19 (release 1.1) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
