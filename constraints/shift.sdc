@@ -34,11 +34,21 @@ set_output_delay {*}$scan_clock -min 0 [get_ports {scan_out[*]}]
 # functional ports
 # the tester drives and strobes the other pins on scan_clk too, at the scan budget
 set tester_inputs [get_ports -filter "direction == input" {fab_* cfg_* pt_*}]
-set tester_outputs [get_ports -filter "direction == output" {fab_* cfg_* pt_* cmd_* tag_* clk_mc_out}]
+set tester_outputs [get_ports -filter "direction == output" {fab_* cfg_* pt_* cmd_* tag_*}]
 set_input_delay {*}$scan_clock -max 3000 $tester_inputs
 set_input_delay {*}$scan_clock -min 0 $tester_inputs
 set_output_delay {*}$scan_clock -max 3000 $tester_outputs
 set_output_delay {*}$scan_clock -min 0 $tester_outputs
+
+# forwarded clock
+# in this mode the mux passes scan_clk, and clk_mc_out forwards it as it forwards clk_mc in the
+# functional modes: it is a clock output, defined as a generated clock at the port, and not a
+# data pin for the tester to strobe. Timed as data against scan_clk's mean register arrival, it
+# failed hold by the skew between the tree leaf that drives the port and the median register
+# (r19: -11.8 ps at FF), a relation that no receiver uses.
+create_generated_clock -name clk_mc_out -combinational -source [get_ports scan_clk] -master_clock scan_clk [get_ports clk_mc_out]
+set_clock_uncertainty -setup 300 [get_clocks clk_mc_out]
+set_clock_uncertainty -hold 10 [get_clocks clk_mc_out]
 
 # raw resets
 # each reset pin is asynchronous and reaches its reset synchronizer, which scan_clk clocks in

@@ -44,9 +44,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after synthesis"
 
-# the functional ports are timed in shift too, where the specification gives only the scan budget
+# the functional ports are timed in shift too, where the specification gives only the scan budget;
+# clk_mc_out is left out, since it forwards scan_clk as a clock in this mode (shift constraints)
 [[timing.port]]
-name = ["*"]
+name = ["fab_*", "cfg_*", "pt_*", "cmd_*", "tag_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
