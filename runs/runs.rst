@@ -308,6 +308,17 @@ with the real ports and macros while the RTL was written.
      - 65.8% after the tree
      - 64,865 after the tree
      - r19.rst
+   * - r21
+     - r19 with ``clk_mc_out`` as a generated clock in ``shift``
+     - global route; detailed routing started
+     - -34.5, -1,051 at global route (router's parasitics, fitted resistance), as r19
+     - +26.5 at global route, as r19
+     - as r19 after the tree
+     - 0 (global route)
+     -
+     - 55.3% floorplan, 61.1% placed, 65.9% after the tree
+     - 65,097 after the tree, the same instances as r19
+     - r21.rst
 
 ``runs/route.png`` is the routed r19 (release 1.1) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
