@@ -293,6 +293,27 @@ on r18. With ``clk_mc_out`` defined as a generated clock in ``shift`` (run recor
 Forwarded clock in shift), that output hold is no longer a data check and the same result would
 pass the stage's check.
 
+Sign-off's timing check then ran on the eco variant (``signoff run signoff/yerres_sched.toml -D
+area=r19 -D variant=eco --only timing --out build/r19/signoff_eco_timing -j 4``). It started just
+as the main branch took r21's shift constraint (commit 322bbb1), and every mode's session read
+those constraints, so it times ``clk_mc_out`` in ``shift`` as a generated clock. It is therefore
+a reading of the eco variant under r21's constraints, not under release 1.1's:
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 19 items passed
+           fail slew/func_hi/SS: 4 pins over; worst _76018_/A 0.3378 ns (at most 0.32), u_wrq.activate_waiting[15]$_SDFF_PP0_/SI 0.3222 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        53 of 54 items passed
+           fail setup/func_hi/SS: -0.053641 ns (at least 0), u_refresh.rfm_urgent[14]$_SDFF_PP0_/QN to u_bank_timers.rd_ok[15]$_SDFF_PP0_/D; 86 of 16726 endpoints miss, by 1.69 ns in all
+   PASS  corners, constrained, clocks, exceptions, sdc
+   figures: setup_slack_ns=-0.053641 hold_slack_ns=0.005049
+
+Every hold check passes in every mode at every corner, the least 5.0 ps at ``cfg_rdata[12]``'s
+output hold in ``shift`` at FF. Sign-off's setup figure equals the stage's own to 0.1 ps. What
+stays open on this variant is ``func_hi`` setup at SS, 53.6 ps at 86 endpoints into the bank
+timers' read enables, and four slew pins up to 337.8 ps.
+
 Trial on r15
 ------------
 

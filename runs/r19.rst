@@ -279,4 +279,5 @@ Not run or not met
 - Utilization is 65.9% against the floorplan check's 62%, and the issue FIFO's SRAM logic still
   centres behind its pin edge.
 - The ECO stage's result on r19 fails its own check by 0.1 ps (run record ECO stage, Run on
-  r19), and sign-off has not run on the eco variant.
+  r19). Only sign-off's timing check has run on the eco variant, and with r21's shift
+  constraint.
