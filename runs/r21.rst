@@ -28,5 +28,17 @@ three pins under target after the chains), and global routing gives the same 724
 and the same reading on the router's parasitics. The shift view's hold probes do not count
 ``clk_mc_out``, since it is no register input, so the change moves no repair.
 
-Detailed routing started at 14 threads. Its first iterations end at the same violation counts
-as r19's (38,339, 11,600, 10,917).
+Detailed routing started at 14 threads (``make final AREA=r21``). Its first nine iterations
+ended at the same violation counts as r19's, which went on to 0 after six more:
+
+.. code-block:: text
+
+   r19: 38339 11600 10917 1427 403 220 68 60 53 53 31 18 9 9 0
+   r21: 38339 11600 10917 1427 403 220 68 60 53 (still routing when this record was written)
+
+Not yet run on r21: the end of detailed routing, the final stage, sign-off and the ECO stage.
+The sign-off timing of r19's eco variant with this shift constraint (run record ECO stage, Run on
+r19) leaves every hold check met and ``func_hi`` setup at -53.6 ps with four slew pins. On that
+variant the worst path runs through an ``OAI22x1`` at x 116.6 um that drives 23.5 fF to an
+``OR4x2`` 31.5 um east (179 ps of slew), where the ECO's setup pass had read the net on the
+placement estimate after a neighbouring swap removed its wires.
