@@ -40,5 +40,5 @@ Not yet run on r21: the end of detailed routing, the final stage, sign-off and t
 The sign-off timing of r19's eco variant with this shift constraint (run record ECO stage, Run on
 r19) leaves every hold check met and ``func_hi`` setup at -53.6 ps with four slew pins. On that
 variant the worst path runs through an ``OAI22x1`` at x 116.6 um that drives 23.5 fF to an
-``OR4x2`` 31.5 um east (179 ps of slew), where the ECO's setup pass had read the net on the
-placement estimate after a neighbouring swap removed its wires.
+``OR4x2`` 31.5 um east (179 ps of slew). The net (``_12702_``) is on the ECO's list of touched
+nets from its first setup pass on, so every later pass read it on the placement estimate.
