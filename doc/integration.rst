@@ -198,7 +198,7 @@ The last column holds only if the SoC holds the total drop at the block's cells 
 Hand-off views
 --------------
 
-``make views`` writes the views of the signed routed database to ``build/views``, and ``make signoff`` runs it as the own check ``check-views``. The command stops with an error if any input is missing or any view is missing or empty. Another database can be given with ``VIEWS_DB``, ``VIEWS_GDS``, ``VIEWS_SPEF``, ``VIEWS_DIR``, ``VIEWS_WORK`` and ``VIEWS_NAME`` (the run's name, written into the constraints). The views of r19 name their run. The release 1.0 views of r18 were built without ``VIEWS_NAME``, so their constraints and manifest name the run ``flow``, after its build area.
+``make views`` writes the views of the signed routed database to ``build/views``, and ``make signoff`` runs it as the own check ``check-views``. The command stops with an error if any input is missing or any view is missing or empty. Another database can be given with ``VIEWS_DB``, ``VIEWS_GDS``, ``VIEWS_SPEF``, ``VIEWS_DIR``, ``VIEWS_WORK`` and ``VIEWS_NAME`` (the run's name, written into the constraints). The views of a release are built in the flow's build area without ``VIEWS_NAME``, so the constraints and manifest of release 1.0 (r18) and release 1.1 (r19) name the run ``flow``, after that area. The views of r19 built from its own build area name it ``r19`` and differ from release 1.1's only in that name (same database checksum, same model arcs).
 
 .. list-table::
    :header-rows: 1
