@@ -28,15 +28,32 @@ three pins under target after the chains), and global routing gives the same 724
 and the same reading on the router's parasitics. The shift view's hold probes do not count
 ``clk_mc_out``, since it is no register input, so the change moves no repair.
 
-Detailed routing started at 14 threads (``make final AREA=r21``). Its first nine iterations
-ended at the same violation counts as r19's, which went on to 0 after six more:
+Detailed routing at 14 threads (``make final AREA=r21``) took 7,907 s and followed r19's
+violation counts at every iteration to 0:
 
 .. code-block:: text
 
    r19: 38339 11600 10917 1427 403 220 68 60 53 53 31 18 9 9 0
-   r21: 38339 11600 10917 1427 403 220 68 60 53 (still routing when this record was written)
+   r21: 38339 11600 10917 1427 403 220 68 60 53 53 31 18 9 9 0
 
-Not yet run on r21: the end of detailed routing, the final stage, sign-off and the ECO stage.
+The DEF written from r21's final database equals r19's line for line, cells and wires, and so
+do the netlists (``6_final.v``). The flow's SPEF differs only in its date line and the GDS in the
+time stamps of its structures. r21's routed layout is therefore release 1.1's, and its sign-off
+differs from r19's only where the shift constraint differs.
+
+The whole sign-off command then ran on r21's base variant (``signoff run
+signoff/yerres_sched.toml -D area=r21 -D variant=base --out build/r21/signoff -j 6``, 1,553 s for
+the longest group). It ended in ``SIGNOFF OPEN`` with 27 checks passed (lock included, which the
+release clone could not run) and slack and electrical open. The slack check passes 49 of 54
+items against release 1.1's 46: the three ``output_hold/shift`` items at ``clk_mc_out`` are gone,
+and every other miss reads as on r19 (setup -69.1 ps in ``func_hi`` at SS, hold -6.0 ps at FF in
+the functional modes and -16.0 ps in ``shift``, 17 slew pins). The record check passes 18 of 18
+against release 1.1's figures, and the constraint checks pass (sdc 33 of 33, constrained 26 of
+26, clocks 27 of 27, exceptions 3 of 3).
+
+The ECO stage was started on r21 (``make eco AREA=r21``) and was still in its passes, which so far
+follow r19's, when this record was written.
+
 The sign-off timing of r19's eco variant with this shift constraint (run record ECO stage, Run on
 r19) leaves every hold check met and ``func_hi`` setup at -53.6 ps with four slew pins. On that
 variant the worst path runs through an ``OAI22x1`` at x 116.6 um that drives 23.5 fF to an

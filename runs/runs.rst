@@ -310,12 +310,12 @@ with the real ports and macros while the RTL was written.
      - r19.rst
    * - r21
      - r19 with ``clk_mc_out`` as a generated clock in ``shift``
-     - global route; detailed routing started
-     - -34.5, -1,051 at global route (router's parasitics, fitted resistance), as r19
-     - +26.5 at global route, as r19
-     - as r19 after the tree
+     - routed, filled, GDS, the layout equal to r19's; full sign-off (``SIGNOFF OPEN``, 27 checks pass); ECO started
+     - -69.1, -12,230 (extracted, sign-off), as r19
+     - met, as r19
+     - -16.0 in ``shift`` at FF, -6.0 functional at FF; no ``clk_mc_out`` output hold check
      - 0 (global route)
-     -
+     - 0 (detailed route, 2 h 12 min at 14 threads)
      - 55.3% floorplan, 61.1% placed, 65.9% after the tree
      - 65,097 after the tree, the same instances as r19
      - r21.rst
