@@ -10,15 +10,54 @@ set work $::env(RESULTS_DIR)
 set logs $::env(LOG_DIR)
 set threads $::env(NUM_CORES)
 
-# nets of a touched list with their wires gone are dropped from the extraction, so that the
-# sessions time them on the placement estimate
-proc yerres::eco_spef {source touched_file target} {
-  set drop [dict create]
+# the extraction for the passes and probes: the routed design's, with each touched net kept or
+# left out. A touched net keeps its extracted wires when it still connects the same cells, one pin
+# on each, as in the routed design (a resized cell, a pin swap, a cell moved by legalization):
+# the detailed router lays its wires again between the same cells. Its pin names are written as
+# they are now, since a pin swap moves a net from one input of a cell to another. The other
+# touched nets are left out and listed in estimate_file, to be timed on the placement estimate.
+# On r19's eco variant the nets that its passes touched read func_hi at SS +5.0 ps with all of
+# them on the placement estimate, -54.4 ps with this rule, and -53.6 ps on the variant's own
+# extraction after the detailed route. Of the 1,639 touched nets, 67 kept their cells; they hold
+# 11 of the 17 nets that the estimate read more than 5 fF light (the other six feed or leave new
+# hold buffers). One of them, _12702_, an OAI22x1 to an OR4x2 31.5 um away, reads 8.9 fF on the
+# estimate and 23.5 fF routed, before the ECO and after it.
+proc yerres::eco_spef {source touched_file pins_file target estimate_file} {
+  # pins of the touched nets now, one net a line: name|pin|pin..., a pin as cell:terminal or a
+  # port name
+  set now [dict create]
+  set wanted [dict create]
+  set stream [open $pins_file]
+  foreach line [split [read $stream] "\n"] {
+    if { $line == "" } {
+      continue
+    }
+    set fields [split $line "|"]
+    set cells [dict create]
+    foreach pin [lrange $fields 1 end] {
+      set pin [yerres::plain $pin]
+      set colon [string last : $pin]
+      if { $colon < 0 } {
+        dict lappend cells $pin ""
+        dict set wanted $pin 1
+      } else {
+        dict lappend cells [string range $pin 0 [expr { $colon - 1 }]] [string range $pin [expr { $colon + 1 }] end]
+        dict set wanted [string range $pin 0 [expr { $colon - 1 }]] 1
+      }
+    }
+    dict set now [yerres::plain [lindex $fields 0]] $cells
+  }
+  close $stream
+  set touched {}
   set stream [open $touched_file]
   foreach name [split [read $stream] "\n"] {
-    if { $name != "" } {
-      dict set drop [yerres::plain $name] 1
+    if { $name == "" } {
+      continue
     }
+    if { ![dict exists $now [yerres::plain $name]] } {
+      error "eco: touched net $name has no pin list in $pins_file"
+    }
+    lappend touched $name
   }
   close $stream
   set in [open $source]
@@ -26,27 +65,83 @@ proc yerres::eco_spef {source touched_file target} {
   fconfigure $in -buffersize 1000000
   fconfigure $out -buffersize 1000000
   set ids [dict create]
+  set owners [dict create]
   set in_map 0
-  set skip 0
-  set dropped 0
+  set kept [dict create]
+  set renamed 0
   while { [gets $in line] >= 0 } {
-    if { $skip } {
-      if { [string equal -length 4 $line "*END"] } {
-        set skip 0
-      }
-      continue
-    }
     if { [string equal -length 9 $line "*NAME_MAP"] } {
       set in_map 1
     } elseif { $in_map && [regexp {^(\*\d+) (.*)$} $line -> id name] } {
-      if { [dict exists $drop [yerres::plain $name]] } {
-        dict set ids $id 1
+      set name [yerres::plain $name]
+      if { [dict exists $now $name] } {
+        dict set ids $id $name
+      }
+      if { [dict exists $wanted $name] } {
+        dict set owners $id $name
       }
     } elseif { [string equal -length 6 $line "*D_NET"] } {
       set in_map 0
-      if { [dict exists $ids [lindex [split $line " "] 1]] } {
-        set skip 1
-        incr dropped
+      set id [lindex [split $line " "] 1]
+      if { [dict exists $ids $id] } {
+        # a touched net: its block is read whole, then kept or left out
+        set name [dict get $ids $id]
+        set block [list $line]
+        set section ""
+        set before [dict create]
+        set unknown 0
+        while { [gets $in line] >= 0 } {
+          lappend block $line
+          if { [string equal -length 4 $line "*END"] } {
+            break
+          } elseif { [string equal -length 5 $line "*CONN"] } {
+            set section conn
+          } elseif { [string index $line 0] == "*" && [string index $line 1] ni {I P} } {
+            set section ""
+          } elseif { $section == "conn" && [regexp {^\*([IP]) (\S+)} $line -> kind ref] } {
+            if { $kind == "P" } {
+              set owner [expr { [dict exists $owners $ref] ? [dict get $owners $ref] : [yerres::plain $ref] }]
+              dict lappend before $owner ""
+            } else {
+              set colon [string last : $ref]
+              set owner_id [string range $ref 0 [expr { $colon - 1 }]]
+              if { ![dict exists $owners $owner_id] } {
+                set unknown 1
+                continue
+              }
+              dict lappend before [dict get $owners $owner_id] [list $owner_id [string range $ref [expr { $colon + 1 }] end]]
+            }
+          }
+        }
+        set cells [dict get $now $name]
+        set same [expr { !$unknown && [lsort [dict keys $before]] == [lsort [dict keys $cells]] }]
+        set rename [dict create]
+        if { $same } {
+          dict for {owner terms} $before {
+            set terms_now [dict get $cells $owner]
+            if { [llength $terms] != 1 || [llength $terms_now] != 1 } {
+              set same 0
+              break
+            }
+            lassign [lindex $terms 0] owner_id term
+            if { $term != [lindex $terms_now 0] } {
+              dict set rename "$owner_id:$term" "$owner_id:[lindex $terms_now 0]"
+            }
+          }
+        }
+        if { $same } {
+          dict set kept $name 1
+          if { [dict size $rename] > 0 } {
+            incr renamed
+          }
+          foreach text $block {
+            if { [dict size $rename] > 0 } {
+              set text [join [lmap token [split $text " "] {
+                if { [dict exists $rename $token] } { dict get $rename $token } else { set token } }] " "]
+            }
+            puts $out $text
+          }
+        }
         continue
       }
     } elseif { [string index $line 0] == "*" && $line != "" } {
@@ -56,7 +151,17 @@ proc yerres::eco_spef {source touched_file target} {
   }
   close $in
   close $out
-  return $dropped
+  set stream [open $estimate_file w]
+  set estimated 0
+  # the names as the touched list has them, which the timer reads as patterns
+  foreach name $touched {
+    if { ![dict exists $kept [yerres::plain $name]] } {
+      puts $stream $name
+      incr estimated
+    }
+  }
+  close $stream
+  return [list $estimated [dict size $kept] $renamed]
 }
 
 # pins under the hold limit in some mode, and the buffers that each one can take
@@ -88,7 +193,8 @@ proc yerres::eco_chain_plan {pins plan_file} {
 # baseline
 set start [clock seconds]
 close [open $work/eco_touched_0.txt w]
-lassign [yerres::eco_probe 0 $base/6_final.odb $base/6_final.spef $work/eco_touched_0.txt] before pins
+close [open $work/eco_estimate_0.txt w]
+lassign [yerres::eco_probe 0 $base/6_final.odb $base/6_final.spef $work/eco_estimate_0.txt] before pins
 puts [yerres::eco_table "eco: timing of the routed design" $before $before]
 puts "eco: [dict size $pins] register inputs under $yerres::eco_hold_limit ps of hold in some mode"
 
@@ -96,16 +202,20 @@ puts "eco: [dict size $pins] register inputs under $yerres::eco_hold_limit ps of
 proc yerres::eco_try {step label state} {
   set pass [incr ::pass]
   set result [dict create db $::work/eco_pass_$pass.odb spef $::work/eco_pass_$pass.spef \
-    touched $::work/eco_touched_$pass.txt label "$pass ($label)"]
+    touched $::work/eco_touched_$pass.txt pins $::work/eco_pins_$pass.txt \
+    estimate $::work/eco_estimate_$pass.txt label "$pass ($label)"]
   set failed [yerres::eco_run [list [list flow/eco_pass.tcl $::logs/eco_pass_$pass.log $::threads \
     [dict create ECO_DB [dict get $state db] ECO_SPEF [dict get $state spef] ECO_TOUCHED [dict get $state touched] \
-       ECO_PASS $pass ECO_STEP $step ECO_DB_OUT [dict get $result db] ECO_TOUCHED_OUT [dict get $result touched]]]]]
+       ECO_ESTIMATE [dict get $state estimate] ECO_PASS $pass ECO_STEP $step ECO_DB_OUT [dict get $result db] \
+       ECO_TOUCHED_OUT [dict get $result touched] ECO_PINS_OUT [dict get $result pins]]]]]
   if { [llength $failed] > 0 } {
     error "eco: pass $pass ($label) failed, see $::logs/eco_pass_$pass.log"
   }
-  set dropped [yerres::eco_spef $::base/6_final.spef [dict get $result touched] [dict get $result spef]]
-  lassign [yerres::eco_probe $pass [dict get $result db] [dict get $result spef] [dict get $result touched]] timing pins
-  puts [yerres::eco_table "eco: pass $pass ($label), $dropped nets on the placement estimate" [dict get $state timing] $timing]
+  lassign [yerres::eco_spef $::base/6_final.spef [dict get $result touched] [dict get $result pins] \
+    [dict get $result spef] [dict get $result estimate]] estimated kept renamed
+  lassign [yerres::eco_probe $pass [dict get $result db] [dict get $result spef] [dict get $result estimate]] timing pins
+  puts [yerres::eco_table "eco: pass $pass ($label), $estimated touched nets on the placement estimate,\
+    $kept on their extraction ($renamed with a pin renamed)" [dict get $state timing] $timing]
   dict set result timing $timing
   dict set result pins $pins
   return $result
@@ -119,7 +229,7 @@ proc yerres::eco_discard {state} {
 
 # repair passes
 # slew and load first (repair_design with the flow's margins), then setup (with hold on the
-# flow's SDC after it) in three steps of at most 50 repair iterations each, then hold on the
+# flow's SDC after it) in up to six steps of at most 50 repair iterations each, then hold on the
 # flow's SDC alone, then hold chains for what the other modes still miss. The repair's
 # iteration limit does not hold in this OpenROAD version, so each setup step also takes only
 # the worst 3% of the failing endpoints. A pass is dropped if it leaves any mode and corner with
@@ -132,10 +242,12 @@ proc yerres::eco_discard {state} {
 # dropped one of 50 lost setup WNS in the same way.
 set pass 0
 set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $work/eco_touched_0.txt \
-  timing $before pins $pins label "0 (routed design)"]
+  estimate $work/eco_estimate_0.txt timing $before pins $pins label "0 (routed design)"]
 set setup_open 1
 set kept {}
-foreach kind {design setup setup setup hold chains chains} {
+# Six setup steps, where r18 and r19 had three: with every touched net on the placement estimate
+# the first step read func_hi at SS as met on r19 and the next two found nothing to repair.
+foreach kind {design setup setup setup setup setup setup hold chains chains} {
   if { $kind == "design" } {
     set trial [yerres::eco_try design "slew and load" $state]
   } elseif { $kind == "setup" } {
@@ -177,7 +289,7 @@ foreach kind {design setup setup setup hold chains chains} {
   }
 }
 set db [dict get $state db]
-puts [yerres::eco_table "eco: before and after the repair passes (extraction, placement estimate for touched nets)" \
+puts [yerres::eco_table "eco: before and after the repair passes (extraction, placement estimate for touched nets whose cells changed)" \
   $before [dict get $state timing]]
 puts "eco: passes kept: [expr { [llength $kept] ? [join $kept {, }] : {none} }], [expr { [clock seconds] - $start }] s"
 

@@ -6,11 +6,11 @@ set yerres::eco_corners {slow fast}
 set yerres::eco_setup_margin 5.0
 set yerres::eco_hold_limit 10.0
 
-# nets of the touched list on the placement estimate
-# read_spef drops the parasitics of every net that the file leaves out, so the touched nets,
-# which the extraction no longer describes, are estimated again one by one after it.
-proc yerres::eco_estimate {touched_file} {
-  set stream [open $touched_file]
+# nets of a list on the placement estimate
+# read_spef drops the parasitics of every net that the file leaves out, so the listed nets,
+# which the extraction for the ECO leaves out, are estimated again one by one after it.
+proc yerres::eco_estimate {estimate_file} {
+  set stream [open $estimate_file]
   set names [split [read $stream] "\n"]
   close $stream
   set count 0
@@ -63,14 +63,14 @@ proc yerres::eco_run {jobs} {
 
 # setup WNS and TNS and hold WNS of every mode and corner, and the hold pins under the limit
 # with their worst hold and setup over the modes
-proc yerres::eco_probe {tag db spef touched} {
+proc yerres::eco_probe {tag db spef estimate} {
   set threads [expr { max($::env(NUM_CORES) / [llength $yerres::eco_modes], 1) }]
   set jobs {}
   foreach mode $yerres::eco_modes {
     set out $::env(RESULTS_DIR)/eco_probe_${tag}_$mode.txt
     file delete -force $out
     lappend jobs [list flow/eco_probe.tcl $::env(LOG_DIR)/eco_probe_${tag}_$mode.log $threads \
-      [dict create MODE $mode ECO_DB $db ECO_SPEF $spef ECO_TOUCHED $touched ECO_PROBE_OUT $out \
+      [dict create MODE $mode ECO_DB $db ECO_SPEF $spef ECO_ESTIMATE $estimate ECO_PROBE_OUT $out \
          ECO_HOLD_LIMIT $yerres::eco_hold_limit]]
   }
   set failed [yerres::eco_run $jobs]

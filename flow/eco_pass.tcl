@@ -1,6 +1,7 @@
 # one repair pass of the timing ECO, run in a session of its own by eco.tcl
-# Nets that earlier passes touched have no wires and are timed on the placement estimate, the
-# others on the routed design's extraction less those nets (ECO_SPEF).
+# Nets that earlier passes touched have no wires. Those whose cells changed (ECO_ESTIMATE) are
+# timed on the placement estimate, the others on the routed design's extraction (ECO_SPEF,
+# written by eco.tcl).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib.tcl
@@ -22,7 +23,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [yerres::env ECO_SPEF]
 }
-yerres::eco_estimate [yerres::env ECO_TOUCHED]
+yerres::eco_estimate [yerres::env ECO_ESTIMATE]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [yerres::block]
 set pass [yerres::env ECO_PASS]
@@ -262,6 +263,20 @@ if { [llength $unguided] > 0 } {
 set stream [open [yerres::env ECO_TOUCHED_OUT] w]
 foreach name [lsort [dict keys $touched]] {
   puts $stream $name
+}
+close $stream
+# and their pins, from which eco.tcl tells the nets that still connect the cells they had
+set stream [open [yerres::env ECO_PINS_OUT] w]
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  puts $stream [join [list $name {*}[lsort $names]] "|"]
 }
 close $stream
 write_db [yerres::env ECO_DB_OUT]

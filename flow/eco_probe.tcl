@@ -1,7 +1,7 @@
 # timing of one sign-off mode for the timing ECO, run in a session of its own by eco.tcl
 # A mode's SDC cannot be swapped inside one session, hence a session a mode. The parasitics
-# are those of the repair passes: the extraction for nets that are still routed (ECO_SPEF),
-# the placement estimate for the nets that the ECO touched.
+# are those of the repair passes: the extraction (ECO_SPEF, with the touched nets that still
+# connect the cells they had), the placement estimate for the other touched nets (ECO_ESTIMATE).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib.tcl
@@ -23,7 +23,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [yerres::env ECO_SPEF]
 }
-yerres::eco_estimate [yerres::env ECO_TOUCHED]
+yerres::eco_estimate [yerres::env ECO_ESTIMATE]
 
 set stream [open [yerres::env ECO_PROBE_OUT] w]
 foreach corner {slow fast} {
