@@ -30,7 +30,7 @@ to 20.8 ps at SS is no loss, while one of 8.3 ps that falls to 4.0 ps at FF is.
      - ``repair_design`` with the flow's 20% slew and load margins and ``test_mode`` free, then
        ``repair_timing -hold`` with a 10 ps margin
      - the resizer's own
-   * - setup, three times
+   * - setup, up to six times
      - ``repair_timing -setup``, then ``repair_timing -hold`` with a 10 ps margin
      - 50 iterations and the worst 3% of the failing endpoints
    * - hold
@@ -57,12 +57,43 @@ in the same way.
 Parasitics
 ----------
 
-Nets that the ECO has not touched keep the flow's extraction. A touched net has lost its wires, and
-every session times it on the placement estimate (``flow/wire_rc.tcl``). The driver writes a copy
-of the extraction without the touched nets for each pass, and the sessions estimate those nets one
-by one after ``read_spef``, because ``read_spef`` drops the parasitics of every net that the file
-leaves out. Without that step the touched nets carried their pin loads only, and a scan net that
-carries 15.3 fF read 3.9 fF.
+Nets that the ECO has not touched keep the flow's extraction. A touched net has lost its wires.
+If it still connects the cells it connected in the routed design, one pin on each (a cell resized
+in place or to another footprint, a pin swap, a cell moved by legalization), it keeps its
+extracted parasitics too, with its pins named as they are now; the detailed router lays its wires
+again between the same cells. Every other touched net is timed on the placement estimate
+(``flow/wire_rc.tcl``). For each pass the driver writes a copy of the extraction without the
+touched nets whose cells changed, with the renamed pins, and a list of those nets, and the sessions
+estimate them one by one after ``read_spef``, because ``read_spef`` drops the parasitics of every
+net that the file leaves out. Without that step the touched nets carried their pin loads only, and
+a scan net that carries 15.3 fF read 3.9 fF.
+
+Until commit 8115ebe every touched net was on the placement estimate. On r19's and r21's eco
+variants the passes then read ``func_hi`` at SS +5.0 ps, where the routed and extracted variant
+reads -53.6 ps. The difference lies in a few nets that the router had laid far longer than their
+cells' distance and that a pass touched by a pin swap or a resized cell. ``_12702_``, from an
+OAI22x1 to an OR4x2 31.5 um away, carries 23.5 fF in the base variant's extraction and again after
+the ECO's route, and 8.9 fF on the estimate. Timed on r19's last pass database with each rule
+(one ``func_hi`` session, both corners; the script was a scratch file and is not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - touched nets timed on
+     - func_hi SS setup (ps)
+     - TNS (ns)
+   * - the placement estimate, all 1,639
+     - +5.0
+     - 0.0
+   * - the extraction for the 67 that keep their cells, the estimate for the rest
+     - -54.4
+     - -1.81
+   * - the variant's own extraction after the detailed route
+     - -53.6
+     - -1.69
+
+Of the 17 touched nets that the estimate read more than 5 fF lighter than the routed
+extraction, 11 keep their cells; the other six feed or leave new hold buffers.
 
 On a routed design ``repair_timing`` times the nets it changes on their global routes. Read back
 from the stored guides, those routes gave the same scan net 3.9 fF as well, so the pass session
@@ -313,6 +344,97 @@ Every hold check passes in every mode at every corner, the least 5.0 ps at ``cfg
 output hold in ``shift`` at FF. Sign-off's setup figure equals the stage's own to 0.1 ps. What
 stays open on this variant is ``func_hi`` setup at SS, 53.6 ps at 86 endpoints into the bank
 timers' read enables, and four slew pins up to 337.8 ps.
+
+Run on r21
+----------
+
+``make eco AREA=r21`` ran at commit 1ff2614, the flow of r19's run with ``clk_mc_out`` defined as
+a generated clock in ``shift``. Its passes and their results equal r19's, the first route attempt
+stopped with DRT-1231 at the same scan-enable pin and the second ended clean after the same
+violation counts (3562 454 340 89 16 16 0). The routed eco variant's DEF and netlist are identical
+to r19's eco variant. The stage took 2 h 5 min (7,506 s), 36 minutes of it in the first route
+attempt. With the forwarded clock no longer timed as data in ``shift``, the stage's check passes:
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow          -69.1        -53.6     -12227.1      -1689.7         10.7         16.0
+   func_hi  fast          286.5        286.8          0.0          0.0         -6.0          8.8
+   func_lo  slow           45.3         45.9          0.0          0.0         10.7         16.0
+   func_lo  fast          286.5        286.8          0.0          0.0         -6.0          8.8
+   shift    slow          685.5        686.1          0.0          0.0         10.7         16.0
+   shift    fast          817.4        817.6          0.0          0.0        -10.7         -0.1
+   mode      slew before   slew after  load before   load after
+   func_hi            17            4            0            0
+   func_lo            17            4            0            0
+   shift              17            4            0            0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+Run on r22: touched nets that keep their cells on their extraction
+------------------------------------------------------------------
+
+r22 is a copy of r21's routed base variant in ``build/r22``, stamped through ``make final
+AREA=r22 ORFS=true ORFS_BACKEND=true ORFS_ROUTE=true``, and ``make eco AREA=r22`` ran at commit
+8115ebe: touched nets that still connect their cells keep their extraction, and up to six setup
+steps. The passes, with ``func_hi`` at SS as the probes read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - changes
+     - func_hi SS setup after (ps)
+     - result
+   * - 1, slew and load
+     - 45 buffers in 52 nets, 3 cells resized, 73 hold buffers
+     - -69.1
+     - kept
+   * - 2, setup 50
+     - 10 cells resized (4 up, 6 threshold-voltage swaps), 9 pin swaps
+     - -54.4
+     - kept
+   * - 3, setup 50
+     - 2 cells sized up, 10 pin swaps
+     - -39.5
+     - kept
+   * - 4, setup 50
+     - 8 cells resized (1 up, 7 threshold-voltage swaps), 10 pin swaps
+     - -54.2
+     - dropped, setup WNS lost; the setup steps end
+   * - 5, hold
+     - none
+     - -39.5
+     - kept
+   * - 6, chains
+     - 288 buffers in front of 267 pins
+     - -39.5
+     - kept
+
+Pass 2 is the pass that r21's run read as +5.0 ps. Inside each setup pass the repair still times
+the nets it changes on the placement estimate: its own table in pass 3 reads -54.4 ps as -7.7 ps
+after nine pin swaps and one resized cell, and stops at +5.0 ps. The passes took 41 minutes, the
+first route attempt stopped after 36 minutes with DRT-1231 at the same scan-enable pin as on r19
+and r21, and the second ended clean after 47 minutes (3562 435 334 61 37 6 6 0). The stage took
+2 h 9 min (7,748 s), and its check passes:
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow          -69.1        -37.2     -12227.1       -738.2         10.7         15.9
+   func_hi  fast          286.5        286.8          0.0          0.0         -6.0          8.8
+   func_lo  slow           45.3         45.9          0.0          0.0         10.7         15.9
+   func_lo  fast          286.5        286.8          0.0          0.0         -6.0          8.8
+   shift    slow          685.5        686.1          0.0          0.0         10.7         15.9
+   shift    fast          817.4        817.6          0.0          0.0        -10.7         -0.1
+   mode      slew before   slew after  load before   load after
+   func_hi            17            1            0            0
+   func_lo            17            1            0            0
+   shift              17            1            0            0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+Routed and extracted, ``func_hi`` reads -37.2 ps where the passes read -39.5 ps: with the
+extraction kept for the nets that keep their cells, the passes predict the routed result within
+2.3 ps, against 58.6 ps on r19 and r21.
 
 Trial on r15
 ------------
