@@ -243,18 +243,27 @@ proc yerres::eco_discard {state} {
 set pass 0
 set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $work/eco_touched_0.txt \
   estimate $work/eco_estimate_0.txt timing $before pins $pins label "0 (routed design)"]
-set setup_open 1
+set setup_open 2
 set kept {}
 # Six setup steps, where r18 and r19 had three: with every touched net on the placement estimate
 # the first step read func_hi at SS as met on r19 and the next two found nothing to repair.
+# The repair times the nets it changes on the placement estimate, so a pin swap onto a net that
+# the extraction reads far heavier looks like a large gain inside the pass: on r22 the third
+# step's first nine pin swaps read -54.4 ps as -7.7 ps, and the fourth step, with ten swaps and
+# eight resized cells, lost 14.7 ps on the probes. After the first dropped setup step the
+# following steps therefore leave the pins as they are, and the second dropped step ends setup.
 foreach kind {design setup setup setup setup setup setup hold chains chains} {
   if { $kind == "design" } {
     set trial [yerres::eco_try design "slew and load" $state]
   } elseif { $kind == "setup" } {
-    if { !$setup_open } {
+    if { $setup_open <= 0 } {
       continue
     }
-    set trial [yerres::eco_try [list setup 50 3] "setup 50" $state]
+    if { $setup_open == 2 } {
+      set trial [yerres::eco_try [list setup 50 3 swap] "setup 50" $state]
+    } else {
+      set trial [yerres::eco_try [list setup 50 3 noswap] "setup 50, no pin swaps" $state]
+    }
   } elseif { $kind == "chains" } {
     set plan $work/eco_chains_[expr { $pass + 1 }].txt
     if { [yerres::eco_chain_plan [dict get $state pins] $plan] == 0 } {
@@ -285,7 +294,7 @@ foreach kind {design setup setup setup setup setup setup hold chains chains} {
   puts "eco: pass [dict get $trial label] dropped, worse in [join $worse {, }]"
   yerres::eco_discard $trial
   if { $kind == "setup" } {
-    set setup_open 0
+    incr setup_open -1
   }
 }
 set db [dict get $state db]

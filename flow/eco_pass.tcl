@@ -129,8 +129,10 @@ switch [lindex $step 0] {
   setup {
     # the setup repair swaps hundreds of cells to faster threshold voltages, which shortens hold
     # paths too, so hold is repaired in the same pass
+    # a step named noswap leaves the pins as they are (eco.tcl)
+    set swaps [expr { [lindex $step 3] == "noswap" ? "-skip_pin_swap" : "" }]
     repair_timing -setup -setup_margin 5 -max_iterations [lindex $step 1] -repair_tns [lindex $step 2] \
-      -skip_buffer_removal -verbose
+      -skip_buffer_removal {*}$swaps -verbose
     repair_timing -hold -setup_margin 5 -hold_margin 10 -skip_buffer_removal -verbose
   }
   hold {
