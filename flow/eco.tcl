@@ -229,7 +229,7 @@ proc yerres::eco_discard {state} {
 
 # repair passes
 # slew and load first (repair_design with the flow's margins), then setup (with hold on the
-# flow's SDC after it) in up to six steps of at most 50 repair iterations each, then hold on the
+# flow's SDC after it) in up to ten steps of at most 50 repair iterations each, then hold on the
 # flow's SDC alone, then hold chains for what the other modes still miss. The repair's
 # iteration limit does not hold in this OpenROAD version, so each setup step also takes only
 # the worst 3% of the failing endpoints. A pass is dropped if it leaves any mode and corner with
@@ -245,18 +245,34 @@ set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $wor
   estimate $work/eco_estimate_0.txt timing $before pins $pins label "0 (routed design)"]
 set setup_open 2
 set kept {}
-# Six setup steps, where r18 and r19 had three: with every touched net on the placement estimate
-# the first step read func_hi at SS as met on r19 and the next two found nothing to repair.
+# Up to ten setup steps, where r18 and r19 had three: with every touched net on the placement
+# estimate the first step read func_hi at SS as met on r19 and the next two found nothing to
+# repair. On r23 the six steps of commit 48367fe took func_hi at SS from -69.1 to -0.3 ps, the
+# last three by 17.9, 17.5 and 3.8 ps, and ran out. The steps end when every mode and corner has
+# its setup margin.
 # The repair times the nets it changes on the placement estimate, so a pin swap onto a net that
 # the extraction reads far heavier looks like a large gain inside the pass: on r22 the third
 # step's first nine pin swaps read -54.4 ps as -7.7 ps, and the fourth step, with ten swaps and
 # eight resized cells, lost 14.7 ps on the probes. After the first dropped setup step the
 # following steps therefore leave the pins as they are, and the second dropped step ends setup.
-foreach kind {design setup setup setup setup setup setup hold chains chains} {
+foreach kind {design setup setup setup setup setup setup setup setup setup setup hold chains chains} {
   if { $kind == "design" } {
     set trial [yerres::eco_try design "slew and load" $state]
   } elseif { $kind == "setup" } {
     if { $setup_open <= 0 } {
+      continue
+    }
+    set short 0
+    foreach mode $yerres::eco_modes {
+      foreach corner $yerres::eco_corners {
+        if { [lindex [dict get $state timing $mode $corner] 0] < $yerres::eco_setup_margin } {
+          incr short
+        }
+      }
+    }
+    if { $short == 0 } {
+      puts "eco: every mode and corner has $yerres::eco_setup_margin ps of setup, no more setup steps"
+      set setup_open 0
       continue
     }
     if { $setup_open == 2 } {
