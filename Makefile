@@ -127,21 +127,15 @@ eco-check-fails: eco
 	@grep "^eco: FAIL, worse in func_hi slow setup 0.0 -> .*, func_lo slew violations 0 -> " $(BUILD)/logs/asap7/$(DESIGN)/eco_bad/eco_check.log
 	@echo "eco-check-fails: PASS"
 
-# picture of the routed block, committed as runs/route.png
-route-image: final
-	@QT_QPA_PLATFORM=offscreen timeout 300 $(ORFS_BACKEND) run RUN_SCRIPT=flow/route_image.tcl RUN_LOG_NAME_STEM=route_image > /dev/null
-	cp $(REPORTS)/route.png runs/route.png
-
 # sign-off of the routed design
 # make signoff runs the sign-off command and every own check, and fails if any of them fails.
 # Each own check writes build/checks/NAME.log and ends on a PASS or FAIL line.
-# VARIANT names the routed database that is judged: base (make final) or eco (make eco, the
-# timing ECO on base, whose own check fails if any mode and corner got worse). base stays the
-# default: on r18 the eco variant passed its own check, but sign-off found shift hold up to
-# 1.3 ps worse behind the clock gates that the stage's shift timing does not see, and on r19 the
-# stage's own check failed on clk_mc_out's shift output hold, 0.1 ps worse on a path it did not
-# change.
-VARIANT ?= base
+# VARIANT names the routed database that is judged: eco (make eco, the timing ECO on base, whose
+# own check fails if any mode and corner got worse), the default from r23 on, or base (make
+# final). Up to r19 base was the default: on r18 sign-off found shift hold up to 1.3 ps worse
+# behind the clock gates on the eco variant, and on r19 the stage's own check failed on
+# clk_mc_out's shift output hold, which is a generated clock in shift from r21 on.
+VARIANT ?= eco
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)
 # the sign-off configuration reads the build area that AREA names, and another area than the
@@ -153,6 +147,12 @@ CHECKS := build/checks
 FINAL_DB := $(SIGNED_RESULTS)/6_final.odb
 OWN_CHECKS := check-cells check-outline check-clock-tree check-clock-pulse check-command-window scan-flush reset-xcheck reset-xcheck-mutant bench-targets check-views
 OPENROAD_CHECK = openroad -no_init -no_splash -threads 2 -exit
+
+# picture of the routed block, committed as runs/route.png
+# of the variant that VARIANT names
+route-image: $(SIGNED_STAGE)
+	@QT_QPA_PLATFORM=offscreen timeout 300 $(ORFS_BACKEND) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=flow/route_image.tcl RUN_LOG_NAME_STEM=route_image > /dev/null
+	cp $(BUILD)/reports/asap7/$(DESIGN)/$(VARIANT)/route.png runs/route.png
 
 .PHONY: eco-check-fails route-image stage-timing supply-sources signoff signoff-run own-checks $(OWN_CHECKS)
 # the own checks run beside the sign-off command, three at a time, and their lines follow its own

@@ -30,9 +30,11 @@ to 20.8 ps at SS is no loss, while one of 8.3 ps that falls to 4.0 ps at FF is.
      - ``repair_design`` with the flow's 20% slew and load margins and ``test_mode`` free, then
        ``repair_timing -hold`` with a 10 ps margin
      - the resizer's own
-   * - setup, up to six times
-     - ``repair_timing -setup``, then ``repair_timing -hold`` with a 10 ps margin
-     - 50 iterations and the worst 3% of the failing endpoints
+   * - setup, up to ten times
+     - ``repair_timing -setup``, then ``repair_timing -hold`` with a 10 ps margin; after the
+       first dropped setup step without pin swaps (``-skip_pin_swap``)
+     - 50 iterations and the worst 3% of the failing endpoints; the steps end at the second
+       dropped one or when every mode and corner has its 5 ps setup margin
    * - hold
      - ``repair_timing -hold`` on the flow's SDC
      - the resizer's own buffer limit
@@ -50,9 +52,12 @@ hold repair in the same pass.
 stage of r18 ran 641 iterations with a limit of 150), so a setup pass is also limited to the worst
 3% of the failing endpoints. Each setup pass ends with a critical threshold-voltage swap of several
 hundred cells, which also shortens hold paths. A setup or electrical pass that loses hold and
-nothing else gets a chain pass on the probe's hold pins before it is judged. A dropped setup pass ends the setup
-steps, since in the trial steps of 25 and 12 iterations after a dropped one of 50 lost setup WNS
-in the same way.
+nothing else gets a chain pass on the probe's hold pins before it is judged. Inside a pass the
+repair times the nets it changes on the placement estimate, so a pin swap onto a net that the
+extraction reads far heavier looks like a large gain to it (r22's third setup step read -54.4 ps
+as -7.7 ps after nine pin swaps). The first dropped setup step therefore switches pin swaps off
+for the steps after it, and the second ends the setup steps (in the r15 trial, steps of 25 and 12
+iterations after a dropped one of 50, with pin swaps, lost setup WNS in the same way).
 
 Parasitics
 ----------
@@ -435,6 +440,72 @@ and r21, and the second ended clean after 47 minutes (3562 435 334 61 37 6 6 0).
 Routed and extracted, ``func_hi`` reads -37.2 ps where the passes read -39.5 ps: with the
 extraction kept for the nets that keep their cells, the passes predict the routed result within
 2.3 ps, against 58.6 ps on r19 and r21.
+
+Runs on r23 and r24: setup steps without pin swaps, and up to ten
+-----------------------------------------------------------------
+
+r23 and r24 are further copies of r21's routed base variant, stamped the same way. ``make eco
+AREA=r23`` ran at commit 48367fe (after the first dropped setup step the next ones leave the pins
+as they are), and ``make eco AREA=r24`` at commit 3e8cc13 (up to ten setup steps, ending when
+every mode and corner has its setup margin). Both ran beside each other and beside r22, six
+threads each. Their passes 1 to 4 equal r22's. The steps after that, ``func_hi`` at SS as the
+probes read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - changes
+     - r23 (ps)
+     - r24 (ps)
+   * - 5, setup 50, no pin swaps
+     - 206 cells resized (10 up, 196 threshold-voltage swaps)
+     - -21.6, kept
+     - -21.6, kept
+   * - 6, setup 50, no pin swaps
+     - 35 cells resized (10 up, 25 threshold-voltage swaps)
+     - -4.1, kept
+     - -4.1, kept
+   * - 7, setup 50, no pin swaps
+     - 2 cells resized (1 up, 1 threshold-voltage swap)
+     - -0.3, kept; the six setup steps are used up
+     - -0.3, kept
+   * - 8, setup 50, no pin swaps
+     - 1 buffer
+     - 
+     - +5.0, kept; every mode and corner has its margin, no more setup steps
+   * - hold, then chains
+     - none; 288 buffers in front of 267 pins
+     - -0.3
+     - +5.0
+
+Both routes stopped first with DRT-1231 at ``u_rate_switch.timing[11]``'s scan-enable pin, as on
+r19, r21 and r22, and ended clean in the second attempt (r23: 6943 889 585 87 27 26 26 0 in 54
+minutes, r24: 7120 975 677 116 39 32 32 0 in 48 minutes). r23 took 2 h 42 min (9,700 s) and r24
+2 h 31 min (9,074 s), the passes 68 and 67 minutes of it. Both checks pass. r24's:
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow          -69.1          0.6     -12227.1          0.0         10.7         16.0
+   func_hi  fast          286.5        286.8          0.0          0.0         -6.0          8.9
+   func_lo  slow           45.3         45.9          0.0          0.0         10.7         16.0
+   func_lo  fast          286.5        286.8          0.0          0.0         -6.0          8.9
+   shift    slow          685.5        685.8          0.0          0.0         10.7         16.0
+   shift    fast          817.4        817.4          0.0          0.0        -10.7         -0.0
+   mode      slew before   slew after  load before   load after
+   func_hi            17            1            0            0
+   func_lo            17            1            0            0
+   shift              17            1            0            0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+r23 ended at -0.5 ps in ``func_hi`` at SS (TNS -0.5 ps) with the same slew count. Routed, r24's
+``func_hi`` reads +0.6 ps where its passes read +5.0 ps, and r23's -0.5 ps where they read
+-0.3 ps. The one pin over the slew limit in every mode is ``_76018_/A`` (330.3 ps at SS in sign-off
+on r22), an INVx1 on the net ``_04729_`` from ``u_wrq.linked[21]``'s QN (an SDFHx1) to three
+loads, one of them a scan input. The ECO never touched that net, and the electrical pass did not
+repair it although its probe counts it. r24 is the flow's database from commit f5a27c5 on; it was
+copied to ``build/flow`` and stamped there.
 
 Trial on r15
 ------------

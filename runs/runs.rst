@@ -319,8 +319,52 @@ with the real ports and macros while the RTL was written.
      - 55.3% floorplan, 61.1% placed, 65.9% after the tree
      - 65,097 after the tree, the same instances as r19
      - r21.rst
+   * - eco on r21
+     - r21's routed design, ``make eco AREA=r21`` at 6 threads
+     - routed, filled, GDS; the stage's check passes; the layout equal to r19's eco variant
+     - -53.6, -1,690 (extracted, from -69.1, -12,227)
+     - +45.9
+     - +8.8 functional at FF (from -6.0)
+     -
+     - 0 after the second route attempt (DRT-1231 in the first)
+     -
+     - as the eco variant of r19
+     - eco_stage.rst
+   * - r22
+     - r21's routed design; ECO with touched nets that keep their cells on their extraction
+     - routed, filled, GDS; the stage's check passes; full sign-off (slack and electrical open)
+     - -37.2, -738 (extracted; the passes read -39.5)
+     - +45.9
+     - met in every mode at every corner (sign-off, least +5.1)
+     -
+     - 0 after the second route attempt
+     -
+     - 45 electrical, 73 hold, 288 chain buffers added
+     - eco_stage.rst
+   * - r23
+     - as r22, setup steps without pin swaps after the first dropped one
+     - routed, filled, GDS; the stage's check passes
+     - -0.5, -0.5 (extracted; the passes read -0.3)
+     - +45.9
+     - +8.8 functional at FF (stage's check)
+     -
+     - 0 after the second route attempt
+     -
+     - 206, 35 and 2 more cells resized
+     - eco_stage.rst
+   * - r24
+     - as r23, up to ten setup steps ending at the margin
+     - routed, filled, GDS; the stage's check passes; the flow's database and release 1.2
+     - +0.6, 0 (extracted; the passes read +5.0)
+     - +45.9
+     - +8.9 functional at FF (stage's check)
+     -
+     - 0 after the second route attempt
+     - 66.3% routed (own outline check)
+     - 65,928, of them 6 macros, fillers and taps left out
+     - eco_stage.rst
 
-``runs/route.png`` is the routed r19 (release 1.1) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed eco variant of r24 (release 1.2) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's

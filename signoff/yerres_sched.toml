@@ -10,7 +10,7 @@ patience = 3
 # area than the flow's (make ... AREA=name)
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 area = "flow"
 
 [files]
