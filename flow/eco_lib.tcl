@@ -61,8 +61,9 @@ proc yerres::eco_run {jobs} {
   return $failed
 }
 
-# setup WNS and TNS and hold WNS of every mode and corner, and the hold pins under the limit
-# with their worst hold and setup over the modes
+# setup WNS and TNS and hold WNS of every mode and corner, the hold pins under the limit
+# with their worst hold and setup over the modes, and the nets with a pin over the slew limit in
+# some mode
 proc yerres::eco_probe {tag db spef estimate} {
   set threads [expr { max($::env(NUM_CORES) / [llength $yerres::eco_modes], 1) }]
   set jobs {}
@@ -83,6 +84,7 @@ proc yerres::eco_probe {tag db spef estimate} {
 proc yerres::eco_read_probe {tag} {
   set timing [dict create]
   set pins [dict create]
+  set slews [dict create]
   foreach mode $yerres::eco_modes {
     set out $::env(RESULTS_DIR)/eco_probe_${tag}_$mode.txt
     if { ![file exists $out] } {
@@ -106,6 +108,8 @@ proc yerres::eco_read_probe {tag} {
           set setup [expr { min($setup, $old_setup) }]
         }
         dict set pins $pin [list $hold $setup]
+      } elseif { [regexp {^slew (\S+)$} $line -> net] } {
+        dict set slews $net 1
       } elseif { [regexp "^done $mode \\d+ \\d+$" $line] } {
         set done 1
       } else {
@@ -124,7 +128,7 @@ proc yerres::eco_read_probe {tag} {
       error "eco: $out has no slew and load count"
     }
   }
-  return [list $timing $pins]
+  return [list $timing $pins [dict keys $slews]]
 }
 
 # mode, corner and check that lost slack below its repair margin, and modes with more slew or

@@ -32,6 +32,33 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -min]]
 }
 puts $stream [format "electrical slew %d cap %d" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+# the nets of the pins over the slew limit, for the ECO's last slew pass
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_nets [dict create]
+set slew_pins 0
+foreach line [split $text "\n"] {
+  if { ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> name limit slew slack] } {
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  if { [llength $pin] == 0 } {
+    set pin [get_ports -quiet $pattern]
+  }
+  if { [llength $pin] != 1 } {
+    error "eco_probe: no single pin or port for $name"
+  }
+  dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+  incr slew_pins
+}
+if { $slew_pins != [sta::max_slew_violation_count] } {
+  error "eco_probe: [sta::max_slew_violation_count] slew violations, $slew_pins read from the report"
+}
+foreach net [dict keys $slew_nets] {
+  puts $stream "slew $net"
+}
 
 # register, latch, SRAM and clock-gate data inputs under the hold limit, worst corner, with
 # their setup slack
