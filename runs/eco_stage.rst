@@ -5,7 +5,8 @@ ECO stage: timing repair on the routed design
 result as the ``eco`` variant, from which the stock final report and GDS steps run again. It starts
 from ``6_final.odb`` and the flow's extraction ``6_final.spef``, repairs in a series of passes,
 routes the changed nets again and ends with a judgement of the routed and extracted result against
-the design it started from. ``make signoff VARIANT=eco`` judges the eco variant.
+the design it started from. ``make signoff`` judges the eco variant (``VARIANT=base`` the base
+one).
 
 Passes
 ------
@@ -506,6 +507,34 @@ on r22), an INVx1 on the net ``_04729_`` from ``u_wrq.linked[21]``'s QN (an SDFH
 loads, one of them a scan input. The ECO never touched that net, and the electrical pass did not
 repair it although its probe counts it. r24 is the flow's database from commit f5a27c5 on; it was
 copied to ``build/flow`` and stamped there.
+
+Run r25: the flow rebuilt from an empty build area, and a slew pass
+------------------------------------------------------------------
+
+r25 is the main branch's flow at commit cabe8f7, built by ``make eco`` in ``build/flow`` from an
+empty build area on a new build machine. The flow scripts up to the routed base variant are those
+of r21 to r24, and the ECO's differ from r24's only in that each probe also lists the nets with a
+pin over the slew limit (read from the timer's violator report and matched against its count);
+the passes do not use the list. Synthesis to the routed base variant took 2 h 51 min (10,280 s,
+detailed routing 6,849 s at 14 threads), and the base variant's timing on the stage's baseline
+probe equals r21's: ``func_hi`` at SS -69.1 ps (TNS -12,227.1 ps), hold -6.0 ps at FF in the
+functional modes and -10.7 ps in ``shift``, 17 pins over the slew limit. The passes repeat r24's
+exactly: pass 4 dropped at -54.2 ps, passes 5 to 8 without pin swaps, 288 chain buffers in front of
+267 pins, and ``func_hi`` at SS +5.0 ps with 4 pins over the slew limit on the probes, all on one
+net, ``_04729_``. The passes took 3,749 s (r24: 4,004 s). The route stopped first with DRT-1231 at
+``u_rate_switch.timing[11]``'s scan-enable pin after 2,301 s, as in every ECO run since r19, and
+its second attempt had not ended at this commit.
+
+A slew pass, the last of the stage from commit c1b1533 on, puts a ``BUFx4_ASAP7_75t_L`` at the
+driver of each net that the probes still list and gives it all of the net's loads. The electrical
+pass before it cannot mend ``_04729_``: the repair times every net it visits on the placement
+estimate, which reads the net under the limit, and its driver, ``u_wrq.linked[21]``'s QN on an
+SDFHx1, is a scan flop that the repair may not resize. Tried on r25's kept pass 10 in a scratch
+area (``eco_pass.tcl`` with the step ``slew``, then the three probes with the pass's extraction and
+its estimate list plus the two nets the buffer changed), the pass added one buffer, and the probes
+read no pin over the slew limit in any mode, ``func_hi`` at SS still +5.0 ps (TNS 0), hold as
+before (15.8 ps at SS, 10.0 ps at FF in the functional modes, -0.1 ps at FF in ``shift``, as
+before the pass). It has not been routed: the stage with it is the next run.
 
 Trial on r15
 ------------

@@ -354,7 +354,7 @@ with the real ports and macros while the RTL was written.
      - eco_stage.rst
    * - r24
      - as r23, up to ten setup steps ending at the margin
-     - routed, filled, GDS; the stage's check passes; the flow's database and release 1.2
+     - routed, filled, GDS; the stage's check passes; the flow's database on the former build machine
      - +0.6, 0 (extracted; the passes read +5.0)
      - +45.9
      - +8.9 functional at FF (stage's check)
@@ -364,7 +364,7 @@ with the real ports and macros while the RTL was written.
      - 65,928, of them 6 macros, fillers and taps left out
      - eco_stage.rst
 
-``runs/route.png`` is the routed eco variant of r24 (release 1.2) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed eco variant of r24 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
