@@ -194,7 +194,7 @@ proc yerres::eco_chain_plan {pins plan_file} {
 set start [clock seconds]
 close [open $work/eco_touched_0.txt w]
 close [open $work/eco_estimate_0.txt w]
-lassign [yerres::eco_probe 0 $base/6_final.odb $base/6_final.spef $work/eco_estimate_0.txt] before pins
+lassign [yerres::eco_probe 0 $base/6_final.odb $base/6_final.spef $work/eco_estimate_0.txt] before pins slews
 puts [yerres::eco_table "eco: timing of the routed design" $before $before]
 puts "eco: [dict size $pins] register inputs under $yerres::eco_hold_limit ps of hold in some mode"
 
@@ -213,11 +213,12 @@ proc yerres::eco_try {step label state} {
   }
   lassign [yerres::eco_spef $::base/6_final.spef [dict get $result touched] [dict get $result pins] \
     [dict get $result spef] [dict get $result estimate]] estimated kept renamed
-  lassign [yerres::eco_probe $pass [dict get $result db] [dict get $result spef] [dict get $result estimate]] timing pins
+  lassign [yerres::eco_probe $pass [dict get $result db] [dict get $result spef] [dict get $result estimate]] timing pins slews
   puts [yerres::eco_table "eco: pass $pass ($label), $estimated touched nets on the placement estimate,\
     $kept on their extraction ($renamed with a pin renamed)" [dict get $state timing] $timing]
   dict set result timing $timing
   dict set result pins $pins
+  dict set result slews $slews
   return $result
 }
 
@@ -230,7 +231,8 @@ proc yerres::eco_discard {state} {
 # repair passes
 # slew and load first (repair_design with the flow's margins), then setup (with hold on the
 # flow's SDC after it) in up to ten steps of at most 50 repair iterations each, then hold on the
-# flow's SDC alone, then hold chains for what the other modes still miss. The repair's
+# flow's SDC alone, then hold chains for what the other modes still miss, then a buffer at the
+# driver of each net that still has a pin over the slew limit on the probes. The repair's
 # iteration limit does not hold in this OpenROAD version, so each setup step also takes only
 # the worst 3% of the failing endpoints. A pass is dropped if it leaves any mode and corner with
 # less setup or hold slack below its repair margin, or any mode with more slew or load
@@ -242,7 +244,7 @@ proc yerres::eco_discard {state} {
 # dropped one of 50 lost setup WNS in the same way.
 set pass 0
 set state [dict create db $base/6_final.odb spef $base/6_final.spef touched $work/eco_touched_0.txt \
-  estimate $work/eco_estimate_0.txt timing $before pins $pins label "0 (routed design)"]
+  estimate $work/eco_estimate_0.txt timing $before pins $pins slews $slews label "0 (routed design)"]
 set setup_open 2
 set kept {}
 # Up to ten setup steps, where r18 and r19 had three: with every touched net on the placement
@@ -255,7 +257,7 @@ set kept {}
 # step's first nine pin swaps read -54.4 ps as -7.7 ps, and the fourth step, with ten swaps and
 # eight resized cells, lost 14.7 ps on the probes. After the first dropped setup step the
 # following steps therefore leave the pins as they are, and the second dropped step ends setup.
-foreach kind {design setup setup setup setup setup setup setup setup setup setup hold chains chains} {
+foreach kind {design setup setup setup setup setup setup setup setup setup setup hold chains chains slew} {
   if { $kind == "design" } {
     set trial [yerres::eco_try design "slew and load" $state]
   } elseif { $kind == "setup" } {
@@ -280,6 +282,16 @@ foreach kind {design setup setup setup setup setup setup setup setup setup setup
     } else {
       set trial [yerres::eco_try [list setup 50 3 noswap] "setup 50, no pin swaps" $state]
     }
+  } elseif { $kind == "slew" } {
+    if { [llength [dict get $state slews]] == 0 } {
+      continue
+    }
+    set plan $work/eco_slew_[expr { $pass + 1 }].txt
+    set stream [open $plan w]
+    puts $stream [join [dict get $state slews] "\n"]
+    close $stream
+    puts "eco: slew plan with a buffer for each of [llength [dict get $state slews]] nets"
+    set trial [yerres::eco_try [list slew $plan] slew $state]
   } elseif { $kind == "chains" } {
     set plan $work/eco_chains_[expr { $pass + 1 }].txt
     if { [yerres::eco_chain_plan [dict get $state pins] $plan] == 0 } {

@@ -181,6 +181,41 @@ switch [lindex $step 0] {
     close $stream
     puts "eco_pass: $added hold buffers"
   }
+  slew {
+    # a buffer at the driver of each net that the probes found with a pin over the slew limit,
+    # taking all of the net's loads. The repair above times every net it visits on the
+    # placement estimate, which reads such a net under the limit while its extraction does not
+    # (r24: _04729_ from u_wrq.linked[21]'s QN, an SDFHx1 that the repair may not resize, 330 ps
+    # at _76018_/A in sign-off). The plan (one net a line) comes from eco.tcl.
+    set added 0
+    set stream [open [lindex $step 1]]
+    foreach name [split [read $stream] "\n"] {
+      if { [string trim $name] == "" } {
+        continue
+      }
+      set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+      if { [llength $net] != 1 } {
+        error "eco_pass: no single net for $name in [lindex $step 1]"
+      }
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if { [llength $drivers] != 1 || [llength $loads] == 0 || [llength [get_ports -quiet -of_objects $net]] > 0 } {
+        puts "eco_pass: net $name left as it is: [llength $drivers] driver pins, [llength $loads] load pins,\
+          [llength [get_ports -quiet -of_objects $net]] ports"
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found x y
+      if { !$found } {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation] x y
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        -location [list [yerres::um $x] [yerres::um $y]] \
+        -buffer_name eco_slew_${pass}_ -net_name eco_slew_net_${pass}_
+      incr added
+    }
+    close $stream
+    puts "eco_pass: $added slew buffers"
+  }
   default {
     error "eco_pass: unknown step $step"
   }
