@@ -523,9 +523,13 @@ exactly: pass 4 dropped at -54.2 ps, passes 5 to 8 without pin swaps, 288 chain 
 267 pins, and ``func_hi`` at SS +5.0 ps with 4 pins over the slew limit on the probes, all on one
 net, ``_04729_``. The passes took 3,749 s (r24: 4,004 s). The route stopped first with DRT-1231 at
 ``u_rate_switch.timing[11]``'s scan-enable pin after 2,301 s, as in every ECO run since r19, and
-its second attempt had not ended at this commit.
+the second attempt ended clean after 3,822 s (7120 975 677 116 39 32 32 0, as r24's). The
+stage took 2 h 51 min (10,247 s). Its check passes with the same table as r24's: ``func_hi`` at SS
++0.6 ps routed and extracted (TNS 0), functional hold 8.9 ps at FF and 16.0 ps at SS, ``shift``
+hold -0.0 ps at FF on the stage's shift view, one pin over the slew limit in every mode
+(``_76018_/A`` on ``_04729_``). r25 is release 1.2 (runs/r25_release.txt).
 
-A slew pass, the last of the stage from commit c1b1533 on, puts a ``BUFx4_ASAP7_75t_L`` at the
+A slew pass, the last of the stage from commit 4206246 on, puts a ``BUFx4_ASAP7_75t_L`` at the
 driver of each net that the probes still list and gives it all of the net's loads. The electrical
 pass before it cannot mend ``_04729_``: the repair times every net it visits on the placement
 estimate, which reads the net under the limit, and its driver, ``u_wrq.linked[21]``'s QN on an

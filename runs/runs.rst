@@ -363,8 +363,19 @@ with the real ports and macros while the RTL was written.
      - 66.3% routed (own outline check)
      - 65,928, of them 6 macros, fillers and taps left out
      - eco_stage.rst
+   * - r25
+     - r24's flow (commit cabe8f7) built from an empty build area on a new build machine
+     - routed, ECO, filled, GDS; the stage's check passes; release 1.2
+     - +0.6, 0 (extracted; the passes read +5.0); the base variant -69.1, -12,227
+     - +45.9
+     - +8.9 functional at FF (stage's check)
+     - 0 at global routing
+     - 0 after the ECO's second route attempt
+     - 66.3% routed (own outline check)
+     - 65,928, of them 6 macros, fillers and taps left out
+     - eco_stage.rst, r25_release.txt
 
-``runs/route.png`` is the routed eco variant of r24 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed eco variant of r25 (release 1.2) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
