@@ -333,8 +333,12 @@ puts "eco: passes kept: [expr { [llength $kept] ? [join $kept {, }] : {none} }],
 # detailed route
 # the router can stop with DRT-1231 (a pin without access point) on a net the ECO did not touch.
 # Such nets lose their wires too and the route starts again, three times at most.
+# The pins in flow/eco_route_pins.txt lose their nets' wires before the first attempt: on r19 and
+# r21 to r25 every first attempt stopped after 31 to 36 minutes with DRT-1231 at the scan-enable
+# pin listed there, on a net that no pass touched, and the second attempt, with that net routed
+# again, ended clean. A listed pin that the database lacks stops the route (eco_route.tcl).
 set route_pins $work/eco_route_pins.txt
-close [open $route_pins w]
+file copy -force flow/eco_route_pins.txt $route_pins
 set drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete -force $drc
 if { [llength $kept] == 0 } {

@@ -4,14 +4,15 @@ source flow/lib.tcl
 read_db [yerres::env ECO_DB]
 set block [yerres::block]
 
-# nets of pins that the router found without an access point (DRT-1231) in an earlier attempt.
+# nets of pins that the router found without an access point (DRT-1231) in an earlier attempt,
+# or in earlier runs (flow/eco_route_pins.txt, copied by eco.tcl ahead of the first attempt).
 # They lose their wires too, so that the router takes them again with the ECO's nets.
 set stream [open [yerres::env ECO_ROUTE_PINS]]
 set pins [split [string trim [read $stream]] "\n"]
 close $stream
 set destroyed 0
 foreach pin $pins {
-  if { $pin == "" } {
+  if { $pin == "" || [string index $pin 0] == "#" } {
     continue
   }
   set slash [string last / $pin]
@@ -33,7 +34,7 @@ foreach pin $pins {
     incr destroyed
   }
 }
-puts "eco_route: [llength $pins] pins without access before, $destroyed more wires removed"
+puts "eco_route: [llength [lsearch -all -inline -not -regexp $pins {^(#|$)}]] pins without access before, $destroyed more wires removed"
 
 set route_args [list -output_drc [yerres::env ECO_ROUTE_DRC] -verbose 1]
 foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
