@@ -37,7 +37,7 @@ FLOW_LIBRARY := flow/config.mk flow/lib.tcl flow/wire_rc.tcl
 ORFS_BACKEND = $(call orfs,flow/backend.mk)
 ORFS_ROUTE = $(call orfs,flow/backend.mk,$(ROUTE_CORES))
 
-.PHONY: all model place synth scan floorplan pdn cts grt route final eco place-report ci ci-place check-place check-floorplan signoff-early clean-flow
+.PHONY: all model place synth scan floorplan pdn cts grt route final eco trim place-report ci ci-place check-place check-floorplan signoff-early clean-flow
 all: place
 
 # design stages
@@ -111,6 +111,21 @@ eco: final
 		$(ORFS_ECO) FLOW_VARIANT=eco do-6_report do-gds && \
 		$(ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check'
 
+# threshold-voltage trim of the routed eco variant for the setup misses that its extraction still
+# reads (flow/trim.tcl), written as the trim variant's fill database; no cell moves and no wire
+# changes. The final report extracts it again, and eco_check.tcl judges it against the eco variant
+# in every mode at both corners.
+TRIM_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/trim
+TRIM_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/trim
+TRIM_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/trim
+trim: eco
+	@STAGE_KEY="$(STAGE_TEXT) ECO_CORES=$(ECO_CORES)" flow/stage.sh trim $(BUILD)/stamps "$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_probe_final_func_hi.txt $(ECO_RESULTS)/eco_probe_final_func_lo.txt $(ECO_RESULTS)/eco_probe_final_shift.txt $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/trim.tcl $(ECO_FILES)" \
+		"$(TRIM_RESULTS)/6_final.odb $(TRIM_RESULTS)/6_final.gds $(TRIM_REPORTS)/eco_timing.txt" \
+		sh -c 'rm -rf $(TRIM_RESULTS) $(TRIM_REPORTS) $(TRIM_LOGS) && mkdir -p $(TRIM_RESULTS) && \
+		ECO_BASE_DIR=$(ECO_RESULTS) $(ORFS_ECO) FLOW_VARIANT=trim run RUN_SCRIPT=flow/trim.tcl RUN_LOG_NAME_STEM=trim && \
+		$(ORFS_ECO) FLOW_VARIANT=trim do-6_report do-gds && \
+		$(ORFS_ECO) FLOW_VARIANT=trim run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=trim_check'
+
 # eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
 # and a baseline whose func_hi setup at the slow corner is raised to 0 ps and whose func_lo slew
 # count is lowered to 0. A hold baseline would not serve, since a slack above the 10 ps hold
@@ -130,14 +145,16 @@ eco-check-fails: eco
 # sign-off of the routed design
 # make signoff runs the sign-off command and every own check, and fails if any of them fails.
 # Each own check writes build/checks/NAME.log and ends on a PASS or FAIL line.
-# VARIANT names the routed database that is judged: eco (make eco, the timing ECO on base, whose
-# own check fails if any mode and corner got worse), the default from r23 on, or base (make
+# VARIANT names the routed database that is judged: trim (make trim, the threshold-voltage trim
+# of the eco variant), the default from r26 on, eco (make eco, the timing ECO on base, whose own
+# check fails if any mode and corner got worse), the default from r23 to r25, or base (make
 # final). Up to r19 base was the default: on r18 sign-off found shift hold up to 1.3 ps worse
 # behind the clock gates on the eco variant, and on r19 the stage's own check failed on
-# clk_mc_out's shift output hold, which is a generated clock in shift from r21 on.
-VARIANT ?= eco
+# clk_mc_out's shift output hold, which is a generated clock in shift from r21 on. On r26 the
+# eco variant read func_hi at SS -4.9 ps in sign-off, and the trim variant +5.6 ps in its check.
+VARIANT ?= trim
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
-SIGNED_STAGE := $(if $(filter eco,$(VARIANT)),eco,final)
+SIGNED_STAGE := $(if $(filter eco trim,$(VARIANT)),$(VARIANT),final)
 # the sign-off configuration reads the build area that AREA names, and another area than the
 # flow's keeps its own output
 SIGNOFF_OUT := $(if $(filter flow,$(AREA)),build/signoff/yerres_sched,$(BUILD)/signoff)

@@ -6,11 +6,12 @@ design = "design.json"
 patience = 3
 
 # stage = "3_place" judges an earlier database while the layout is being built,
-# variant = "eco" the routed database after the timing ECO (make eco), and area another build
+# variant = "trim" the routed database after the timing ECO and its threshold-voltage trim
+# (make trim), "eco" the one after the timing ECO alone (make eco), and area another build
 # area than the flow's (make ... AREA=name)
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "trim"
 area = "flow"
 
 [files]
