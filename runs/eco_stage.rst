@@ -5,8 +5,10 @@ ECO stage: timing repair on the routed design
 result as the ``eco`` variant, from which the stock final report and GDS steps run again. It starts
 from ``6_final.odb`` and the flow's extraction ``6_final.spef``, repairs in a series of passes,
 routes the changed nets again and ends with a judgement of the routed and extracted result against
-the design it started from. ``make signoff`` judges the eco variant (``VARIANT=base`` the base
-one).
+the design it started from. ``make trim`` then swaps logic cells on the paths that the
+extraction still reads under the setup margin to their SLVT twins, without moving a cell or a
+wire (Run r26 below). ``make signoff`` judges the trim variant (``VARIANT=eco`` the eco one,
+``VARIANT=base`` the base one).
 
 Passes
 ------
@@ -539,6 +541,79 @@ its estimate list plus the two nets the buffer changed), the pass added one buff
 read no pin over the slew limit in any mode, ``func_hi`` at SS still +5.0 ps (TNS 0), hold as
 before (15.8 ps at SS, 10.0 ps at FF in the functional modes, -0.1 ps at FF in ``shift``, as
 before the pass). It has not been routed: the stage with it is the next run.
+
+Run r26: the slew pass routed, and a threshold-voltage trim
+----------------------------------------------------------
+
+r26 is the main branch's flow at commit 8519e91, built from an empty build area on a new build
+machine: synthesis to the routed base variant by ``make final`` in 10,601 s (clock tree 2,466 s,
+detailed routing 6,869 s at 14 threads), then the ECO stage inside ``make signoff`` from a fresh
+clone of that commit. Against r25 the stage has the slew pass (commit 4206246) and, from commit
+8519e91, loses the wires of the net at ``u_rate_switch.timing[11]``'s scan-enable pin before the
+first route attempt (``flow/eco_route_pins.txt``). The base variant and the passes 1 to 10 repeat
+r25's exactly (baseline ``func_hi`` at SS -69.1 ps, pass 4 dropped at -54.2 ps, 288 chain buffers
+in front of 267 pins). Pass 11, the slew pass, put one buffer on ``_04729_``; the probes then read
+no pin over the slew limit in any mode and ``func_hi`` at SS +5.0 ps, as before it. The passes took
+4,059 s. The route ended clean in its first attempt after 3,256 s (7164 912 621 100 29 25 25 0),
+with no DRT-1231, and the stage took 7,606 s. Its check passes:
+
+.. code-block:: text
+
+   eco: routed and extracted, base against eco, worst slack and TNS in ps
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow          -69.1         -4.9     -12227.1         -6.8         10.7         15.9
+   func_hi  fast          286.5        286.8          0.0          0.0         -6.0          9.0
+   func_lo  slow           45.3         45.9          0.0          0.0         10.7         15.9
+   func_lo  fast          286.5        286.8          0.0          0.0         -6.0          9.0
+   shift    slow          685.5        686.3          0.0          0.0         10.7         15.9
+   shift    fast          817.4        817.6          0.0          0.0        -10.7         -0.0
+   mode      slew before   slew after  load before   load after
+   func_hi            17            0            0            0
+   func_lo            17            0            0            0
+   shift              17            0            0            0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+The sign-off command on this eco variant (``make signoff`` at commit 8519e91, from a fresh clone
+with an empty ``HOME``, runs/r26_eco.txt) ended in ``SIGNOFF FAIL`` with 26 checks passed. It
+found no pin over the slew limit, and failed electrical only on
+``yerres_sched:electrical``'s pending row, which then had nothing to hold, and on slack:
+``func_hi`` at SS -4.9 ps from ``u_refresh.rfm_urgent[14]`` into ``u_bank_timers.rd_ok[15]``,
+3 of 16,726 endpoints (also ``wr_ok[15]`` -1.5 ps and ``wr_ok[13]`` -0.4 ps), 6.8 ps in all. The
+route with the one new buffer lays the touched nets differently from r25's, and the worst path
+lost 5.5 ps against r25's +0.6 ps. Timed by hand on the routed eco variant and its extraction, the
+worst path spends 54 ps in clock skew (launch 307.5 ps, capture 253.2 ps) and carries five cells
+in LVT or RVT, among them an ``AO22x1_ASAP7_75t_R`` of 52.2 ps.
+
+A trim stage (``make trim``, ``flow/trim.tcl``, commit e562750) takes the routed eco variant and
+its extraction in ``func_hi``, finds the worst path of each endpoint under the 5 ps setup margin
+at SS, and gives each LVT or RVT logic cell on it the SLVT twin, which has the same outline and
+pins (the kit's LEF views of the three flavours differ only in their threshold-voltage layers), so
+no cell moves and no wire changes. A cell whose pins hold less than 20 ps of hold slack at either
+corner is left alone; none was. On r26 it swapped 13 cells in three rounds (5, 6 and 2), the final
+report extracted the result again, and the stage's check, with the eco variant's routed figures
+as its baseline, passes:
+
+.. code-block:: text
+
+   eco: routed and extracted, base against eco, worst slack and TNS in ps
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow           -4.9          5.6         -6.8          0.0         15.9         15.9
+   func_hi  fast          286.8        286.8          0.0          0.0          9.0          9.0
+   func_lo  slow           45.9         45.9          0.0          0.0         15.9         15.9
+   func_lo  fast          286.8        286.8          0.0          0.0          9.0          9.0
+   shift    slow          686.3        686.3          0.0          0.0         15.9         15.9
+   shift    fast          817.6        817.6          0.0          0.0         -0.0         -0.0
+   mode      slew before   slew after  load before   load after
+   func_hi             0            0            0            0
+   func_lo             0            0            0            0
+   shift               0            0            0            0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+(The check's title names the eco variant as "base", since the script is the ECO's own.) The stage
+took 444 s. Its in-session figures after replace_cell are not its result: after the third round
+the timer read ``func_hi`` at SS -871.5 ps while it found no endpoint under 0, a reading that the
+new extraction in a session of its own does not repeat. From commit e562750 the trim variant is
+the signed database.
 
 Trial on r15
 ------------
