@@ -173,11 +173,14 @@ route-image: $(SIGNED_STAGE)
 
 .PHONY: eco-check-fails route-image stage-timing supply-sources signoff signoff-run own-checks $(OWN_CHECKS)
 # the own checks run beside the sign-off command, three at a time, and their lines follow its own
+# check-views compares the flow's extraction with the sign-off command's, so it runs after the
+# command: in release 1.3's run it ran beside it and failed on the missing extraction.
 signoff: $(SIGNED_STAGE)
 	@mkdir -p $(CHECKS); status=0; \
-	$(MAKE) --no-print-directory -k -j3 own-checks > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -k -j3 $(filter-out check-views,$(OWN_CHECKS)) > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	wait $$checks || status=1; \
+	$(MAKE) --no-print-directory check-views >> $(CHECKS)/own_checks.log 2>&1 || status=1; \
 	cat $(CHECKS)/own_checks.log; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Yerres-SCHED is delivered as one hard block per LPDDR5 channel, four to an SoC. The block is 176.418 x 90.450 um, has its signal pins on all four edges and its supply pins on M7 straps, and leaves M8 and M9 to the SoC over its whole outline. This document gives what chip integration needs beyond the interface document. Every figure names the run that made it. Release 1.2 is run r25 (commit cabe8f7), the ECO's routed variant of a base variant whose layout equals r19's; its views were built in its release run, and the command bus window below was measured on it. The other figures are those of run r19, the routed base variant of release 1.1 (commit e486801), and were not measured again on r25: pins, supply straps and the base layout are the same, while the ECO's 407 buffers and resized cells change timing arcs by a few ps. r25 is not signed off (Known limits and open items), so its views serve integration trials only. Figures of r18 (release 1.0) are given where they compare.
+Yerres-SCHED is delivered as one hard block per LPDDR5 channel, four to an SoC. The block is 176.418 x 90.450 um, has its signal pins on all four edges and its supply pins on M7 straps, and leaves M8 and M9 to the SoC over its whole outline. This document gives what chip integration needs beyond the interface document. Every figure names the run that made it. Release 1.3 is run r26 (commit e562750), the trim variant of the ECO's routed variant of a base variant whose layout equals r19's, and it is signed off (``SIGNOFF PASS``); its views were built in its release run, and the command bus window below was measured on it. The other figures are those of run r19, the routed base variant of release 1.1 (commit e486801), and were not measured again on r25 or r26: pins, supply straps and the base layout are the same, while the ECO's 408 buffers, its resized cells and the trim's 13 swapped cells change timing arcs by a few ps. Figures of r18 (release 1.0) are given where they compare.
 
 Pins
 ----
@@ -106,7 +106,7 @@ On r19's routed design at SS in ``func_hi``, the rising edge at ``clk_mc_out`` f
 Command bus data window
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer captures ``cmd_`` and ``tag_`` on the rising edge of ``clk_mc_out``. Data launched at a rising edge of ``clk_mc`` stays stable until the same edge of ``clk_mc_out`` has passed at the pins, and settles 40% of the period before the next one (500 ps in ``func_hi``, 1,000 ps in ``func_lo``). The margins below are measured at the pins against the ``clk_mc_out`` rise at its own pin, with the constraints' derates and uncertainties, on r25's routed design with the ECO by ``make check-command-window`` in the own checks of release 1.2, as on r19's base variant within 0.2 ps (run record Clock pulses and the command window). Fourteen ``cmd_data`` bits (13 to 1 and 42) are tied to 0 and never change.
+The sequencer captures ``cmd_`` and ``tag_`` on the rising edge of ``clk_mc_out``. Data launched at a rising edge of ``clk_mc`` stays stable until the same edge of ``clk_mc_out`` has passed at the pins, and settles 40% of the period before the next one (500 ps in ``func_hi``, 1,000 ps in ``func_lo``). The margins below are measured at the pins against the ``clk_mc_out`` rise at its own pin, with the constraints' derates and uncertainties, on r26's routed trim variant by ``make check-command-window`` in the own checks of release 1.3, as on r25's eco variant and on r19's base variant within 0.2 ps (run record Clock pulses and the command window). Fourteen ``cmd_data`` bits (13 to 1 and 42) are tied to 0 and never change.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ Most of the setup and latest-output differences are the port drivers and the der
 Known limits and open items
 ---------------------------
 
-- r25 (release 1.2) is not signed off. The sign-off command in the release run ends in ``SIGNOFF OPEN``: setup and hold pass in every mode and corner (``func_hi`` at SS +0.6 ps, least hold +5.0 ps), and one pin exceeds the 320 ps slew limit at SS (330.0 ps at ``_76018_/A``). Of the own checks, the floorplan check fails on the routed utilization (66.3% against 62%) and on the issue FIFO's SRAM facing away from its logic, and the shortest ``clk_mc`` pulse at the register clock pins at SS in ``func_hi`` is 596.5 ps high and 598.7 ps low against 600 ps. The pulse passes at the mux output and at ``clk_mc_out``. Its views are for integration trials. r19 (release 1.1) missed setup by 69.1 ps and hold by 16.0 ps.
+- r26 (release 1.3) is signed off: the sign-off command in the release run ends in ``SIGNOFF PASS`` on the trim variant, with ``func_hi`` at SS +5.6 ps and the least hold +5.2 ps (``cfg_rdata[12]``'s output hold in ``shift`` at FF). The setup margin is thin. Of the own checks, the floorplan check fails on the routed utilization (66.3% against 62%) and on the issue FIFO's SRAM facing away from its logic, and the shortest ``clk_mc`` pulse at the register clock pins at SS in ``func_hi`` is 596.5 ps high and 598.7 ps low against 600 ps. The pulse passes at the mux output and at ``clk_mc_out``. r25 (release 1.2) ended in ``SIGNOFF OPEN`` on one pin over the slew limit, and r19 (release 1.1) missed setup by 69.1 ps and hold by 16.0 ps.
 - The hold margin of ``cmd_`` and ``tag_`` at ``clk_mc_out`` is 41.9 ps at FF on r19 (Command bus data window). The sequencer's own wire delay and hold requirement come out of it, and the interface document gives no figure for either.
 - The models carry no on-chip variation and no earliest clock-to-output, and they lump the top's load at the port driver. The differences are in the table above, for a sample of 20 ports, and are not known for the other ports. Even as written, the latest clock-to-output of ``fab_rd_ready`` is 0.5 ps earlier than the block's at SS on r19, which makes the top's setup check on that port optimistic (on r18, ``pt_in_credit`` by 29.1 ps).
 - The SRAM views are typical-only, so timing and power that rest on them are estimates, and the SRAM instances are empty in the GDS.

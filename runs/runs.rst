@@ -374,8 +374,30 @@ with the real ports and macros while the RTL was written.
      - 66.3% routed (own outline check)
      - 65,928, of them 6 macros, fillers and taps left out
      - eco_stage.rst, r25_release.txt
+   * - r26
+     - the flow of commit 8519e91 (the ECO with the slew pass and the DRT-1231 net unrouted ahead of its route) built from an empty build area on a new build machine
+     - routed, ECO, filled, GDS; the stage's check passes; full sign-off (``SIGNOFF FAIL``: slack, and the electrical pending row with nothing left to hold)
+     - -4.9, -6.8 (extracted, sign-off; the passes read +5.0); the base variant -69.1, -12,227
+     - +45.9
+     - +9.0 functional at FF (stage's check)
+     - 0 at global routing
+     - 0 after the ECO's first route attempt
+     - 66.3% routed (own outline check)
+     - 65,929
+     - eco_stage.rst, r26_eco.txt
+   * - r26 trim
+     - r26's eco variant with 13 logic cells on the worst paths swapped to SLVT (``make trim``, commit e562750), no wire changed
+     - extracted, GDS; the stage's check passes; full sign-off ``SIGNOFF PASS``, release 1.3
+     - +5.6, 0 (extracted, sign-off)
+     - +48.1 (sign-off)
+     - +9.0 functional at FF, +5.2 in ``shift`` at FF (sign-off)
+     - as r26
+     - as r26
+     - 66.3% routed (own outline check)
+     - 65,929, of them 10,597 SLVT
+     - eco_stage.rst, r26_release.txt
 
-``runs/route.png`` is the routed eco variant of r25 (release 1.2) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed trim variant of r26 (release 1.3) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
