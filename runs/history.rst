@@ -221,7 +221,7 @@ their route read 4.4 ps less on r25 and 9.9 ps less on r26, whose one extra buff
 route. The trim needs no route, so its figure is the extraction's. The base variant alone still
 misses by 69.1 ps (r19, r21, r25, r26), where timing after global routing on the router's
 corrected parasitics read -34.5 ps (run record Estimate correlation). Repair on that reading is
-written but left off (``GRT_REPAIR``).
+written but left off (``GRT_REPAIR``). r28, on the moved issued-command SRAM, reads -34.4 ps at global routing.
 
 ECO route
 ~~~~~~~~~
@@ -250,7 +250,10 @@ and the tree. The tree's buffers delay the fall about 2 ps a level and the clock
 rise, and the tree distorts the pulse by up to 13.2 ps. r18 with the OR3 output reached 544.5 ps
 low. With the mux cells and the gate trim on SLVT, the trial tree_t1 read 602.7 ps high and
 599.3 ps low on the estimate, but r20 built from it lost 71.7 ps of setup at global routing (run
-record Clock insertion). The zero-delay simulations of the RTL and the routed netlist see 625 ps,
+record Clock insertion). On r28's placement, every clk_mc gate on ``ICGx5_SL`` with the mux output
+stage on SLVT and the tree's buffers on ``BUFx12f_SL`` read 596.9 to 601.1 ps high and 601.6 to
+603.6 ps low on the estimate, the two pulses at the worst pins adding up to no more than 1,202.7 ps,
+and the early clones cost 31.6 ps of setup at global routing (run record r28). The zero-delay simulations of the RTL and the routed netlist see 625 ps,
 and the handover with delays is checked by neither (specification, Rate switch).
 
 Electrical rules

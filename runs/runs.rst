@@ -421,17 +421,39 @@ their past attempts are in `Run history <history.rst>`__.
      - 64.0% placed, against r27's 61.0%
      - 59,871 placed
      - r27.rst
-   * - t3
-     - r26's floorplan with the issued-command FIFO's SRAM moved 6.9 um east, pins west (the flow of this commit)
-     - placement; tree stage and global route started
+   * - r28
+     - r26's floorplan with the issued-command FIFO's SRAM moved 6.9 um east, pins west (commit 368b02e)
+     - detailed routing, not finished at this commit
+     - -34.4, -1,141.2 at global route (router's parasitics)
+     -
+     - -8.6 at global route, before the ECO
+     - 0 at global routing
+     - 192 after the 8th pass
+     - 61.0% placed, 65.9% after the tree (own outline check, ``make area-causes``)
+     -
+     - r27.rst, r28.rst
+   * - t4
+     - r28's placement, every clk_mc gate ``ICGx5_SL`` and the mux output stage on SLVT at the tree stage
+     - global route
+     - -66.0, -1,401.0 at global route (router's parasitics)
+     -
+     - -9.6 at global route
+     - 0 at global routing
+     -
+     -
+     -
+     - r28.rst
+   * - t5
+     - ``t4`` with the clk_mc tree's buffers on ``BUFx12f_SL``
+     - tree stage
+     - -30.1 after the tree stage's repair (estimate)
      -
      -
      -
      -
      -
-     - 61.0% placed
      -
-     - r27.rst
+     - r28.rst
 
 ``runs/route.png`` is the routed trim variant of r26 (release 1.3) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
