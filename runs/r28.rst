@@ -24,6 +24,7 @@ Stages
    t4   stage cts: done in 3984 s
    t4   stage grt: done in 2169 s
    t5   stage cts: done in 6290 s
+   t5   stage grt: done in 7771 s
 
 The three tree stages shared the processors, and ``t5`` ran at the lowest priority beside r28's
 detailed routing, so the times say little about the stages.
@@ -56,9 +57,34 @@ each pass followed r14's course:
 
 .. code-block:: text
 
-   40544 12591 11449 1807 837 478 348 301 192
+   40544 12591 11449 1807 837 478 348 301 192 173 131 63 25 1 1 1 0
+   stage route: done in 11633 s
+   stage final: done in 368 s
 
-It had not finished when this record was written, and nothing after it has run.
+Detailed routing ended clean after 17 passes in 3 h 14 min, and the fill, extraction and GDS
+took 6 minutes. A short OpenSTA session outside the flow (not kept) read the flow's extraction
+(``6_final.spef``) with one corner's Liberty at a time and the mode's SDC:
+
+.. code-block:: text
+
+   base: func_hi SS setup_wns -45.3 setup_tns -1541.5 hold_wns 11.2
+   base: func_hi FF setup_wns 283.5 setup_tns 0.0 hold_wns -5.3
+   base: func_lo SS setup_wns 38.9 setup_tns 0.0 hold_wns 11.2
+   base: func_lo FF setup_wns 283.5 setup_tns 0.0 hold_wns -5.3
+
+This is the margin that the ECO starts from. The ECO's baseline probe, which reads the same
+extraction, gave -69.1 ps on r21 to r26's base variants.
+The five worst ``func_hi`` endpoints are the gating check of ``_99461_`` (-45.3 ps) and four
+activation counters of bank 14 in ``u_refresh`` (-40.1 to -35.5 ps). The floorplan check reads
+65.8% on the routed base variant, against its 62%, and its macro rules pass, with the logic on
+the issued-command SRAM's pins at x 122.2 um, west of its middle at 128.2 um:
+
+.. code-block:: text
+
+   check_floorplan: u_fifo_iss.u_sram.u_macro faces west, middle at x 128.2 um, logic on its pins at x 122.2 um
+   check_floorplan: FAIL utilization 65.8% after placement, above 62%
+
+The ECO, the trim, the sign-off command and the own checks have not run on r28.
 
 clk_mc pulse trials
 -------------------
@@ -121,6 +147,8 @@ stage's delays.
 Not run
 -------
 
-- ``func_lo``, TT and the shift mode in the trials, and global routing of ``t5``.
+- ``func_lo``, TT and the shift mode in the trials. ``t5``'s global routing read -153.2 ps of
+  setup and -33.3 ps of hold on the router's parasitics, far below its -30.1 ps after the tree
+  stage's repair, and the cause was not looked for.
 - ``t4``'s worst path was not timed on r28's database, so how much of the 31.6 ps comes from the
   early clones and how much from the two long wires is not known.

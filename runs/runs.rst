@@ -423,13 +423,13 @@ their past attempts are in `Run history <history.rst>`__.
      - r27.rst
    * - r28
      - r26's floorplan with the issued-command FIFO's SRAM moved 6.9 um east, pins west (commit 368b02e)
-     - detailed routing, not finished at this commit
-     - -34.4, -1,141.2 at global route (router's parasitics)
-     -
-     - -8.6 at global route, before the ECO
+     - detailed routing and final (routed base variant); ECO not run
+     - -45.3, -1,541.5 routed, before the ECO (flow's extraction); -34.4, -1,141.2 at global route
+     - +38.9 routed, before the ECO
+     - -5.3 at FF routed, before the ECO
      - 0 at global routing
-     - 192 after the 8th pass
-     - 61.0% placed, 65.9% after the tree (own outline check, ``make area-causes``)
+     - 0 after 17 passes
+     - 61.0% placed, 65.9% after the tree, 65.8% routed (own outline check, ``make area-causes``)
      -
      - r27.rst, r28.rst
    * - t4
@@ -445,11 +445,11 @@ their past attempts are in `Run history <history.rst>`__.
      - r28.rst
    * - t5
      - ``t4`` with the clk_mc tree's buffers on ``BUFx12f_SL``
-     - tree stage
-     - -30.1 after the tree stage's repair (estimate)
+     - global route
+     - -153.2, -12,730.4 at global route (router's parasitics); -30.1 after the tree stage's repair (estimate)
      -
-     -
-     -
+     - -33.3 at global route
+     - 0 at global routing
      -
      -
      -
