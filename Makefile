@@ -98,7 +98,7 @@ final: route
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/eco
 ECO_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/eco
-ECO_FILES := flow/eco.tcl flow/eco_lib.tcl flow/eco_pass.tcl flow/eco_probe.tcl flow/eco_route.tcl flow/eco_route_pins.txt flow/eco_check.tcl flow/shift_view.tcl
+ECO_FILES := flow/eco.tcl flow/eco_lib.tcl flow/eco_pass.tcl flow/eco_probe.tcl flow/eco_route.tcl flow/eco_check.tcl flow/shift_view.tcl
 # every OpenROAD session of the stage, the detailed route and the three probes together included,
 # runs on ECO_CORES threads, and the count is part of the stage's key
 ECO_CORES := 6

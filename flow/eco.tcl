@@ -328,14 +328,14 @@ puts [yerres::eco_table "eco: before and after the repair passes (extraction, pl
 puts "eco: passes kept: [expr { [llength $kept] ? [join $kept {, }] : {none} }], [expr { [clock seconds] - $start }] s"
 
 # detailed route
-# the router can stop with DRT-1231 (a pin without access point) on a net the ECO did not touch.
-# Such nets lose their wires too and the route starts again, three times at most.
-# The pins in flow/eco_route_pins.txt lose their nets' wires before the first attempt: on r19 and
-# r21 to r25 every first attempt stopped after 31 to 36 minutes with DRT-1231 at the scan-enable
-# pin listed there, on a net that no pass touched, and the second attempt, with that net routed
-# again, ended clean. A listed pin that the database lacks stops the route (eco_route.tcl).
+# the router can stop with DRT-1231 (a pin without access point inside one of its workers) on a
+# net that no pass touched. On r28's routed database, before any edit, 19 of 235,080 wire landings
+# lay off every access point that a new session computes. eco_route.tcl therefore unroutes each
+# net whose wire lands on a pin in a gcell without one of the pin's access points before it routes.
+# A pin that the router still names is listed in eco_route_pins.txt, its net loses its wires too
+# and the route starts again, three times at most.
 set route_pins $work/eco_route_pins.txt
-file copy -force flow/eco_route_pins.txt $route_pins
+close [open $route_pins w]
 set drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete -force $drc
 if { [llength $kept] == 0 } {

@@ -229,8 +229,12 @@ ECO route
 Every ECO run from r19 to r25 stopped its first detailed route with DRT-1231 at the scan-enable
 pin of ``u_rate_switch.timing[11]``, on a net that it did not touch, and routed clean only in the
 second attempt, which cost 31 to 36 minutes (run record ECO stage). From r26 that net loses its
-wires before the first attempt (``flow/eco_route_pins.txt``), and r26 routed clean at once. The
-cause in the router is not known, and a new pin would again cost an attempt.
+wires before the first attempt (a fixed list of pins), and r26 routed clean at once. On r28's
+routed database, before any edit, a new session's pin access left 19 of 235,080 wire landings off
+every access point of their pins, in gcells without one, which is the condition under which a
+worker stops with DRT-1231. From r28 the ECO's route finds such nets by that query and unroutes
+them before its first attempt, in place of the list (run record r28, ECO route). No ECO has run
+with it yet.
 
 Forwarded clock in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -86,6 +86,28 @@ the issued-command SRAM's pins at x 122.2 um, west of its middle at 128.2 um:
 
 The ECO, the trim, the sign-off command and the own checks have not run on r28.
 
+ECO route
+---------
+
+Every ECO from r19 to r25 stopped its first detailed route with DRT-1231 at one scan-enable pin,
+on a net that no pass had touched, and r26 removed that net's wires ahead of the route from a
+fixed list. The router stops so when a worker takes in a pin through a wire end or via of its net
+and finds none of the pin's access points inside the worker. ``flow/eco_route.tcl`` now computes
+the access points in its own session (``pin_access``), tests every wire end and via that lands on
+a pin against the gcells that hold the pin's access points, unroutes the nets that fail, and
+routes with ``-no_pin_access``, so that pin access runs once. On r28's routed database, before any
+ECO edit, at 8 threads:
+
+.. code-block:: text
+
+   eco_route: 0 pins listed, 0 without access point, 19 with a wire landing in a gcell without one (19 of 235080 landings off an access point), 19 nets lose their wires, pin access 739.1 s, query 63.5 s
+
+Of the 19 pins, 12 are scan enables, 2 scan inputs and 5 data pins of scan flops. The same query
+at 4 threads under load gave the same 19 pins with 1,335 s of pin access. A detailed route of the
+database with those 19 nets unrouted was started to see the route run on the query's access
+points. Its first pass had worked through 80% of the block in 26 minutes without DRT-1231, and it had not ended when this record was written. The ECO stage itself has not run with the query, so whether it prevents
+DRT-1231 after the ECO's edits is not shown.
+
 clk_mc pulse trials
 -------------------
 
