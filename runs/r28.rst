@@ -105,9 +105,9 @@ ECO edit, at 8 threads:
 Of the 19 pins, 12 are scan enables, 2 scan inputs and 5 data pins of scan flops. The same query at
 4 threads under load gave the same 19 pins with 1,335 s of pin access. A detailed route of the
 database with those 19 nets unrouted was started to see the route run on the query's access points.
-Its first pass had worked through 80% of the block in 26 minutes without DRT-1231, and it had not
-ended when this record was written. The ECO stage itself has not run with the query, so whether it
-prevents DRT-1231 after the ECO's edits is not shown.
+Its first pass worked through the whole block in 34 minutes without DRT-1231 and left 430
+violations, and its second pass had not ended when this record was written. The ECO stage itself
+has not run with the query, so whether it prevents DRT-1231 after the ECO's edits is not shown.
 
 clk_mc pulse trials
 -------------------
