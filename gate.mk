@@ -15,11 +15,11 @@ scan-flush: $(filter build/gate/%,$(NETLIST))
 reset-xcheck: $(filter build/gate/%,$(NETLIST))
 	@NETLIST=$(NETLIST) scripts/reset_xcheck.sh
 
-# the clock mux's clk_hi side reset only in test mode, a mutant that the sign-off bench leaves
-# alive because its two-state runs start from reset values: the four-state run must fail on it
+# the clock mux initialization held off, a mutant that two-state runs leave alive because the mux
+# starts from any two-state value: the four-state run must fail on it
 reset-xcheck-mutant: $(filter build/gate/%,$(NETLIST))
 	@mkdir -p build/gate/mutant
-	@python3 scripts/mutate_hi_reset.py $(NETLIST) build/gate/mutant/netlist.v
+	@python3 scripts/mutate_mux_init.py $(NETLIST) build/gate/mutant/netlist.v
 	@if NETLIST=build/gate/mutant/netlist.v RESET_XCHECK_OUT=build/gate/mutant/reset_xcheck scripts/reset_xcheck.sh \
 		> build/gate/mutant/reset_xcheck.log; then cat build/gate/mutant/reset_xcheck.log; \
 		echo "reset-xcheck-mutant: FAIL the four-state run passed on the mutant"; exit 1; fi

@@ -37,8 +37,18 @@ module bank_timers
   logic start;
   logic started_next;
 
-  assign start = timing_valid && !started;
-  assign started_next = started || timing_valid;
+  // the start value takes two cycles to follow a new timing set, so the start waits a cycle for it
+  logic timing_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      timing_seen <= 1'b0;
+    else
+      timing_seen <= timing_valid;
+  end
+
+  assign start = timing_seen && !started;
+  assign started_next = started || timing_seen;
 
   // rescale
   logic half_tick;
@@ -147,6 +157,20 @@ module bank_timers
   assign turn_long = write_latency + LONG_W'(timing.wtr_l);
   assign turn_short = write_latency + LONG_W'(timing.wtr_s);
 
+  // the reset clears every timer, so the start covers the longest distance of the set, tRCD and tRP
+  // apart, which the PREA and the first activates keep anyway. it is a maximum of eleven terms, so
+  // it is taken in two registered steps.
+  logic [LONG_W-1:0] start_bank;
+  logic [LONG_W-1:0] start_column;
+  logic [LONG_W-1:0] start_row;
+
+  always_ff @(posedge clk) begin
+    start_bank <= larger(larger(LONG_W'(timing.ras), LONG_W'(timing.rc)), larger(LONG_W'(timing.rtp), LONG_W'(timing.rfcpb)));
+    start_row <= larger(larger(LONG_W'(timing.rrd_l), LONG_W'(timing.rrd_s)), LONG_W'(timing.faw));
+    start_column <= larger(larger(larger(LONG_W'(timing.ccd_l), LONG_W'(timing.ccd_s)), LONG_W'(timing.rtw)),
+                           larger(recovery, larger(turn_long, turn_short)));
+  end
+
   // the counters apply a load one cycle late, so they take the timing of the cycle that issued it
   timing_set_t load_timing;
   logic [LONG_W-1:0] load_recovery;
@@ -159,7 +183,7 @@ module bank_timers
     load_recovery <= recovery;
     load_turn_long <= turn_long;
     load_turn_short <= turn_short;
-    load_start <= larger(larger(LONG_W'(timing.ras), recovery), LONG_W'(timing.rfcpb));
+    load_start <= larger(start_bank, larger(start_column, start_row));
   end
 
   // timing in ticks

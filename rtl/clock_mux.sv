@@ -4,32 +4,19 @@ module clock_mux (
   input  logic scan_clk,
   input  logic test_mode,
   input  logic select,
-  input  logic rst_n,
   output logic clk_mc,
   output logic hi_active,
   output logic lo_active
 );
 
-  localparam int SETTLE = 2;
-
   logic hi_clk;
   logic lo_clk;
-  logic hi_rst;
-  logic lo_rst;
   logic hi_select;
   logic lo_select;
-  logic hi_token;
-  logic lo_token;
-  logic hi_peer_token;
-  logic lo_peer_token;
-  logic hi_peer_rst;
-  logic lo_peer_rst;
-  logic [SETTLE-1:0] hi_select_history;
-  logic [SETTLE-1:0] lo_select_history;
-  logic hi_settled;
-  logic lo_settled;
-  logic hi_owns;
-  logic lo_owns;
+  logic hi_open;
+  logic lo_open;
+  logic hi_peer_open;
+  logic lo_peer_open;
   logic hi_enable;
   logic lo_enable;
   logic hi_gated;
@@ -54,20 +41,10 @@ module clock_mux (
     .clk(lo_clk)
   );
 
-  // resets
-  reset_sync u_hi_reset (
-    .clk(hi_clk),
-    .rst_n_in(rst_n),
-    .test_mode(test_mode),
-    .rst(hi_rst)
-  );
-
-  reset_sync u_lo_reset (
-    .clk(lo_clk),
-    .rst_n_in(rst_n),
-    .test_mode(test_mode),
-    .rst(lo_rst)
-  );
+  // each side opens its gate only while it is selected and has seen the other side's enable low.
+  // a side that is deselected closes at once, so select must not move again before the newly
+  // selected side is seen open (hi_active, lo_active). the mux has no reset: a select held at one
+  // input clears every unknown state within a few cycles of each clock.
 
   // clk_hi side
   sync_cell u_hi_select_sync (
@@ -76,41 +53,18 @@ module clock_mux (
     .q(hi_select)
   );
 
-  sync_cell u_hi_token_sync (
+  sync_cell u_hi_peer_sync (
     .clk(hi_clk),
-    .d(lo_token),
-    .q(hi_peer_token)
+    .d(lo_open),
+    .q(hi_peer_open)
   );
 
-  sync_cell u_hi_rst_sync (
-    .clk(hi_clk),
-    .d(lo_rst),
-    .q(hi_peer_rst)
-  );
-
-  assign hi_owns = hi_token == hi_peer_token;
-  assign hi_enable = hi_owns & ~hi_select & ~test_mode;
-  assign hi_settled = hi_select_history == {SETTLE{hi_select}};
-
   always_ff @(posedge hi_clk) begin
-    hi_select_history <= {hi_select_history[SETTLE-2:0], hi_select};
-  end
-
-  // only the side holding the token may open its gate, and it passes the token on the edge at which
-  // its gate latches a low enable, so the gates are never open together however fast select moves.
-  // while both sides are in reset with a steady select, the token is placed on the selected side
-  // (clk_hi token 0, clk_lo token equal to select), which also clears unknown states at power-on.
-  always_ff @(posedge hi_clk) begin
-    if (hi_rst && hi_peer_rst && hi_settled) begin
-      hi_token <= 1'b0;
-    end else if (hi_owns && hi_select) begin
-      hi_token <= ~hi_token;
-    end
-  end
-
-  always_ff @(posedge hi_clk) begin
+    hi_open <= !hi_select && !hi_peer_open;
     hi_active <= hi_enable;
   end
+
+  assign hi_enable = hi_open & ~test_mode;
 
   // clk_lo side
   sync_cell u_lo_select_sync (
@@ -119,37 +73,18 @@ module clock_mux (
     .q(lo_select)
   );
 
-  sync_cell u_lo_token_sync (
+  sync_cell u_lo_peer_sync (
     .clk(lo_clk),
-    .d(hi_token),
-    .q(lo_peer_token)
+    .d(hi_open),
+    .q(lo_peer_open)
   );
 
-  sync_cell u_lo_rst_sync (
-    .clk(lo_clk),
-    .d(hi_rst),
-    .q(lo_peer_rst)
-  );
-
-  assign lo_owns = lo_token != lo_peer_token;
-  assign lo_enable = lo_owns & lo_select & ~test_mode;
-  assign lo_settled = lo_select_history == {SETTLE{lo_select}};
-
   always_ff @(posedge lo_clk) begin
-    lo_select_history <= {lo_select_history[SETTLE-2:0], lo_select};
-  end
-
-  always_ff @(posedge lo_clk) begin
-    if (lo_rst && lo_peer_rst && lo_settled) begin
-      lo_token <= lo_select;
-    end else if (lo_owns && !lo_select) begin
-      lo_token <= ~lo_token;
-    end
-  end
-
-  always_ff @(posedge lo_clk) begin
+    lo_open <= lo_select && !lo_peer_open;
     lo_active <= lo_enable;
   end
+
+  assign lo_enable = lo_open & ~test_mode;
 
   // output gates
   clock_gate u_hi_gate (

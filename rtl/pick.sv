@@ -171,10 +171,59 @@ module pick
       mark <= mark_next;
   end
 
+  // activate holds: a bank with aged misses belongs to their queue, or when both queues have them
+  // to the queue that did not open it last, so that the two take turns on it
+  logic issued_activate;
+  logic issued_by_write;
+  logic [NUM_BANKS-1:0] opened_by_write;
+  logic [NUM_BANKS-1:0] write_holds;
+  logic [NUM_BANKS-1:0] read_holds;
+
+  assign issued_activate = issued_valid && issued_op == OP_ACT;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      opened_by_write <= '0;
+    else if (issued_activate)
+      opened_by_write <= (opened_by_write & ~issued_banks) | (issued_banks & {NUM_BANKS{issued_by_write}});
+  end
+
+  assign write_holds = write_bank_aged_miss & (~read_bank_aged_miss | ~opened_by_write);
+  assign read_holds = read_bank_aged_miss & (~write_bank_aged_miss | opened_by_write);
+
+  // when both queues have a held bank ready, the banks of the queue not in turn are hidden from
+  // both for the next cycle, so that the queue in turn cannot open them. the turn passes with its
+  // activate.
+  logic [NUM_BANKS-1:0] bank_ready;
+  logic [NUM_BANKS-1:0] hidden;
+  logic held_ready_both;
+  logic write_turn;
+  logic write_turn_next;
+  logic write_held_ready;
+  logic read_held_ready;
+
   // an urgent refresh blocks column commands at once, before its registered mark
   assign read_column_ready = rd_ok & ~mark & ~urgent;
   assign write_column_ready = wr_ok & ~mark & ~urgent;
-  assign activate_ready = act_ok & ~urgent & idle_bank;
+  assign bank_ready = act_ok & ~urgent & idle_bank;
+  assign activate_ready = bank_ready & ~hidden;
+
+  // a queue with a held bank ready goes first, and its winner is then aged
+  assign write_held_ready = |(write_holds & activate_ready);
+  assign read_held_ready = |(read_holds & activate_ready);
+
+  assign held_ready_both = (|(write_holds & bank_ready)) && (|(read_holds & bank_ready));
+  assign write_turn_next = write_turn ^ (write_turn ? write_activate_issue : read_activate_issue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_turn <= 1'b0;
+      hidden <= '0;
+    end else begin
+      write_turn <= write_turn_next;
+      hidden <= !held_ready_both ? '0 : write_turn_next ? read_holds : write_holds;
+    end
+  end
 
   // write drain and egress room
   logic drain;
@@ -243,9 +292,15 @@ module pick
   assign read_activate = read_activate_valid;
   assign write_activate = write_activate_valid;
 
+  // both queues have a held bank ready only in the cycle before the hidden banks follow, which
+  // takes no activate
+  logic activate_clash;
+
+  assign activate_clash = write_held_ready && read_held_ready;
+
   assign column_write = (read_high || write_high) ? (write_high && (drain || !read_high))
                                                   : (write_column && (drain || !read_column));
-  assign activate_write = write_activate && (drain || !read_activate);
+  assign activate_write = write_activate && (write_held_ready || (!read_held_ready && (drain || !read_activate)));
 
   // priority
   logic select_prea;
@@ -276,7 +331,7 @@ module pick
       select_forced = 1'b1;
     else if (traffic && (read_column || write_column))
       select_column = 1'b1;
-    else if (traffic && (read_activate || write_activate))
+    else if (traffic && (read_activate || write_activate) && !activate_clash)
       select_activate = 1'b1;
     else if (precharge_slot && (|idle_ready))
       select_idle = 1'b1;
@@ -381,6 +436,7 @@ module pick
     issued_bank <= issue_bank;
     issued_row <= issue_row;
     issued_write <= column_write;
+    issued_by_write <= activate_write;
     issued_target <= mode_target;
   end
 

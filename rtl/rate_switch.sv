@@ -10,6 +10,8 @@ module rate_switch
 
   input  logic mode_target,
   input  logic mode_current,
+  input  logic switch_request,
+  input  logic mux_init,
   output logic mode_write_toggle,
   output logic mode_write_value,
   input  logic mode_write_ack_toggle,
@@ -72,6 +74,8 @@ module rate_switch
   logic ack_sync;
   logic hi_active_sync;
   logic lo_active_sync;
+  logic request_sync;
+  logic init_sync;
 
   sync_cell u_target_sync (
     .clk(clk),
@@ -91,6 +95,18 @@ module rate_switch
     .q(ack_sync)
   );
 
+  sync_cell u_request_sync (
+    .clk(clk),
+    .d(switch_request),
+    .q(request_sync)
+  );
+
+  sync_cell u_init_sync (
+    .clk(clk),
+    .d(mux_init),
+    .q(init_sync)
+  );
+
   sync_cell u_hi_active_sync (
     .clk(clk),
     .d(hi_active),
@@ -103,15 +119,11 @@ module rate_switch
     .q(lo_active_sync)
   );
 
-  // the requested mode follows writes of TARGET, not its return to the reset value. the register
-  // reset is stretched by a few cycles to cover the TARGET synchronizer.
-  logic target_seen;
-  logic requested;
+  // a switch is wanted while the register file requests one and TARGET differs from the mode in
+  // force. a register reset clears TARGET and the request together, and the two synchronizers may
+  // take them on different edges, so requests are ignored until a few cycles after that reset.
+  logic wanted;
   logic [1:0] cfg_quiet;
-
-  always_ff @(posedge clk) begin
-    target_seen <= target_sync;
-  end
 
   always_ff @(posedge clk) begin
     if (cfg_rst)
@@ -122,18 +134,19 @@ module rate_switch
       cfg_quiet <= cfg_quiet - 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      requested <= current_sync;
-    else if (!cfg_rst && cfg_quiet == '0 && target_sync != target_seen)
-      requested <= target_sync;
-  end
+  assign wanted = request_sync && target_sync != mode && !cfg_rst && cfg_quiet == '0;
 
-  // mux select, reloaded from the retained MODE.CURRENT while in reset
+  // mux select, reloaded from the retained MODE.CURRENT while in reset. the reload waits until the
+  // mux has opened the side that is selected now, so that the select never moves during a handover.
   logic flip;
+  logic new_side_active;
+
+  assign new_side_active = (mode == MODE_HI) ? hi_active_sync : lo_active_sync;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst && init_sync)
+      mode <= MODE_HI;
+    else if (rst && new_side_active)
       mode <= current_sync;
     else if (flip)
       mode <= ~mode;
@@ -165,12 +178,10 @@ module rate_switch
   logic [1:0] announce_count;
   logic reload_sent;
   logic reload_pending;
-  logic new_side_active;
   logic mode_issue;
   logic ready_for_mode;
 
   assign mode_issue = issue_valid && issue_op == OP_MODE;
-  assign new_side_active = (mode == MODE_HI) ? hi_active_sync : lo_active_sync;
   assign ready_for_mode = ~|open_valid && !prea_pending && precharge_done;
   assign flip = state == ANNOUNCE && announce_count == 2'd2;
 
@@ -182,7 +193,7 @@ module rate_switch
           state_next = RUN;
       end
       RUN: begin
-        if (requested != mode)
+        if (wanted)
           state_next = DRAIN;
       end
       DRAIN: begin
@@ -310,7 +321,7 @@ module rate_switch
 
   // the re-key map is held from the start of the switch, so a transfer during it cannot split the queue
   always_ff @(posedge clk) begin
-    if (state == RUN && requested != mode)
+    if (state == RUN && wanted)
       rekey_map <= (mode == MODE_HI) ? shadow_map1 : shadow_map0;
   end
 

@@ -21,6 +21,7 @@ module register_file
   input  logic         mode_write_value,
   output logic         mode_write_ack_toggle,
   input  logic         status_switch_busy,
+  output logic         switch_request,
 
   output timing_set_t  set0,
   output timing_set_t  set1,
@@ -126,10 +127,11 @@ module register_file
   logic        reload_req_seen;
   logic        mode_write_seen;
   logic        switch_busy_seen;
-  logic        switch_busy_last;
+  logic        switch_armed;
   logic        switch_pending;
   logic        transfer_busy;
   logic        transfer_busy_last;
+  logic        transfer_shown;
   logic        reload_taken;
   logic        reload_pending;
   logic        access;
@@ -178,9 +180,9 @@ module register_file
     read_data = 32'd0;
     case (word)
       WORD_ID: read_data = ID_VALUE;
-      WORD_STATUS: read_data = {27'd0, mr4_in_force == 3'b000, mr4_in_force == 3'b111, transfer_busy | apply_pending, switch_active, mode_current};
+      WORD_STATUS: read_data = {27'd0, mr4_in_force == 3'b000, mr4_in_force == 3'b111, transfer_shown, switch_active, mode_current};
       WORD_MODE: read_data = {23'd0, mode_current, 7'd0, mode_target};
-      WORD_APPLY: read_data = {31'd0, transfer_busy | apply_pending};
+      WORD_APPLY: read_data = {31'd0, transfer_shown};
       WORD_CTRL: read_data = {8'd0, control.miss_age, control.qos_age, 6'd0, control.rfm_en, control.refresh_en};
       WORD_DRAIN: read_data = {18'd0, control.wr_low, 2'd0, control.wr_high};
       WORD_MR4: read_data = {29'd0, control.mr4_op};
@@ -293,10 +295,14 @@ module register_file
     end
   end
 
-  // the MR4 code in force is the one of the last completed transfer, and the shadows keep it across a register reset
+  // the MR4 code in force is the one of the last completed transfer, and the shadows keep it across
+  // a register reset. it is loaded a cycle after the transfer ends, so the transfer reads as busy
+  // for that cycle too.
   always_ff @(posedge clk) begin
     transfer_busy_last <= transfer_busy;
   end
+
+  assign transfer_shown = transfer_busy | transfer_busy_last | apply_pending;
 
   always_ff @(posedge clk) begin
     if (mc_rst_in_cfg) begin
@@ -306,21 +312,25 @@ module register_file
     end
   end
 
-  // a switch counts as busy from the accepted TARGET write until the controller's own busy flag has
-  // come through its synchronizer, so that a STATUS read right after the write already shows it
+  // rate switch request
+  // a switch is requested while TARGET differs from MODE.CURRENT, through controller resets and
+  // through a switch already under way, once TARGET has been written. a register reset returns
+  // TARGET without a write, and the request waits for the next write.
   always_ff @(posedge clk) begin
-    switch_busy_last <= switch_busy_seen;
+    if (rst)
+      switch_armed <= 1'b0;
+    else if (write_access && word == WORD_MODE)
+      switch_armed <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || mc_rst_in_cfg) begin
+    if (rst)
       switch_pending <= 1'b0;
-    end else if (write_access && word == WORD_MODE) begin
-      switch_pending <= cfg_wdata[0] != mode_current;
-    end else if ((switch_busy_seen && !switch_busy_last) || mode_current == mode_target) begin
-      switch_pending <= 1'b0;
-    end
+    else
+      switch_pending <= switch_armed && mode_current != mode_target;
   end
+
+  assign switch_request = switch_pending;
 
   // MODE.CURRENT write-back
   // the value is held by the controller until the acknowledge, so it is sampled without a synchronizer.

@@ -17,8 +17,7 @@ module reset_control (
   output logic mc_rst_cfg,
   output logic fab_rst_mc_fab,
   output logic fab_closed,
-  output logic mux_rst_n,
-  output logic power_on
+  output logic mux_init
 );
 
   // pins in their own and neighbouring clocks
@@ -125,20 +124,34 @@ module reset_control (
       mc_rst <= 1'b0;
   end
 
-  // the clock mux is held out of reset in the same window, so that it cannot restart in the middle of its handover.
-  // at power-on both pins are low and the window flops are not yet clocked, so the mux is reset from the pins alone.
-  assign mux_rst_n = rst_mc_n || (!allowed && !power_on);
-
-  // with the controller and register pins both low MODE.CURRENT returns to func_hi, so the mux
-  // select is forced there directly. the select register needs a running clk_mc to load it.
-  assign power_on = !rst_mc_n && !rst_cfg_n;
-
   always_ff @(posedge clk_mc) begin
     deferred <= request && !allowed;
     if (request || !mc_rst)
       hold_count <= '0;
     else if (!(&hold_count))
       hold_count <= hold_count + 3'd1;
+  end
+
+  // clock mux initialization
+  // with rst_mc_n and rst_cfg_n both low, MODE.CURRENT returns to func_hi, and at power-on the mux
+  // and the select register hold unknown states. the mux is initialized on clk_hi only after both
+  // pins have been low for at least 35 ns, so that a running controller has entered its reset and
+  // any handover that it started has ended before the select is forced.
+  localparam int INIT_STAGES = 5;
+
+  logic both_low;
+  logic [INIT_STAGES-1:0] init_delay;
+
+  reset_sync u_init_sync (
+    .clk(clk_cfg),
+    .rst_n_in(rst_mc_n | rst_cfg_n),
+    .test_mode(test_mode),
+    .rst(both_low)
+  );
+
+  always_ff @(posedge clk_cfg) begin
+    init_delay <= {init_delay[INIT_STAGES-2:0], both_low};
+    mux_init <= both_low && (&init_delay);
   end
 
 endmodule

@@ -69,8 +69,7 @@ module yerres_sched
   assign scan_out = '0;
 
   // clocks
-  logic mux_rst_n;
-  logic power_on;
+  logic mux_init;
   logic mux_select;
   logic fab_clk;
   logic cfg_clk;
@@ -99,14 +98,13 @@ module yerres_sched
     .scan_clk(scan_clk),
     .test_mode(test_mode),
     .select(mux_select),
-    .rst_n(mux_rst_n),
     .clk_mc(mc_clk),
     .hi_active(hi_active),
     .lo_active(lo_active)
   );
 
   assign clk_mc_out = mc_clk;
-  assign mux_select = power_on ? MODE_HI : mode;
+  assign mux_select = mux_init ? MODE_HI : mode;
 
   // resets
   logic fab_rst;
@@ -140,8 +138,7 @@ module yerres_sched
     .mc_rst_cfg(mc_rst_cfg),
     .fab_rst_mc_fab(fab_rst_mc_fab),
     .fab_closed(fab_closed),
-    .mux_rst_n(mux_rst_n),
-    .power_on(power_on)
+    .mux_init(mux_init)
   );
 
   // every FIFO side and both queues are flushed by either domain's reset. The clk_fab sides stay
@@ -268,6 +265,7 @@ module yerres_sched
   // registers and shadows
   logic mode_target;
   logic mode_current;
+  logic switch_request;
   logic transfer_req_toggle;
   logic transfer_ack_toggle;
   logic reload_toggle;
@@ -306,6 +304,7 @@ module yerres_sched
     .mode_write_value(mode_write_value),
     .mode_write_ack_toggle(mode_write_ack_toggle),
     .status_switch_busy(switch_busy),
+    .switch_request(switch_request),
     .set0(set0),
     .set1(set1),
     .map0(map0),
@@ -372,6 +371,8 @@ module yerres_sched
     .cfg_rst(cfg_rst_mc),
     .mode_target(mode_target),
     .mode_current(mode_current),
+    .switch_request(switch_request),
+    .mux_init(mux_init),
     .mode_write_toggle(mode_write_toggle),
     .mode_write_value(mode_write_value),
     .mode_write_ack_toggle(mode_write_ack_toggle),

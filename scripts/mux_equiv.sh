@@ -40,6 +40,8 @@ read_design() {
   echo "flatten"
   echo "expose -input w:hi_gated w:lo_gated w:scan_gated"
   echo "delete o:hi_active o:lo_active"
+  # the mux reset of older trees reaches only the cut gates' enables
+  echo "delete -port i:rst_n"
   echo "opt_clean -purge"
   echo "select -assert-count 1 o:*"
   echo "rename clock_mux $2"

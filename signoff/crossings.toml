@@ -2,7 +2,7 @@
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n", "rst_mc_n", "rst_cfg_n"]
-reason = "asynchronous active-low resets, each synchronized by reset_sync in every clock that it resets, except that the controller side takes rst_fab_n from its clk_fab synchronizer (next entries). rst_mc_n and rst_cfg_n also reach the mux select synchronizers, because the select is forced to clk_hi while both are low"
+reason = "asynchronous active-low resets, each synchronized by reset_sync in every clock that it resets, except that the controller side takes rst_fab_n from its clk_fab synchronizer (next entries). rst_mc_n and rst_cfg_n also meet in one reset_sync on clk_cfg that times the clock mux initialization"
 
 # fabric reset order
 [[crossing]]
@@ -32,25 +32,25 @@ reason = "the port closure acknowledge from clk_fab into clk_mc, and the control
 # clock mux
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clk_mux.hi_token", "u_clk_mux.lo_token", "u_clk_mux.u_hi_reset.u_sync.g_stage[1].u_flop", "u_clk_mux.u_lo_reset.u_sync.g_stage[1].u_flop"]
-reason = "token and reset of each mux input, synchronized into the other input clock"
+from = ["u_clk_mux.hi_open", "u_clk_mux.lo_open"]
+reason = "enable of each mux input, synchronized into the other input clock, which opens its gate only once it sees it low"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rate_switch.mode"]
+from = ["u_rate_switch.mode", "u_reset_control.mux_init"]
 to = ["u_clk_mux.u_hi_select_sync.g_stage[*].u_flop", "u_clk_mux.u_lo_select_sync.g_stage[*].u_flop"]
-reason = "mux select from clk_mc into both input clocks"
+reason = "mux select from clk_mc into both input clocks, forced to clk_hi by the initialization from clk_cfg. The two are joined in an AND, which cannot pulse when one of them changes, and mode changes only once the selected input is open"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.mux_init"]
+to = ["u_rate_switch.u_init_sync.g_stage[0].u_flop"]
+reason = "clock mux initialization from clk_cfg into clk_mc, for the mux select register"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clk_mux.hi_active", "u_clk_mux.lo_active"]
-reason = "gate-open flags of the mux inputs, synchronized into clk_mc to end the handover"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rate_switch.announced", "u_reset_control.u_cfg_mc_reset.u_sync.g_stage[1].u_flop"]
-to = ["u_clk_mux.u_hi_reset.u_sync.g_stage[0].u_flop", "u_clk_mux.u_lo_reset.u_sync.g_stage[0].u_flop"]
-reason = "mux reset request, which is rst_mc_n held off by announced from MODE until the MODE.CURRENT acknowledge unless the register reset is asserted too. Both flops are clocked by clk_mc and can change at one edge, which can only release the mux reset for a cycle and delay its token placement"
+reason = "gate-open flags of the mux inputs, synchronized into clk_mc to end the handover and to let the select register reload in a controller reset"
 
 # shadow transfer and rate switch
 [[crossing]]
@@ -60,8 +60,8 @@ reason = "shadow transfer request and acknowledge, and the reload request after 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.mode_target", "u_register_file.mode_current", "u_rate_switch.busy", "u_rate_switch.mode_write_toggle", "u_register_file.mode_write_ack_toggle"]
-reason = "MODE.TARGET, MODE.CURRENT and the switch busy flag as levels, and the MODE.CURRENT write and its acknowledge as toggles"
+from = ["u_register_file.mode_target", "u_register_file.mode_current", "u_register_file.switch_pending", "u_rate_switch.busy", "u_rate_switch.mode_write_toggle", "u_register_file.mode_write_ack_toggle"]
+reason = "MODE.TARGET, MODE.CURRENT, the switch request and the switch busy flag as levels, and the MODE.CURRENT write and its acknowledge as toggles"
 
 [[crossing]]
 scheme = "qualified"

@@ -241,6 +241,87 @@ module yerres_sched_tb;
                                   pick(hi_source.running, "running", "stopped"), pick(lo_source.running, "running", "stopped")));
   end
 
+  // rising edges of the two PLLs and of clk_mc_out
+  longint hi_rise_ps = -1;
+  longint lo_rise_ps = -1;
+  longint mc_rise_ps = -1;
+
+  always @(posedge clk_hi)
+    hi_rise_ps = now_ps();
+
+  always @(posedge clk_lo)
+    lo_rise_ps = now_ps();
+
+  always @(posedge clk_mc_out)
+    mc_rise_ps = now_ps();
+
+  function automatic string clock_name(bit in_mode);
+    return in_mode ? "clk_lo" : "clk_hi";
+  endfunction
+
+  function automatic bit on_mode_clock(bit in_mode, longint t);
+    return (in_mode ? lo_rise_ps : hi_rise_ps) == t;
+  endfunction
+
+  // every command is launched and captured on rising edges of the clock of its mode (bit 43), except
+  // that MODE may be captured on the new clock
+  bit capture_pending;
+  bit capture_mode;
+  longint capture_launch_ps;
+  string capture_name;
+
+  always @(negedge clk_mc_out) begin
+    capture_pending = 1'b0;
+    if (monitor.judging && !test_mode && cmd_valid === 1'b1) begin
+      capture_mode = cmd_data[43];
+      capture_launch_ps = mc_rise_ps;
+      capture_name = $sformatf("%s bank %0d in %s", op_name(cmd_data[47:44]), cmd_data[41:38], pick(capture_mode, "16-bank mode", "bank-group mode"));
+      if (!on_mode_clock(capture_mode, mc_rise_ps))
+        fail("command bus", $sformatf("%s launched at %0.3f ns on a clk_mc_out edge that is not a %s edge",
+                                      capture_name, mc_rise_ps / 1000.0, clock_name(capture_mode)));
+      capture_pending = cmd_data[47:44] != OP_MODE;
+    end
+  end
+
+  always @(posedge clk_mc_out) begin
+    #(0.01);
+    if (capture_pending && !test_mode && !on_mode_clock(capture_mode, mc_rise_ps))
+      fail("command bus", $sformatf("%s launched at %0.3f ns is captured at %0.3f ns on a clk_mc_out edge that is not a %s edge",
+                                    capture_name, capture_launch_ps / 1000.0, mc_rise_ps / 1000.0, clock_name(capture_mode)));
+    capture_pending = 1'b0;
+  end
+
+  // clk_mc_out against the selected PLL, edge for edge
+  bit pll_follow;
+  bit follow_mode;
+  longint follow_edges;
+
+  always @(posedge clk_hi) begin
+    #(0.01);
+    if (pll_follow && !follow_mode)
+      follow_edge(hi_rise_ps);
+  end
+
+  always @(posedge clk_lo) begin
+    #(0.01);
+    if (pll_follow && follow_mode)
+      follow_edge(lo_rise_ps);
+  end
+
+  always @(posedge clk_mc_out) begin
+    #(0.01);
+    if (pll_follow && !on_mode_clock(follow_mode, mc_rise_ps))
+      fail("clk_mc_out", $sformatf("rising edge at %0.3f ns that is not a %s edge, with %s selected",
+                                   mc_rise_ps / 1000.0, clock_name(follow_mode), clock_name(follow_mode)));
+  end
+
+  function automatic void follow_edge(longint t);
+    follow_edges++;
+    if (mc_rise_ps != t)
+      fail("clk_mc_out", $sformatf("no rising edge with the %s edge at %0.3f ns (last one at %0.3f ns)",
+                                   clock_name(follow_mode), t / 1000.0, mc_rise_ps / 1000.0));
+  endfunction
+
   // register file as written by the bench
   words_t model;
 
@@ -277,10 +358,14 @@ module yerres_sched_tb;
   endtask
 
   task automatic apply();
-    logic [31:0] value;
-    int polls;
     protocol.announce_request = 1'b1;
     reg_write(R_APPLY, 32'd1);
+    apply_wait();
+  endtask
+
+  task automatic apply_wait();
+    logic [31:0] value;
+    int polls;
     do begin
       reg_read(R_APPLY, value);
       polls++;
@@ -376,6 +461,21 @@ module yerres_sched_tb;
     restart_egress_count();
   endtask
 
+  // the controller must be silent from the delay on, and a pulse that has ended by then is judged by
+  // the restart alone
+  int reset_count;
+
+  task automatic quiet_after(real delay_ns);
+    int episode = ++reset_count;
+    fork
+      begin
+        #(delay_ns);
+        if (!rst_mc_n && episode == reset_count)
+          protocol.quiet = 1'b1;
+      end
+    join_none
+  endtask
+
   task automatic reset_mc(real hold_ns, bit defer_quiet, bit with_requests = 1'b1);
     reset_phase();
     board.reset_asserted();
@@ -383,12 +483,7 @@ module yerres_sched_tb;
     rst_mc_n = 1'b0;
     if (with_requests)
       present_across_reset();
-    fork
-      begin
-        #(defer_quiet ? hold_ns - 20.0 : 40.0);
-        protocol.quiet = 1'b1;
-      end
-    join_none
+    quiet_after(defer_quiet ? hold_ns - 20.0 : 40.0);
     #(hold_ns);
     protocol.announce_request = 1'b1;
     protocol.settle_request = 1'b1;
@@ -396,6 +491,37 @@ module yerres_sched_tb;
     rst_mc_n = 1'b1;
     board.reset_released();
     wait_ready(1000);
+    egress_bound_on = 1'b1;
+    restart_egress_count();
+  endtask
+
+  // rst_mc_n with rst_cfg_n returns the registers and MODE.CURRENT to their reset values, so the
+  // controller restarts in func_hi
+  longint entry_commands;
+
+  task automatic reset_mc_cfg(real hold_ns, real cfg_delay_ns);
+    longint issued;
+    reset_phase();
+    board.reset_asserted();
+    egress_bound_on = 1'b0;
+    mc_clock.steady = 1'b0;
+    rst_mc_n = 1'b0;
+    issued = protocol.commands.sum();
+    present_across_reset();
+    quiet_after(40.0);
+    #(cfg_delay_ns);
+    rst_cfg_n = 1'b0;
+    #(hold_ns - cfg_delay_ns);
+    entry_commands += protocol.commands.sum() - issued;
+    for (int w = 0; w < NUM_WORDS; w++)
+      model[w] = reset_value(w);
+    protocol.power_on_request = 1'b1;
+    rst_cfg_n = 1'b1;
+    rst_mc_n = 1'b1;
+    board.reset_released();
+    wait_ready(1000);
+    mc_cycles(4);
+    mc_clock.steady = 1'b1;
     egress_bound_on = 1'b1;
     restart_egress_count();
   endtask
@@ -760,6 +886,77 @@ module yerres_sched_tb;
                    protocol.switches, board.moved_banks));
     if (board.moved_banks == 0)
       fail("rate switch", "no queued request moved to another bank across a switch");
+
+    // TARGET written during a controller reset and just before one, in both directions, and in the
+    // last two cases written again once the ports are ready
+    read_port.gap_percent = 90;
+    write_port.gap_percent = 90;
+    pattern[0] = PATTERN_SWITCH;
+    pattern[1] = PATTERN_SWITCH;
+    mc_clock.steady = 1'b0;
+    for (int n = 0; n < 6; n++) begin
+      #(300.0);
+      switch_around_reset(!protocol.mode, n inside {2, 3, 5}, n >= 4);
+    end
+    mc_cycles(4);
+    mc_clock.steady = 1'b1;
+    stop_traffic();
+    wait_drained(20000);
+  endtask
+
+  task automatic switch_around_reset(bit target, bit write_first, bit write_again);
+    string what = $sformatf("MODE.TARGET %0d written %s rst_mc_n%s", target, pick(write_first, "just before", "during"),
+                            pick(write_again, " and again after it", ""));
+    if (write_first) begin
+      reg_write(R_MODE, {31'd0, target});
+      reset_mc(20.0, 1'b0);
+    end else begin
+      fork
+        reset_mc(25.0, 1'b0);
+        begin
+          wait (!rst_mc_n);
+          #(2.0 + $urandom_range(6000) / 1000.0);
+          reg_write(R_MODE, {31'd0, target});
+        end
+      join
+    end
+    if (write_again)
+      reg_write(R_MODE, {31'd0, target});
+    switch_outcome(target, write_again, what);
+  endtask
+
+  // the switch is carried out, or dropped with STATUS idle and then started by a fresh write of
+  // TARGET, and it never shows busy for more than 20 us
+  task automatic switch_outcome(bit target, bit rewritten, string what);
+    logic [31:0] status;
+    longint busy_since = -1;
+    bit dropped = 1'b0;
+    forever begin
+      reg_read(R_STATUS, status);
+      if (status[1]) begin
+        if (busy_since < 0)
+          busy_since = now_ps();
+        if (now_ps() - busy_since > 64'd20_000_000) begin
+          fail("rate switch", $sformatf("%s: STATUS reads 0x%08h, a rate switch busy for 20 us%s", what, status,
+                                        pick(rewritten, " after a fresh write of TARGET", "")));
+          return;
+        end
+      end else if (status[0] == target) begin
+        note($sformatf("%s: switch done%s", what, pick(dropped, " after it was dropped and TARGET written again", "")));
+        break;
+      end else if (rewritten) begin
+        fail("rate switch", $sformatf("%s: STATUS reads 0x%08h, no switch after a fresh write of TARGET", what, status));
+        return;
+      end else begin
+        busy_since = -1;
+        reg_write(R_MODE, {31'd0, target});
+        rewritten = 1'b1;
+        dropped = 1'b1;
+      end
+    end
+    reg_expect(R_MODE, {23'd0, target, 7'd0, target}, what);
+    if (protocol.mode != target)
+      fail("rate switch", $sformatf("%s: MODE.CURRENT changed without a MODE command", what));
   endtask
 
   task automatic run_reset_fab();
@@ -792,7 +989,7 @@ module yerres_sched_tb;
     pattern[0] = PATTERN_RANDOM;
     pattern[1] = PATTERN_RANDOM;
     #(1500.0);
-    reset_mc(60.0, 1'b0);
+    follow_reset(60.0, 1'b0);
     #(2000.0);
 
     // func_lo with clk_hi stopped
@@ -816,8 +1013,99 @@ module yerres_sched_tb;
     mc_cycles(4);
     mc_clock.steady = 1'b1;
     #(2000.0);
+
+    // short resets that keep the mode, after a switch to func_lo and after a switch there and back
+    read_port.gap_percent = 70;
+    write_port.gap_percent = 70;
+    foreach (follow_holds[n]) begin
+      switch_mode(1'b1);
+      #(200.0);
+      follow_reset(follow_holds[n], 1'b0);
+      switch_mode(1'b0);
+      switch_mode(1'b1);
+      switch_mode(1'b0);
+      #(200.0);
+      follow_reset(follow_holds[n], 1'b0);
+    end
+    switch_mode(1'b1);
+    switch_mode(1'b0);
+    #(200.0);
+    follow_reset(30.0, 1'b1);
+    reg_expect(R_MODE, 32'h0, "after rst_mc_n with rst_cfg_n in func_hi");
+
+    // rst_mc_n with rst_cfg_n in func_lo under full traffic
+    read_port.gap_percent = 0;
+    write_port.gap_percent = 0;
+    entry_commands = 0;
+    for (int n = 0; n < 4; n++) begin
+      switch_mode(1'b1);
+      #(500.0 + $urandom_range(500));
+      reset_mc_cfg(n % 2 ? 50.0 : 30.0, $urandom_range(5000) / 1000.0);
+      reg_expect(R_MODE, 32'h0, "after rst_mc_n with rst_cfg_n in func_lo");
+      #(300.0);
+    end
+    note($sformatf("%0d commands issued while rst_mc_n with rst_cfg_n was low in func_lo", entry_commands));
+    if (entry_commands == 0)
+      fail("controller reset", "no command issued between the fall of rst_mc_n and the controller reset in func_lo, so capture across it was not exercised");
+
+    row_cycle_across_reset();
     stop_traffic();
     wait_drained(20000);
+  endtask
+
+  // clk_mc_out shows every edge of the running PLL through a controller reset that keeps the mode
+  real follow_holds [3] = '{12.0, 26.0, 40.0};
+
+  task automatic follow_reset(real hold_ns, bit with_cfg);
+    follow_mode = protocol.mode;
+    follow_edges = 0;
+    pll_follow = 1'b1;
+    if (with_cfg)
+      reset_mc_cfg(hold_ns, 0.0);
+    else
+      reset_mc(hold_ns, 1'b0);
+    mc_cycles(20);
+    pll_follow = 1'b0;
+    if (follow_edges < 20)
+      fail("clk_mc_out", $sformatf("only %0d %s edges compared through a controller reset", follow_edges, clock_name(follow_mode)));
+  endtask
+
+  // with tRC far above tRAS + tRP, ACT to ACT of one bank keeps tRC across short controller resets
+  task automatic row_cycle_across_reset();
+    longint row_cycle_ps;
+    longint last_activate [16];
+    int running = 0;
+    model[R_TS0 + 0] = {8'd255, 8'd1, 8'd3, 8'd3};
+    model[R_TS0 + 1] = {8'd1, 8'd1, 8'd1, 8'd1};
+    model[R_TS0 + 4] = 32'd4;
+    for (int w = R_TS0; w < R_TS0 + 5; w++)
+      reg_write(w, model[w]);
+    apply();
+    row_cycle_ps = longint'(timing_cycles(timing_set(model, 1'b0), model[R_MR4][2:0], 1'b0, T_RC)) * mode_period_ps(1'b0);
+    read_port.gap_percent = 70;
+    write_port.gap_percent = 70;
+    pattern[0] = PATTERN_MISSES;
+    pattern[1] = PATTERN_MISSES;
+    for (int n = 0; n < 4; n++) begin
+      #(500.0 + $urandom_range(300));
+      for (int b = 0; b < 16; b++)
+        last_activate[b] = protocol.act[b].valid ? protocol.act[b].t : -1;
+      reset_mc(11.0 + $urandom_range(3000) / 1000.0, 1'b0);
+      for (int b = 0; b < 16; b++)
+        if (last_activate[b] >= 0 && protocol.restart_ps - last_activate[b] < row_cycle_ps)
+          running++;
+    end
+    #(500.0);
+    note($sformatf("tRC 255: %0d banks activated within tRC before a controller restart", running));
+    if (running == 0)
+      fail("controller reset", "no bank activated within tRC of a controller restart, so tRC across the reset was not exercised");
+    stop_traffic();
+    wait_drained(20000);
+    for (int w = R_TS0; w < R_TS0 + 5; w++) begin
+      model[w] = reset_value(w);
+      reg_write(w, model[w]);
+    end
+    apply();
   endtask
 
   task automatic check_all_registers(string what);
@@ -1199,7 +1487,56 @@ module yerres_sched_tb;
     reg_write(R_CTRL, model[R_CTRL]);
     apply();
     switch_mode(1'b0);
+    status_after_apply();
     check_all_registers("end");
+  endtask
+
+  // STATUS or APPLY read one to three clk_cfg cycles after the APPLY acknowledge shows the transfer
+  // busy until the new MR4 code is in force
+  task automatic status_after_apply();
+    logic [2:0] codes [6] = '{3'd7, 3'd3, 3'd0, 3'd7, 3'd0, 3'd3};
+    int early = 0;
+    read_port.gap_percent = 80;
+    write_port.gap_percent = 80;
+    pattern[0] = PATTERN_RANDOM;
+    pattern[1] = PATTERN_RANDOM;
+    for (int n = 0; n < 24; n++) begin
+      logic [2:0] code;
+      int delay;
+      bit via_apply;
+      logic [31:0] expected;
+      logic [31:0] value;
+      code = codes[n % 6];
+      delay = n % 3 + 1;
+      via_apply = 1'((n / 3) % 2);
+      expected = {27'd0, code == 3'b000, code == 3'b111, 2'b00, protocol.mode};
+      model[R_MR4] = 32'(code);
+      reg_write(R_MR4, model[R_MR4]);
+      cfg_source.stretch_ps = int'($urandom_range(4999));
+      @(posedge clk_cfg);
+      protocol.announce_request = 1'b1;
+      reg_write(R_APPLY, 32'd1);
+      repeat (delay - 1) @(negedge cfg_root);
+      reg_read(via_apply ? R_APPLY : R_STATUS, value);
+      if (!value[via_apply ? 0 : 2]) begin
+        early++;
+        if (via_apply)
+          reg_read(R_STATUS, value);
+        if (value != expected)
+          fail("registers", $sformatf("%s read %0d clk_cfg cycles after the APPLY acknowledge shows the transfer done, and STATUS reads 0x%08h with MR4 %03b applied (expected 0x%08h)",
+                                      pick(via_apply, "APPLY", "STATUS"), delay, value, code, expected));
+      end
+      apply_wait();
+      reg_expect(R_STATUS, expected, $sformatf("MR4 %03b applied", code));
+    end
+    note($sformatf("%0d of 24 reads just after an APPLY acknowledge found the transfer done", early));
+    stop_traffic();
+    wait_drained(20000);
+    read_port.gap_percent = 0;
+    write_port.gap_percent = 0;
+    model[R_MR4] = reset_value(R_MR4);
+    reg_write(R_MR4, model[R_MR4]);
+    apply();
   endtask
 
   // ---------------------------------------------------------------- test mode
@@ -1666,6 +2003,84 @@ module yerres_sched_tb;
     model[R_CTRL] = reset_value(R_CTRL);
     reg_write(R_CTRL, model[R_CTRL]);
     apply();
+
+    // an aged miss of the direction that is not preferred, against a stream to another row of its bank
+    model[R_CTRL] = {8'd0, 8'd2, 8'd16, 8'h03};
+    model[R_RFM] = {16'd0, 8'd255, 8'd255};
+    reg_write(R_CTRL, model[R_CTRL]);
+    reg_write(R_RFM, model[R_RFM]);
+    apply();
+    aged_miss_served(1'b0, 4'd3);
+    aged_miss_served(1'b1, 4'd10);
+    model[R_CTRL] = reset_value(R_CTRL);
+    model[R_RFM] = reset_value(R_RFM);
+    reg_write(R_CTRL, model[R_CTRL]);
+    reg_write(R_RFM, model[R_RFM]);
+    apply();
+  endtask
+
+  // one activation of a bank in func_hi for a single read or write, with the idle pick edges after ACT and PRE
+  function automatic longint row_cycle_cycles();
+    set_words_t set = timing_set(model, 1'b0);
+    logic [2:0] mr4 = model[R_MR4][2:0];
+    int opened = timing_cycles(set, mr4, 1'b0, T_RCD);
+    int held = timing_cycles(set, mr4, 1'b0, T_RAS);
+    int cycle;
+    if (opened + timing_cycles(set, mr4, 1'b0, T_RTP) > held)
+      held = opened + timing_cycles(set, mr4, 1'b0, T_RTP);
+    if (opened + timing_cycles(set, mr4, 1'b0, T_WR_TO_PRE) > held)
+      held = opened + timing_cycles(set, mr4, 1'b0, T_WR_TO_PRE);
+    cycle = held + timing_cycles(set, mr4, 1'b0, T_RP);
+    if (timing_cycles(set, mr4, 1'b0, T_RC) > cycle)
+      cycle = timing_cycles(set, mr4, 1'b0, T_RC);
+    return longint'(cycle + 4);
+  endfunction
+
+  // The mark may come up to QUEUE_DEPTH cycles (48 at most) after MISS_AGE x 16, and every request older
+  // than the miss may take one activation of the bank first, so the bound adds one row cycle for each of
+  // them and for the miss itself.
+  task automatic aged_miss_served(bit stream_write, logic [3:0] bank);
+    bit streaming = 1'b1;
+    bit miss_write = !stream_write;
+    longint activation = row_cycle_cycles();
+    longint accepted_at;
+    longint bound_ps;
+    int older;
+    if (stream_write)
+      write_port.gap_percent = 10;
+    else
+      read_port.gap_percent = 10;
+    fork
+      while (streaming) begin
+        @(negedge clk_fab);
+        if ((stream_write ? write_port.backlog() : read_port.backlog()) < 2 && board.channel_count[stream_write] < 40)
+          send(stream_write, bank, 18'h7 + 18'(stream_write ? $urandom_range(1) : 0), 6'($urandom), 7'($urandom_range(7)), 1'b0);
+      end
+      begin
+        #(1500.0);
+        send(miss_write, bank, 18'h9, 6'd9, 7'd100, 1'b0);
+        while (board.pending[miss_write][100].size() == 0)
+          @(posedge clk_fab);
+        accepted_at = board.pending[miss_write][100][0].accepted_ps;
+        older = board.channel_count[stream_write];
+        if (older < 8)
+          fail("directed", $sformatf("only %0d %s queued ahead of the %s miss, so its bank was not contended", older,
+                                     pick(stream_write, "writes", "reads"), pick(miss_write, "write", "read")));
+        bound_ps = (longint'(model[R_CTRL][23:16]) * 16 + 48 + (older + 1) * activation) * mode_period_ps(1'b0);
+        while (board.issue_ps[miss_write][100] <= accepted_at && now_ps() < accepted_at + bound_ps)
+          @(posedge clk_fab);
+        if (board.issue_ps[miss_write][100] > accepted_at)
+          note($sformatf("aged %s miss issued %0.3f ns after it was accepted, bound %0.3f ns", pick(miss_write, "write", "read"),
+                         (board.issue_ps[miss_write][100] - accepted_at) / 1000.0, bound_ps / 1000.0));
+        else
+          fail("directed", $sformatf("%s miss to bank %0d not issued %0.3f ns after it was accepted, with %0d older %s to another row of the bank",
+                                     pick(miss_write, "write", "read"), bank, bound_ps / 1000.0, older, pick(stream_write, "writes", "reads")));
+        streaming = 1'b0;
+      end
+    join
+    read_port.gap_percent = 0;
+    write_port.gap_percent = 0;
+    wait_drained(20000);
   endtask
 
   // ---------------------------------------------------------------- main
