@@ -43,14 +43,14 @@ The plan was reviewed twice before design work, from the requirements and the pl
      - The requirement is read as port acceptance of a 32-request burst into an empty block, and the sustained bound is stated in the interface document.
      - bench ``+test=burst`` (``ingress_per_kcycle``) in both modes
    * - 7
-     - In ``func_lo``, with PLL A relocking, ``rst_mc_n`` pulses. The mux resets to ``clk_hi``, which has no edges, and ``clk_mc`` stops.
+     - In ``func_lo``, with PLL A relocking, ``rst_mc_n`` pulses alone. The mux resets to ``clk_hi``, which has no edges, and ``clk_mc`` stops.
      - high
-     - ``MODE.CURRENT`` is held in the always-on register file. During the controller reset the mux select loads it, and the shadows of that mode are reloaded before the first command.
+     - ``MODE.CURRENT`` is held in the always-on register file. The controller reset does not reach the mux. During that reset the mux select loads ``MODE.CURRENT`` once the selected input is open, and the shadows of that mode are reloaded before the first command.
      - bench ``+test=reset_mc`` (``func_lo`` with ``clk_hi`` stopped)
    * - 8
      - A write issues at cycle N and ``rst_mc_n`` pulses for 3 ns. Timers restart at zero and the precharge goes out inside write recovery.
      - high
-     - After the controller reset every bank timer starts at the largest of tRAS, WL + BL + tWR and tRFCpb.
+     - After the controller reset every bank timer starts at the largest distance of the set other than tRCD and tRP, tRC and tRTP included.
      - bench ``+test=reset_mc`` with the protocol checker keeping its timing across the reset
    * - 9
      - The GPU sends a beat with two credits and ``rst_fab_n`` alone empties stage 1. The credit never returns, and after two such resets the GPU hangs.
@@ -75,7 +75,7 @@ The plan was reviewed twice before design work, from the requirements and the pl
    * - 13
      - A switch from ``func_hi`` to ``func_lo`` with 48 entries re-keyed after the precharges takes 64 of 64 ``clk_lo`` cycles.
      - medium
-     - The re-key runs on the old clock in parallel with the precharges, tRP and the handover, so the gap is about 14 ``clk_lo`` cycles at any depth.
+     - The re-key runs on the old clock in parallel with the precharges, tRP and the handover. It can end after the last precharge, and the gap is then up to about ``QUEUE_DEPTH`` cycles of the old clock plus 14 ``clk_lo`` cycles, within the 64 at 24 and at 48 entries.
      - bench ``+test=rate_switch`` (worst gap printed)
    * - 14
      - Reads P (bank 0, row A) and M (bank 0, row B) have both passed the age limit. P's row is opened, M's age marks the bank, the bank is closed before P's column command, and P's row is opened again, for ever.

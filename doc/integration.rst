@@ -97,7 +97,7 @@ Clocks
      - south
      - output, the sequencer's capture clock for ``cmd_`` and ``tag_``
 
-All input clocks are asynchronous to each other. ``clk_hi`` and ``clk_lo`` must both run from the ``MODE.TARGET`` write until ``STATUS`` shows the switch done, and while ``rst_mc_n`` is asserted. The PLL that is not selected may stop at any other time. ``scan_clk``, ``scan_en`` and ``test_mode`` are held low in functional operation, and ``test_mode`` must not change while any functional clock runs.
+All input clocks are asynchronous to each other. ``clk_hi`` and ``clk_lo`` must both run during power-on and during a rate switch, from the ``MODE.TARGET`` write until ``STATUS`` shows the switch done. ``clk_hi`` must run while ``rst_mc_n`` and ``rst_cfg_n`` are asserted together, because ``MODE.CURRENT`` then returns to 0 (``func_hi``). At any other time the PLL that is not selected may stop. ``scan_clk``, ``scan_en`` and ``test_mode`` are held low in functional operation, and ``test_mode`` must not change while any functional clock runs.
 
 ``clk_mc`` is the output of the block's glitch-free mux. ``clk_mc_out`` is ``clk_mc`` taken from the mux output and brought out on the south edge beside the command bus. ``cmd_`` and ``tag_`` change on the rising edge of ``clk_mc``, and the DFI sequencer must capture them with ``clk_mc_out``. A sequencer that selected ``clk_hi`` or ``clk_lo`` with its own mux could sample a 2.5 ns command twice, or miss a 1.25 ns one, in the cycles around a switch. At the top, ``clk_mc_out`` is defined as a combinational generated clock on the block's pin, with the selected PLL clock as its source, and the sequencer's capture is timed against it.
 
@@ -164,7 +164,7 @@ A budget counts from the mean arrival of its clock at the block's registers, whi
 Resets
 ------
 
-``rst_fab_n`` is the fabric domain's reset and must be shared with the GPU and the system cache on either side of the pass-through, whose credit counters restart with it. ``rst_mc_n`` and ``rst_cfg_n`` may be driven alone. Each reset is asynchronous and active low, and must be held low for at least four cycles of the slowest clock that it resets, with that clock running. Assertion and release take effect on clock edges inside the block. At power-on all three are asserted together.
+``rst_fab_n`` is the fabric domain's reset and must be shared with the GPU and the system cache on either side of the pass-through, whose credit counters restart with it. Beats and credits are taken from the third ``clk_fab`` edge after ``rst_fab_n`` rises. The GPU and the system cache must send none before that edge, because a beat or credit sent earlier is lost. ``rst_mc_n`` and ``rst_cfg_n`` may be driven alone. Each reset is asynchronous and active low, and must be held low for at least four cycles of the slowest clock that it resets, with that clock running. Assertion and release take effect on clock edges inside the block. At power-on all three are held low together for at least 80 ns, with ``clk_hi``, ``clk_lo``, ``clk_fab`` and ``clk_cfg`` running.
 
 Test mode leaves chain data in every functional flop. After ``test_mode`` returns to 0, the block needs a power-on reset, all three reset pins low together, and its outputs mean nothing until that reset. The reset and clock-mux synchronizers are on no chain.
 

@@ -31,7 +31,7 @@ Clocks and modes
      - 10 ns
      - scan shift only
 
-All clocks are asynchronous to each other. Both PLLs must run while a rate switch is in progress. Outside a switch, the clock that is not selected may stop.
+All clocks are asynchronous to each other. ``clk_hi`` and ``clk_lo`` must both run during power-on and during a rate switch, from the ``MODE.TARGET`` write until ``STATUS`` shows the switch done. ``clk_hi`` must run while ``rst_mc_n`` and ``rst_cfg_n`` are asserted together, because ``MODE.CURRENT`` then returns to 0 (``func_hi``). At any other time the PLL that is not selected may stop.
 
 Ports
 -----
@@ -137,7 +137,7 @@ Directions are seen from the block. All ports are sampled or driven on the risin
 Request channels
 ----------------
 
-A request is transferred at a ``clk_fab`` edge where ``valid`` and ``ready`` are both high. ``valid`` must not depend on ``ready``. Each request becomes exactly one column command (one burst). ``len`` is not interpreted by the block. It is carried to ``tag_len`` and to the records.
+A request is transferred at a ``clk_fab`` edge where ``valid`` and ``ready`` are both high. ``valid`` must not depend on ``ready``, and it may fall without a transfer. Each request becomes exactly one column command (one burst). ``len`` is not interpreted by the block. It is carried to ``tag_len`` and to the records.
 
 Each channel accepts one request per ``clk_fab`` cycle until its ingress FIFO (32 words) is full. A burst of 32 requests into an empty block is accepted back to back in both modes. The sustained rate is bounded by one FIFO read per ``clk_mc`` cycle (0.8 requests per ``clk_fab`` cycle in ``func_hi`` and 0.4 in ``func_lo``) and, below that, by the DRAM's column rate.
 
@@ -162,7 +162,9 @@ An issue record is returned for every column command, read or write, in the orde
    * - 33:0
      - address, as received
 
-The egress channels are valid/ready. A record is held stable while ``valid`` is high and ``ready`` is low. When either egress FIFO cannot take the records of the commands in flight, no new column command issues, so a slow ``fab_iss_ready`` or ``fab_cpl_ready`` stalls the schedule and never loses a record.
+The egress channels are valid/ready. Outside a reset, a record is held stable while ``valid`` is high and ``ready`` is low. When either egress FIFO cannot take the records of the commands in flight, no new column command issues, so a slow ``fab_iss_ready`` or ``fab_cpl_ready`` stalls the schedule and never loses a record.
+
+Under ``rst_fab_n``, ``fab_iss_valid`` and ``fab_cpl_valid`` fall at the third ``clk_fab`` edge after the pin falls. Under ``rst_mc_n``, they fall at the third ``clk_fab`` edge after the controller enters its reset. A record then offered is discarded whether or not ``ready`` was high.
 
 Command bus
 -----------
@@ -277,7 +279,7 @@ Every command obeys the timing set in force, given in ``clk_mc`` cycles of the m
      - tRFCpb
    * - ``PRE`` or ``PREA``, last one
      - ``MODE``
-     - tRP
+     - tRP. ``MODE`` does not wait tRFCpb after a ``REFPB`` or ``RFM``.
 
 At most four ``ACT``, ``REFPB`` or ``RFM`` commands lie in any window of tFAW. The bank group is bank bits 3:2 in both modes. In 16-bank mode there are no groups, and the reset values of ``TS1`` make the ``_L`` and ``_S`` values equal.
 
@@ -332,12 +334,12 @@ The interval is scaled from ``MR4.OP[2:0]`` as in "LPDDR2 vs LPDDR3", section Te
 
 Derating adds 2 cycles (``TS0``) or 1 cycle (``TS1``) to tRCD, tRP, tRAS, tRC, tRRD_L and tRRD_S. A quarter interval is rounded down and is at least one cycle. A scaled value saturates at 65,535.
 
-Refresh management counts activates per bank (the rolling accumulated activations, RAA). Each ``ACT`` adds one to its bank's count. Each ``REFPB`` or ``RFM`` of the bank subtracts ``RFM.RAA_IMT`` (not below zero). When a bank's count reaches ``RAA_IMT``, an ``RFM`` is owed and is issued when the bank is idle. When it reaches ``RFM.RAA_MMT`` the bank is urgent as for refresh. No bank's count ever exceeds ``RAA_MMT``. ``CTRL.RFM_EN`` 0 stops ``RFM`` commands. ``CTRL.REF_EN`` 0 stops new refresh debt, and refreshes already owed are still issued (for test only).
+Refresh management counts activates per bank (the rolling accumulated activations, RAA). Each ``ACT`` adds one to its bank's count. Each ``REFPB`` or ``RFM`` of the bank subtracts ``RFM.RAA_IMT`` (not below zero). When a bank's count reaches ``RAA_IMT``, an ``RFM`` is owed and is issued when the bank is idle. When it reaches ``RFM.RAA_MMT`` the bank is urgent as for refresh. While ``CTRL.RFM_EN`` is 1, no activate takes a count above ``RAA_MMT``. A count above a newly applied ``RAA_MMT`` is kept, and the bank stays urgent until ``REFPB`` and ``RFM`` commands bring it below. ``RFM_EN`` 0 stops ``RFM`` commands, and the counts, which are still kept, then limit nothing. ``CTRL.REF_EN`` 0 stops new refresh debt, and refreshes already owed are still issued (for test only).
 
 Registers
 ---------
 
-The register port is on ``clk_cfg``. The master holds ``cfg_req`` high, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, until it samples ``cfg_ack`` high. ``cfg_ack`` is high for one cycle. For a read, ``cfg_rdata`` is valid in that cycle and zero in every other. The next request may start in the cycle after the acknowledge. Addresses are byte addresses of 32-bit words (``cfg_addr[1:0]`` is ignored). A read of an unused address returns zero. A write to an unused address or a read-only field is acknowledged and has no effect. A write waits (its acknowledge is delayed) while a shadow transfer is in progress.
+The register port is on ``clk_cfg``. The master holds ``cfg_req`` high, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, until it samples ``cfg_ack`` high. ``cfg_ack`` is high for one cycle. For a read, ``cfg_rdata`` is valid in that cycle and zero in every other. The next request may start in the cycle after the acknowledge. Addresses are byte addresses of 32-bit words (``cfg_addr[1:0]`` is ignored). A read of an unused address returns zero. A write to an unused address or a read-only field is acknowledged and has no effect. Bits that a register's row does not list read as zero, and writes to them have no effect. A write waits (its acknowledge is delayed) while a shadow transfer is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -474,14 +476,16 @@ Timing set reset values, in cycles of 1.25 ns (``TS0``) and 2.5 ns (``TS1``):
      - 56
      - 98
 
-Every timing field must be at least 1, and tRCD and tRP at least 3, because the row state reaches the queue entries two cycles after an activate or precharge.
+Every timing field must be at least 1, and tRCD and tRP at least 3, because the row state reaches the queue entries two cycles after an activate or precharge. ``RFM.RAA_IMT`` and ``RAA_MMT`` must be at least 2. With ``RAA_IMT`` at 0 the counts never fall, and with either at 1 no column command issues.
 
 When registers take effect
 --------------------------
 
-Writes to ``CTRL``, ``DRAIN``, ``MR4``, ``RFM``, the maps and the timing sets change only the register file. An ``APPLY`` write copies all of them into the controller's shadow registers in one ``clk_mc`` cycle, between two commands. Commands before that cycle use the old values and commands after it the new. A rate switch uses the shadows as they stand, and an ``APPLY`` written during a switch is carried out after it. The map of the running mode may be changed only while no request is outstanding, because queued requests keep the bank and row that they were mapped to on arrival.
+Writes to ``CTRL``, ``DRAIN``, ``MR4``, ``RFM``, the maps and the timing sets change only the register file. An ``APPLY`` write copies all of them into the controller's shadow registers in one ``clk_mc`` cycle, between two commands. Commands before that cycle use the old values and commands after it the new. A distance between a command before the ``APPLY``'s cycle and one after it is the one that the old values give. A rate switch uses the shadows as they stand, and an ``APPLY`` written during a switch is carried out after it and copies the registers as they stand then. Whether a register written between the assertion of ``rst_mc_n`` and the first command after it reaches the reloaded shadows is not defined. An ``APPLY`` after that command settles it. The map of the running mode may be changed only while no request is outstanding, because queued requests keep the bank and row that they were mapped to on arrival.
 
 Writing ``MODE.TARGET`` with a value other than ``MODE.CURRENT`` starts a rate switch. ``MODE.CURRENT`` changes when the controller has moved to the new clock. A second write of ``TARGET`` during a switch is acted on when the switch ends.
+
+An ``APPLY`` reads as transfer busy, in ``APPLY`` and in ``STATUS`` [2], until the transfer is done and ``STATUS`` [3] and [4] show the new MR4 code.
 
 Address maps
 ------------
@@ -520,7 +524,7 @@ Ordering
    * - a reset against traffic
      - see "Resets"
 
-Two QoS classes are served by age within each class. A low-class request that has waited ``CTRL.QOS_AGE`` x 16 ``clk_mc`` cycles is served as high class. A request that misses in an open bank and has waited ``CTRL.MISS_AGE`` x 16 cycles closes that bank once the request that the row was opened for has issued, so no hit stream can starve it. Writes are preferred while the write queue holds ``DRAIN.WR_HIGH`` or more requests, until it holds ``DRAIN.WR_LOW`` or fewer, and otherwise reads are preferred. The other direction is served when the preferred one has no ready command.
+Two QoS classes are served by age within each class. A request's age is counted in steps of 16 ``clk_mc`` cycles from its entry into its queue, and time in the ingress FIFO does not count. Ages are checked one entry per cycle. A low-class request is served as high class from a cycle between (``CTRL.QOS_AGE`` - 1) x 16 + 1 and ``QOS_AGE`` x 16 + ``QUEUE_DEPTH`` cycles after it entered its queue. A request that misses in an open bank is marked aged between (``CTRL.MISS_AGE`` - 1) x 16 + 1 and ``MISS_AGE`` x 16 + ``QUEUE_DEPTH`` cycles after it entered its queue, and the aged marks are set one per cycle in age order. An aged miss closes that bank once the request that the row was opened for has issued, so no hit stream can starve it. Once such a bank is closed, only a queue with an aged miss to it opens it, the two queues taking turns when both have one, and that queue's activates go first. An aged miss therefore issues after at most one activation by each older request of its own queue, with one activation by the other queue before each of these and before its own. ``QUEUE_DEPTH`` is the number of entries of each queue (Yerres-SCHED specification, section Units). Writes are preferred while the write queue holds ``DRAIN.WR_HIGH`` or more requests, until it holds ``DRAIN.WR_LOW`` or fewer, and otherwise reads are preferred. The other direction is served when the preferred one has no ready command.
 
 Latency and throughput
 ----------------------
@@ -532,14 +536,14 @@ With row hits spread over the four bank groups in ``func_hi``, one column comman
 Rate switch
 -----------
 
-A switch is started by ``MODE.TARGET``. The controller stops taking requests from the ingress FIFOs (the ports keep accepting until the FIFOs are full) and issues no new activate or column command once the column commands already picked have issued. It then precharges every open bank, as its timers allow, and re-keys every queued request to its bank and row under the new map. When that and tRP are done, it issues ``MODE`` on the old clock and moves to the new clock. The first command in the new mode follows within 64 ``clk_lo`` cycles after the last precharge. Refresh owed during the switch is served afterwards. Timers that were running continue in nanoseconds across the switch.
+A switch is started by ``MODE.TARGET``. The controller stops taking requests from the ingress FIFOs (the ports keep accepting until the FIFOs are full) and issues no new activate or column command once the column commands already picked have issued. It then precharges every open bank, as its timers allow, and re-keys every queued request to its bank and row under the new map. When that and tRP are done, it issues ``MODE`` on the old clock and moves to the new clock. The first command in the new mode follows within 64 ``clk_lo`` cycles after the last precharge. With no bank open, the 64 ``clk_lo`` cycles count from the acknowledge of the ``MODE.TARGET`` write. Refresh owed during the switch is served afterwards. Timers that were running continue in nanoseconds across the switch.
 
 During a switch ``clk_mc`` has no pulse shorter than 600 ps, high or low. ``clk_mc`` may pause for a few cycles of each clock during the handover.
 
 Resets
 ------
 
-Each domain has its own asynchronous active-low reset. The reset must be held low for at least four cycles of each clock that it resets, with those clocks running. Assertion and release both take effect on clock edges inside the block. Power-on needs all three resets together.
+Each domain has its own asynchronous active-low reset. The reset must be held low for at least four cycles of each clock that it resets, with those clocks running. Assertion and release both take effect on clock edges inside the block. Power-on needs all three resets low together for at least 80 ns, with ``clk_hi``, ``clk_lo``, ``clk_fab`` and ``clk_cfg`` running.
 
 .. list-table::
    :header-rows: 1
@@ -547,18 +551,20 @@ Each domain has its own asynchronous active-low reset. The reset must be held lo
    * - reset alone
      - effect
    * - ``rst_fab_n``
-     - The four FIFOs are emptied on both sides, both queues are flushed, and undelivered issue records and completions are discarded. Requests already transferred and not yet issued are lost, and the fabric, which is reset with the block, re-sends none of them. Bank state, timers and refresh go on, and open banks stay open. The pass-through's valid and credit flops are reset. The GPU and the system cache, which share this reset, restart their credit counters with it.
+     - The four FIFOs are emptied on both sides, both queues are flushed, and undelivered issue records and completions are discarded. Requests already transferred and not yet issued are lost, and the fabric, which is reset with the block, re-sends none of them. Bank state, timers and refresh go on, and open banks stay open. The pass-through's valid and credit flops are reset (see "Pass-through"). The GPU and the system cache, which share this reset, restart their credit counters with it.
    * - ``rst_mc_n``
-     - The ports' ready outputs fall before the controller enters reset. The four FIFOs, both queues, bank state, timers and refresh restart in the retained mode (``MODE.CURRENT``), with the shadows reloaded from the register file before the first command. Every bank timer starts at the largest of tRAS, WL + BL + tWR and tRFCpb of that mode's set, every bank owes the full eight refreshes and its activation count starts at ``RAA_MMT``, because the DRAM has kept its own state. The first command is ``PREA``, then the urgent refreshes and ``RFM`` commands. A controller reset that arrives during a rate switch, from ``MODE`` until ``MODE.CURRENT`` has been updated, takes effect only after that update, so the controller restarts in the mode that it announced.
+     - The ports' ready outputs fall before the controller enters reset. The four FIFOs, both queues, bank state, timers and refresh restart in the retained mode (``MODE.CURRENT``), with the shadows reloaded from the register file before the first command. Every bank timer starts at the largest distance of that mode's set other than tRCD and tRP (tRAS, tRC, tRTP, tRFCpb, tRRD_L, tRRD_S, tFAW, tCCD_L, tCCD_S, tRTW, WL + BL + tWR, WL + BL + tWTR_L and WL + BL + tWTR_S), every bank owes the full eight refreshes and its activation count starts at ``RAA_MMT``, because the DRAM has kept its own state. The first command is ``PREA``, then the urgent refreshes and ``RFM`` commands. The clock mux is not reset, and ``clk_mc_out`` keeps every edge of the selected PLL through the reset. A controller reset that arrives during a rate switch, from ``MODE`` until ``MODE.CURRENT`` has been updated, takes effect only after that update, so the controller restarts in the mode that it announced. A switch whose ``MODE`` has not issued when the reset is asserted, and a ``MODE.TARGET`` written while the controller is in reset, are carried out after the reset, and ``STATUS`` shows the switch busy until it is done.
    * - ``rst_cfg_n``
-     - Registers return to their reset values, except ``MODE.CURRENT``, which keeps the running mode unless ``rst_mc_n`` is asserted too. The controller keeps its shadow copies until the next ``APPLY`` or rate switch. ``cfg_ack`` stays low during the reset.
+     - Registers return to their reset values, except ``MODE.CURRENT``, which keeps the running mode unless ``rst_mc_n`` is asserted too. ``MODE.TARGET`` returns to 0 without starting a switch. The controller keeps its shadow copies until the next ``APPLY`` or rate switch. ``cfg_ack`` stays low during the reset.
+
+With ``rst_mc_n`` and ``rst_cfg_n`` asserted together, ``MODE.CURRENT`` returns to 0 and ``clk_mc`` moves to ``clk_hi`` once the controller is in reset, with a pause as in a switch. Once both have been low for 35 to 40 ns, the mux select is held at ``clk_hi`` until one of them rises.
 
 No port accepts a transfer while the logic behind it is in reset. ``ready`` falls at the second ``clk_fab`` edge after ``rst_fab_n`` or ``rst_mc_n`` falls, before any logic behind the ports enters the reset, and a transfer accepted up to that edge is discarded by the flush. After ``rst_fab_n`` rises, the controller side leaves the reset two ``clk_mc`` edges after the fabric side, which leaves it two ``clk_fab`` edges after the pin. After ``rst_mc_n`` rises, the controller reset ends eight ``clk_mc`` cycles after the release has crossed into ``clk_mc``. In both cases ``ready`` rises at the third ``clk_fab`` edge after the controller side's release at the earliest. An access in the first cycle after ``ready`` rises again is accepted.
 
 Pass-through
 ------------
 
-The pass-through carries 256 data and 24 sideband bits from west to east under credit flow control. ``pt_out_valid``, ``pt_out_data`` and ``pt_out_side`` follow ``pt_in_valid``, ``pt_in_data`` and ``pt_in_side`` exactly two ``clk_fab`` cycles later, and ``pt_in_credit`` follows ``pt_out_credit`` exactly two cycles later. Data and sideband bits are held, not cleared, in cycles without valid. Valid and credit are reset by ``rst_fab_n``. The data flops have no reset.
+The pass-through carries 256 data and 24 sideband bits from west to east under credit flow control. ``pt_out_valid``, ``pt_out_data`` and ``pt_out_side`` follow ``pt_in_valid``, ``pt_in_data`` and ``pt_in_side`` exactly two ``clk_fab`` cycles later, and ``pt_in_credit`` follows ``pt_out_credit`` exactly two cycles later. Data and sideband bits are held, not cleared, in cycles without valid. Valid and credit are reset by ``rst_fab_n``. The data flops have no reset. Beats and credits are taken from the third ``clk_fab`` edge after ``rst_fab_n`` rises. The GPU and the system cache must send none before that edge, because a beat or credit sent earlier is lost.
 
 Scan
 ----

@@ -46,7 +46,7 @@ Units
      - all
      - wrappers around kit cells
 
-``QUEUE_DEPTH`` is the sizing parameter of the block. It is 32 as planned, and values from 24 to 48 are accepted.
+``QUEUE_DEPTH`` is the sizing parameter of the block. It is 24, and values from 24 to 48 are accepted.
 
 Request path
 ------------
@@ -102,11 +102,11 @@ The pick chooses one command per cycle, in this order:
 5. a precharge of an open bank that has no eligible hit and is needed by another row;
 6. a postponable refresh or refresh management command of a closed bank.
 
-Within a class, the preferred direction (writes while draining, otherwise reads) goes first, then the other. Each queue offers its oldest candidate per class from its age matrix, and a final stage arbitrates between the two queues. The winner's one-hot drives an AND-OR field mux into the command register and the timer reloads. The bank timers and the refresh do not decode the command's opcode and bank. The pick gives them one bank vector per command type, decoded from each queue's class winners and taken from the class grants ahead of the issue mux.
+Within a class, the preferred direction (writes while draining, otherwise reads) goes first, then the other. Between the two queues' activates, a queue that holds a ready bank goes first. A bank with aged misses is held by their queue, or by the queue that did not open it last when both have them. When both queues hold a ready bank, the banks of the queue not in turn are withheld from both queues' activate candidates until the queue in turn has issued its activate. Each queue offers its oldest candidate per class from its age matrix, and a final stage arbitrates between the two queues. The winner's one-hot drives an AND-OR field mux into the command register and the timer reloads. The bank timers and the refresh do not decode the command's opcode and bank. The pick gives them one bank vector per command type, decoded from each queue's class winners and taken from the class grants ahead of the issue mux.
 
 An entry is an eligible hit when it is valid, its row-hit bit is set, its link is clear, and its bank does not block column commands. It is ready for a column command when, in addition, its bank's column-ready bit for its direction is set. A hit that waits only for tCCD or tWTR is still eligible and keeps its bank open. The bank's open-row register and ready bits are the bank table's, which change at the pick edge. A bank takes no command at the two pick edges after an activate, precharge or refresh, and its column-ready bit is set only while it is open.
 
-A bank is marked for closing when its refresh or refresh management turns urgent, or when a miss to it has waited ``MISS_AGE`` x 16 cycles. While marked, it blocks column commands, but a mark from an aged miss blocks them only after the entry that the row was opened for has issued, or while that entry waits on a same-ID link. The bank table holds that entry (the opener) for each open bank. The marked bank gets the forced precharge as soon as tRAS, tRTP and tWR allow. Without the opener rule, two aged requests to different rows of one bank would reopen and close the bank for ever, the older one's row being activated and closed again before its column command.
+A bank is marked for closing when its refresh or refresh management turns urgent, or when a miss to it has been marked aged (interface, Ordering). While marked, it blocks column commands, but a mark from an aged miss blocks them only after the entry that the row was opened for has issued, or while that entry waits on a same-ID link. The bank table holds that entry (the opener) for each open bank. The marked bank gets the forced precharge as soon as tRAS, tRTP and tWR allow. Without the opener rule, two aged requests to different rows of one bank would reopen and close the bank for ever, the older one's row being activated and closed again before its column command.
 
 An open bank with no eligible hit is precharged under rule 5 when a queued entry misses on it and no hit that waits on a same-ID link is older than that miss. Hits that wait on a link keep their bank open otherwise, so that a single-ID stream of hits rotating over open banks keeps its rows. A bank with no queued entry is left open.
 
@@ -120,6 +120,8 @@ Known limits of the pick
 ------------------------
 
 The pick rules bound a low-class request's wait by ``QOS_AGE`` and an aged miss's wait by ``MISS_AGE``, but not a read's wait while the write queue holds between ``WR_LOW`` and ``WR_HIGH`` requests and writes keep hitting open rows. Under two saturating streams of row hits in ``func_lo`` the testbench saw reads wait over 20 us. Traffic that needs a bound on read latency must keep its writes below the high watermark or use the high QoS class.
+
+Ages are kept in steps of 16 cycles and checked one entry per cycle, so a promotion by ``QOS_AGE`` or an aged mark by ``MISS_AGE`` can come up to ``QUEUE_DEPTH`` cycles after the age is reached. The bounds are given in the interface document, section Ordering. A promotion 44 cycles after ``QOS_AGE`` x 16 has been measured at ``QUEUE_DEPTH`` 48.
 
 Pick timing
 -----------
@@ -147,7 +149,7 @@ A write of ``MODE.TARGET`` that differs from the current mode starts a switch.
 4. Every running bank, group, channel and refresh counter is rescaled to the new clock at the flip: doubled from ``clk_lo`` to ``clk_hi``, halved rounding up the other way. The counters stop while the mux hands over, which only lengthens the waits.
 5. The active timing set and map are loaded from the shadows of the new mode, ``MODE.CURRENT`` is written back through its handshake, and popping and picking resume.
 
-From the last precharge to the first command in the new mode the budget is 64 ``clk_lo`` cycles. With the re-key overlapped, the gap is about tRP (8 ``clk_lo`` cycles), the handover (about three cycles of each clock) and the two-cycle pick latency, roughly 14 ``clk_lo`` cycles at any ``QUEUE_DEPTH``. The re-key itself takes ``QUEUE_DEPTH`` cycles of the old clock and overlaps the precharges.
+From the last precharge to the first command in the new mode the budget is 64 ``clk_lo`` cycles. tRP (8 ``clk_lo`` cycles), the handover (about three cycles of each clock) and the two-cycle pick latency take about 14 ``clk_lo`` cycles. The re-key takes ``QUEUE_DEPTH`` cycles of the old clock and overlaps the precharges, but it can end after the last precharge and then sets the gap, which is up to about ``QUEUE_DEPTH`` cycles of the old clock plus those 14 ``clk_lo`` cycles. The worst measured gaps after a switch from ``clk_lo`` to ``clk_hi`` are 27 ``clk_lo`` cycles at ``QUEUE_DEPTH`` 24 and 51 at 48. With no bank open and ``QUEUE_DEPTH`` at 48, the same switch took up to 62.3 ``clk_lo`` cycles from the acknowledge of the ``MODE.TARGET`` write to the first command in the new mode.
 
 A controller reset that arrives between ``MODE`` and the acknowledge of the ``MODE.CURRENT`` write is held off until that acknowledge, unless ``rst_cfg_n`` is asserted too. Otherwise the mux select would follow the old ``MODE.CURRENT`` back to the old clock while the sequencer and DRAM are already in the new mode.
 
@@ -178,7 +180,9 @@ The releases follow in this order. The bench fails a request transfer made at or
    * - ``rst_mc_n``
      - closure acknowledge at the third ``clk_fab`` edge, controller at the eighth ``clk_mc`` edge after the acknowledge has crossed (so the tenth at the earliest), ``clk_fab`` FIFO sides at the second ``clk_fab`` edge after that and ``ready`` one edge later
 
-The current mode is held in the always-on register file (``MODE.CURRENT``). While the controller is in reset, the mux select register loads the synchronized ``MODE.CURRENT`` in every cycle, so the mux stays on the running clock, and the controller asks the register file for a shadow transfer before its first command. After the controller reset, every bank timer starts at the largest of tRAS, WL + BL + tWR and tRFCpb, every bank owes eight refreshes and its activation count is ``RAA_MMT``, because the DRAM has kept its own state and received neither the refreshes nor the refresh management that were still owed. The first command is ``PREA``.
+The current mode is held in the always-on register file (``MODE.CURRENT``). The controller reset does not reach the clock mux. While the controller is in reset, the mux select register loads the synchronized ``MODE.CURRENT`` whenever the input that it selects is seen open, so the select never moves during a handover. A reset that keeps the mode leaves ``clk_mc`` running without a pause. With ``rst_cfg_n`` asserted too, ``MODE.CURRENT`` returns to ``func_hi`` and the mux moves to ``clk_hi`` only after the controller has entered its reset. The controller then asks the register file for a shadow transfer before its first command. After the controller reset, every bank timer starts at the largest distance of the set other than tRCD and tRP (tRAS, tRC, tRTP, tRFCpb, the activate and column distances and the write turnarounds), every bank owes eight refreshes and its activation count is ``RAA_MMT``, because the DRAM has kept its own state and received neither the refreshes nor the refresh management that were still owed. The largest distance is taken in two registered steps, so the timers start a cycle after the timing set is loaded. The first command is ``PREA``.
+
+The mux and the select register have no reset of their own. At power-on their state is unknown, so with ``rst_mc_n`` and ``rst_cfg_n`` both low the mux select is forced to ``clk_hi`` from a ``clk_cfg`` delay line. It acts 35 to 40 ns after both pins are low, when a running controller is in its reset and any handover that it started has ended, and the select register then loads ``func_hi``. That sets the power-on reset's minimum of 80 ns, which covers the delay, the start of ``clk_mc`` and the controller reset that follows. On silicon any state of the mux starts ``clk_mc`` when both PLLs run, but a four-state simulation needs the forced select.
 
 Clocks and modes
 ----------------
@@ -199,7 +203,7 @@ Clocks and modes
      - ``test_mode`` 1, ``scan_en`` 1
      - ``scan_clk`` only
 
-``clk_mc`` is created with ``-combinational`` on the mux output in both functional modes, with ``clk_hi`` or ``clk_lo`` as master, so that the tree builder sees one clock there in each mode. Every crossing keeps a bound (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``). Clock groups are used only for the two mux inputs.
+``clk_mc`` is created with ``-combinational`` on the mux output in both functional modes, with ``clk_hi`` or ``clk_lo`` as master, so that the tree builder sees one clock there in each mode. Every crossing keeps a bound (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``), those between the two mux inputs included, and no clock groups are set.
 
 The glitch-free mux has three clock-gate cells, an inverter on each gate output and a NAND3 (``u_or``) of the three inverted outputs, which is their OR. The path from a clock pin to the ``clk_mc`` tree is three cells. An OR3 at the output would delay its falling edge about 45 ps more than its rising edge at SS, because its falling output follows the rise of its inner NOR3 through three series PMOS. In the inverter and NAND3 pair the lags of the two edges nearly cancel (run record Clock mux output stage). The ``clk_hi`` and ``clk_lo`` gates are each enabled by a two-stage synchronizer in their own clock that also waits for the other side's enable to fall. The third gate passes ``scan_clk`` when ``test_mode`` is 1, and both functional enables are then held low. The select synchronizers, ``clk_fab`` and ``clk_cfg`` have ordinary test muxes at their roots, outside the ``clk_mc`` path. The mux is placed at the centre of the ``clk_mc`` sinks. ``clk_mc_out`` is taken from the mux output.
 
