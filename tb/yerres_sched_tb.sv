@@ -2004,14 +2004,18 @@ module yerres_sched_tb;
     reg_write(R_CTRL, model[R_CTRL]);
     apply();
 
-    // an aged miss of the direction that is not preferred, against a stream to another row of its bank
+    // aged misses of the direction that is not preferred, against a stream to another row of their bank
     model[R_CTRL] = {8'd0, 8'd2, 8'd16, 8'h03};
     model[R_RFM] = {16'd0, 8'd255, 8'd255};
     reg_write(R_CTRL, model[R_CTRL]);
     reg_write(R_RFM, model[R_RFM]);
     apply();
-    aged_miss_served(1'b0, 4'd3);
-    aged_miss_served(1'b1, 4'd10);
+    for (int bank = 0; bank < 16; bank++) begin
+      aged_miss_served(1'b0, 4'(bank));
+      aged_miss_served(1'b1, 4'(bank));
+    end
+    note($sformatf("aged misses to every bank in both directions: longest wait %0.3f ns, at most %0d%% of its bound",
+                   aged_longest_ps / 1000.0, aged_used_percent));
     model[R_CTRL] = reset_value(R_CTRL);
     model[R_RFM] = reset_value(R_RFM);
     reg_write(R_CTRL, model[R_CTRL]);
@@ -2019,32 +2023,49 @@ module yerres_sched_tb;
     apply();
   endtask
 
-  // one activation of a bank in func_hi for a single read or write, with the idle pick edges after ACT and PRE
-  function automatic longint row_cycle_cycles();
-    set_words_t set = timing_set(model, 1'b0);
+  // one activation of a bank for a single read or write, with the idle pick edges after ACT and PRE
+  function automatic longint row_cycle_cycles(bit in_mode);
+    set_words_t set = timing_set(model, in_mode);
     logic [2:0] mr4 = model[R_MR4][2:0];
-    int opened = timing_cycles(set, mr4, 1'b0, T_RCD);
-    int held = timing_cycles(set, mr4, 1'b0, T_RAS);
+    int opened = timing_cycles(set, mr4, in_mode, T_RCD);
+    int held = timing_cycles(set, mr4, in_mode, T_RAS);
     int cycle;
-    if (opened + timing_cycles(set, mr4, 1'b0, T_RTP) > held)
-      held = opened + timing_cycles(set, mr4, 1'b0, T_RTP);
-    if (opened + timing_cycles(set, mr4, 1'b0, T_WR_TO_PRE) > held)
-      held = opened + timing_cycles(set, mr4, 1'b0, T_WR_TO_PRE);
-    cycle = held + timing_cycles(set, mr4, 1'b0, T_RP);
-    if (timing_cycles(set, mr4, 1'b0, T_RC) > cycle)
-      cycle = timing_cycles(set, mr4, 1'b0, T_RC);
+    if (opened + timing_cycles(set, mr4, in_mode, T_RTP) > held)
+      held = opened + timing_cycles(set, mr4, in_mode, T_RTP);
+    if (opened + timing_cycles(set, mr4, in_mode, T_WR_TO_PRE) > held)
+      held = opened + timing_cycles(set, mr4, in_mode, T_WR_TO_PRE);
+    cycle = held + timing_cycles(set, mr4, in_mode, T_RP);
+    if (timing_cycles(set, mr4, in_mode, T_RC) > cycle)
+      cycle = timing_cycles(set, mr4, in_mode, T_RC);
     return longint'(cycle + 4);
   endfunction
 
-  // The mark may come up to QUEUE_DEPTH cycles (48 at most) after MISS_AGE x 16, and every request older
-  // than the miss may take one activation of the bank first, so the bound adds one row cycle for each of
-  // them and for the miss itself.
+  // aged misses against a stream to another row of their bank
+  localparam int QUEUE_DEPTH = 24;
+
+  longint aged_longest_ps;
+  int aged_used_percent;
+
+  // two misses to other rows, the second younger. each may wait for its queue entry, its mark, the close
+  // of the row open then, and one row cycle ahead of its own activate for each older miss of its own
+  // queue and for each turn of the other queue. an urgent refresh or RFM of the bank can close the
+  // miss's own row before its column command and hand the turn to the other queue, so it adds tRFCpb
+  // and two row cycles.
   task automatic aged_miss_served(bit stream_write, logic [3:0] bank);
     bit streaming = 1'b1;
     bit miss_write = !stream_write;
-    longint activation = row_cycle_cycles();
-    longint accepted_at;
-    longint bound_ps;
+    bit in_mode = protocol.mode;
+    longint period = mode_period_ps(in_mode);
+    set_words_t set = timing_set(model, in_mode);
+    logic [2:0] mr4 = model[R_MR4][2:0];
+    longint activation = row_cycle_cycles(in_mode);
+    longint refresh_cost = (2 * activation + timing_cycles(set, mr4, in_mode, T_RFCPB)) * period;
+    longint entry_ps = 2 * 1000 + 8 * period;
+    longint mark_limit = longint'(model[R_CTRL][23:16]) * 16 + QUEUE_DEPTH;
+    longint accepted_at [2];
+    longint bound_ps [2];
+    longint managed;
+    bit waiting [2];
     int older;
     if (stream_write)
       write_port.gap_percent = 10;
@@ -2053,28 +2074,51 @@ module yerres_sched_tb;
     fork
       while (streaming) begin
         @(negedge clk_fab);
-        if ((stream_write ? write_port.backlog() : read_port.backlog()) < 2 && board.channel_count[stream_write] < 40)
+        if ((stream_write ? write_port.backlog() : read_port.backlog()) < 2 && board.channel_count[stream_write] < 16)
           send(stream_write, bank, 18'h7 + 18'(stream_write ? $urandom_range(1) : 0), 6'($urandom), 7'($urandom_range(7)), 1'b0);
       end
       begin
-        #(1500.0);
-        send(miss_write, bank, 18'h9, 6'd9, 7'd100, 1'b0);
-        while (board.pending[miss_write][100].size() == 0)
+        while (board.channel_count[stream_write] < 10)
           @(posedge clk_fab);
-        accepted_at = board.pending[miss_write][100][0].accepted_ps;
-        older = board.channel_count[stream_write];
+        managed = protocol.managements[bank];
+        for (int n = 0; n < 2; n++)
+          send(miss_write, bank, 18'h9 + 18'(n), 6'(9 + n), 7'(100 + n), 1'b0);
+        for (int n = 0; n < 2; n++) begin
+          while (board.pending[miss_write][100 + n].size() == 0)
+            @(posedge clk_fab);
+          accepted_at[n] = board.pending[miss_write][100 + n][0].accepted_ps;
+          bound_ps[n] = entry_ps + (mark_limit + (2 * n + 2) * activation + timing_cycles(set, mr4, in_mode, T_RCD) + 4) * period;
+          waiting[n] = 1'b1;
+          if (n == 0)
+            older = board.channel_count[stream_write];
+        end
         if (older < 8)
-          fail("directed", $sformatf("only %0d %s queued ahead of the %s miss, so its bank was not contended", older,
-                                     pick(stream_write, "writes", "reads"), pick(miss_write, "write", "read")));
-        bound_ps = (longint'(model[R_CTRL][23:16]) * 16 + 48 + (older + 1) * activation) * mode_period_ps(1'b0);
-        while (board.issue_ps[miss_write][100] <= accepted_at && now_ps() < accepted_at + bound_ps)
+          fail("directed", $sformatf("only %0d %s queued ahead of the %s misses, so bank %0d was not contended", older,
+                                     pick(stream_write, "writes", "reads"), pick(miss_write, "write", "read"), bank));
+        while (waiting[0] || waiting[1]) begin
           @(posedge clk_fab);
-        if (board.issue_ps[miss_write][100] > accepted_at)
-          note($sformatf("aged %s miss issued %0.3f ns after it was accepted, bound %0.3f ns", pick(miss_write, "write", "read"),
-                         (board.issue_ps[miss_write][100] - accepted_at) / 1000.0, bound_ps / 1000.0));
-        else
-          fail("directed", $sformatf("%s miss to bank %0d not issued %0.3f ns after it was accepted, with %0d older %s to another row of the bank",
-                                     pick(miss_write, "write", "read"), bank, bound_ps / 1000.0, older, pick(stream_write, "writes", "reads")));
+          for (int n = 0; n < 2; n++) begin
+            longint allowed;
+            longint waited;
+            if (!waiting[n])
+              continue;
+            allowed = bound_ps[n] + (protocol.managements[bank] - managed) * refresh_cost;
+            waited = board.issue_ps[miss_write][100 + n] - accepted_at[n];
+            waiting[n] = 1'b0;
+            if (waited > 0) begin
+              if (waited > aged_longest_ps)
+                aged_longest_ps = waited;
+              if (waited * 100 / allowed > aged_used_percent)
+                aged_used_percent = int'(waited * 100 / allowed);
+            end else if (now_ps() > accepted_at[n] + allowed) begin
+              fail("directed", $sformatf("%s miss to bank %0d, the %s of two, not issued %0.3f ns after it was accepted, behind %0d %s to another row",
+                                         pick(miss_write, "write", "read"), bank, pick(1'(n), "younger", "older"), allowed / 1000.0,
+                                         older, pick(stream_write, "writes", "reads")));
+            end else begin
+              waiting[n] = 1'b1;
+            end
+          end
+        end
         streaming = 1'b0;
       end
     join
