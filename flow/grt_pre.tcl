@@ -8,3 +8,11 @@
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# critical nets first, resistance-aware
+# on r29 the router detoured wires of the worst func_hi paths two to four times their length
+# around busy gcells (one net with pins within 6 um in y took guides 60 um north), and read
+# -183.1 ps against -41.2 ps on the tree stage's estimate. With the worst 10% of nets preferred
+# in the congestion rounds and resistance-aware routing, the same tree read -7.2 ps (trial t6).
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10"
+set ::env(ENABLE_RESISTANCE_AWARE) 1

@@ -454,6 +454,28 @@ their past attempts are in `Run history <history.rst>`__.
      -
      -
      - r28.rst
+   * - r29
+     - the repaired RTL (commit 62d251c) on r28's floorplan, from an empty build; global route with critical nets first (commit of run record r29)
+     - detailed routing started
+     - -7.2, -25.8 at global route (router's parasitics); -183.1, -45,260.6 on the first global route
+     -
+     - +2.6 at global route
+     - 0 at global routing
+     -
+     -
+     - 55,276 synthesized
+     - r29.rst
+   * - t6
+     - r29's tree with ``-critical_nets_percentage 10`` and resistance-aware global routing
+     - global route
+     - -7.2, -25.8 at global route (router's parasitics)
+     -
+     - +2.6 at global route
+     - 0 at global routing
+     -
+     -
+     -
+     - r29.rst
 
 ``runs/route.png`` is the routed trim variant of r26 (release 1.3) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,

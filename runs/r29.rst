@@ -1,0 +1,90 @@
+r29: the repaired RTL laid out from a fresh build
+=================================================
+
+r29 is the flow of commit 368b02e (r28's floorplan, the issued-command SRAM moved east with its
+pins west) on the RTL of commit 62d251c, which repairs the clock mux and the controller reset, the
+rate switch request across a controller reset, the activate order for aged misses, the transfer
+busy bit and the bank timers' start after a controller reset. Nothing of r28's routed database was
+kept, so r29 starts from synthesis in an empty ``build/flow``. The flow files are unchanged, so its
+figures compare with r28's stage by stage.
+
+Logic depth of the repairs
+--------------------------
+
+The first start of r29 used the bank timers' new start value as one maximum of thirteen terms
+ahead of its register. Its placement repair began at -349.1 ps and ended at -92.8 ps with 875
+failing endpoints (r28's placement met timing), and the run was stopped in the tree stage. The
+logic depth of the synthesized netlist (``make logic-timing``, ``func_hi`` at SS, ideal clocks,
+no wires) then showed which change cost the slack. Each row is the RTL of commit 4ae077f with
+the named files replaced, synthesized by the flow's synthesis step:
+
+.. code-block:: text
+
+   RTL                                                       wns_ps   endpoints under 500 ps
+   4ae077f                                                   +274.5   2329
+   mux, reset, switch request and register file only        +284.4   2281
+   pick only (registered queue flags)                        +256.9   2213
+   bank timers only, one-step start maximum                   +46.1   3593
+   bank timers only, start maximum in two registered steps   +263.4   2369
+   all changes, pick with registered queue flags             +206.3   2610
+   62d251c (pick with ready holds, two-step start)           +235.1   2509
+
+The one-step maximum was not itself the worst path. Its worst paths ran from the SRAMs and the
+refresh urgency into the queues' ready bits and the bank timers, which the mapper left about
+230 ps slower. The start value is now taken in two registered steps, and the timers start one
+cycle after the timing set is loaded, which the bench's reset tests accept. The pick change that
+was kept (commit 62d251c) decides between the queues from ready holds, which come from registers
+through a few gates. A variant that decided from flags registered from the holds alone read
+29 ps worse, within the mapper's spread, and failed the ``refresh`` run's idle refresh count on
+two of eight seeds (204 and 207 REFPB against 200 +/- 3), so it was not taken.
+
+Stages
+------
+
+.. code-block:: text
+
+   r29  stage synth: done in 186 s (55,276 cells)
+   r29  stage place: done in 705 s
+   r29  stage cts: done in 3028 s
+   r29  stage grt: done in 592 s (first reading)
+   t6   do-5_1_grt: 717 s (critical nets first, resistance-aware)
+
+Setup repair at placement starts from -171.7 ps and meets timing (+0.1 ps) with 109 buffers
+inserted and 1,169 cells resized.
+
+The tree stage's setup repair starts from -40.6 ps and ends at -41.2 ps on the estimate with
+295 failing endpoints (r28: -27.3 ps with 54), after 2,120 hold buffers.
+
+Global routing
+--------------
+
+The first global route had no overflow (M2 at 68.1%, M4 at 63.7%), but read far worse than r28
+on the same floorplan:
+
+.. code-block:: text
+
+   r28  grt: router's parasitics setup_wns_ps -34.4 setup_tns_ps -1141.2 hold_wns_ps -8.6
+   r29  grt: router's parasitics setup_wns_ps -183.1 setup_tns_ps -45260.6 hold_wns_ps -15.0
+
+The 400 worst paths end in the bank timers (338 of the 757 failing endpoints), the refresh and
+both queues. They share a few long nets, and those nets' guides run far outside their pins. The
+worst path, from ``u_refresh.rfm_urgent[14]`` to ``u_rdq.high_ready[4]``, meets timing by 4.3 ps on
+the tree stage's estimate, where the net of ``place13836`` (``BUFx6f``, five loads from x 20.5 to
+78 um, all within y 7 to 13 um) has 15.9 fF of wire. After global routing it has 39 fF and 99.3 ps
+of wire delay, because its guides reach y 74 um (264 um of guides). Three more nets on the worst
+paths detour the same way (``_015483_``, pins at y 34 to 38 um, guides from y 1 um; ``net12569``,
+pins at y 19 to 41 um, guides to y 86 um). The router met every edge by detouring wires around
+busy gcells, and it treated the nets of the worst paths like any other.
+
+Trial ``t6`` ran the global route again on r29's tree database with the worst 10% of nets by
+slack preferred in the congestion rounds (``-critical_nets_percentage 10``) and resistance-aware
+routing (``ENABLE_RESISTANCE_AWARE``), both given on the command line:
+
+.. code-block:: text
+
+   t6   grt: router's parasitics setup_wns_ps -7.2 setup_tns_ps -25.8 hold_wns_ps 2.6
+
+with no overflow (M2 at 66.4%, M4 at 61.7%). ``flow/grt_pre.tcl`` now sets both, so only the global
+route's key changes. ``t6``'s outputs were copied into ``build/flow`` and the stage's key written
+for them by running the stage with its tool command replaced by ``true``, as r28 did, and
+detailed routing started from them.
