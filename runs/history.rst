@@ -157,6 +157,16 @@ the reset control are then not cycle-equivalent with the frozen RTL, so ``make r
 them out and proves every other register and port. ``make logic-timing`` fails on any path that
 joins a port and an SRAM pin without a flop between them.
 
+A third change, at commit 62d251c, repairs six faults that simulation at the ports found in
+release 1.3, each named with its failing test in that commit: the clock mux and the controller
+reset, the switch request across a controller reset, the activate order for aged misses, the
+transfer busy bit after ``APPLY``, and the bank timers' start after a controller reset. The mux no
+longer has a reset and is initialized by a ``clk_cfg`` delay line once ``rst_mc_n`` and
+``rst_cfg_n`` have both been low for 35 ns, which ``reset-xcheck`` checks in four states and
+``reset-xcheck-mutant`` shows failing without. The repairs change next-state functions, so
+``make rtl-equiv`` against fcdf330 no longer holds and was not run on them. Their logic depth is in
+run record r29, where the first form of the timers' start lost about 230 ps of logic slack.
+
 The outline that 54% utilization gives at freeze is a core of 172.098 x 86.130 um and a die of
 176.418 x 90.450 um (specification, Sizes), and the floorplan check holds the flow to it.
 

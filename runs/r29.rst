@@ -87,4 +87,31 @@ routing (``ENABLE_RESISTANCE_AWARE``), both given on the command line:
 with no overflow (M2 at 66.4%, M4 at 61.7%). ``flow/grt_pre.tcl`` now sets both, so only the global
 route's key changes. ``t6``'s outputs were copied into ``build/flow`` and the stage's key written
 for them by running the stage with its tool command replaced by ``true``, as r28 did, and
-detailed routing started from them.
+detailed routing started from them. A global route of the same tree in ``build/t7`` with the
+committed ``flow/grt_pre.tcl`` and no command-line settings wrote a database identical to ``t6``'s
+(same SHA-256) with the same reading.
+
+Detailed routing
+----------------
+
+Detailed routing started at 08:47 on 14 threads. The violations after its first nine passes
+followed r28's course:
+
+.. code-block:: text
+
+   r29  43744 15792 14676 2875 993 419 276 245 178
+   r28  40544 12591 11449 1807 837 478 348 301 192 173 131 63 25 1 1 1 0
+
+It had not ended when this record was written, so the routed database, the extraction, the ECO,
+the trim and sign-off of r29 are not in this record.
+
+Not run or not checked
+----------------------
+
+- ``make ci`` as a whole was not run on these commits. Its function part (``make ci-function``)
+  passed at commit 6857623: lock, design, bench, coverage (99.58% lines, 98.31% branches) and
+  mutants (28 of 30, 20 of 20 in control logic). The placement part and the early sign-off were
+  not run beside the detailed routing.
+- ``reset-xcheck`` and its mutant ran on the synthesized netlist of the repaired RTL, not on a
+  routed one.
+- The clock pulse, floorplan, clock tree and command window checks have not run on r29.
