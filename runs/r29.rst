@@ -94,16 +94,27 @@ committed ``flow/grt_pre.tcl`` and no command-line settings wrote a database ide
 Detailed routing
 ----------------
 
-Detailed routing started at 08:47 on 14 threads. The violations after its first nine passes
-followed r28's course:
+Detailed routing started on 14 threads and ended clean after 22 passes in 7,459 s, and the fill,
+extraction and GDS took 187 s:
 
 .. code-block:: text
 
-   r29  43744 15792 14676 2875 993 419 276 245 178
+   r29  43744 15792 14676 2875 993 419 276 245 178 113 99 82 54 50 50 46 29 29 4 3 3 0
    r28  40544 12591 11449 1807 837 478 348 301 192 173 131 63 25 1 1 1 0
 
-It had not ended when this record was written, so the routed database, the extraction, the ECO,
-the trim and sign-off of r29 are not in this record.
+A short OpenSTA session outside the flow (not kept) read the routed netlist with the flow's
+extraction (``6_final.spef``), one corner's Liberty at a time and the mode's SDC:
+
+.. code-block:: text
+
+   base: func_hi SS setup_wns -44.9 setup_tns -522.5 hold_wns 31.5
+   base: func_lo SS setup_wns 74.5 setup_tns 0.0 hold_wns 38.1
+   base: func_hi FF setup_wns 304.0 setup_tns 0.0 hold_wns 6.3
+   r28 base: func_hi SS -45.3, TNS -1,541.5; hold at FF -5.3
+
+The worst endpoints are the read queue's ready bits (``u_rdq.high_ready[20]`` -44.9 ps). This is
+the margin that the ECO starts from. ``runs/route.png`` is this base variant. The ECO, the trim and
+sign-off have not run on r29.
 
 Not run or not checked
 ----------------------
