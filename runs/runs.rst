@@ -456,12 +456,12 @@ their past attempts are in `Run history <history.rst>`__.
      - r28.rst
    * - r29
      - the repaired RTL (commit 62d251c) on r28's floorplan, from an empty build; global route with critical nets first (commit of run record r29)
-     - detailed routing started
-     - -7.2, -25.8 at global route (router's parasitics); -183.1, -45,260.6 on the first global route
-     -
-     - +2.6 at global route
+     - detailed routing and final (routed base variant); ECO not run
+     - -44.9, -522.5 routed, before the ECO (flow's extraction); -7.2, -25.8 at global route; -183.1 on the first global route
+     - +74.5 routed, before the ECO
+     - +6.3 at FF routed, before the ECO
      - 0 at global routing
-     -
+     - 0 after 22 passes
      -
      - 55,276 synthesized
      - r29.rst
