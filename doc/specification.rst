@@ -245,7 +245,7 @@ At RTL freeze the scan netlist holds 7,043.7 um2 of standard cells (430.1 um2 of
 Floorplan
 ---------
 
-The four FIFOs sit along the north edge beside their fabric pins, the read and write ingress FIFOs west of the middle and the issue and completion FIFOs east. The payload SRAMs sit beside their queues in the middle band, the read queue's in the west and the write queue's in the east. Every SRAM's pins (left edge, M4) face the logic that uses them, with a halo for hold buffers. Pass-through stage 1 sits at the west edge and stage 2 at the east edge, and the bus between them runs on M4 and M6 tracks reserved for it in the northern half. The band is a routing reservation, not a placement region: the controller logic, which is most of the cells, spreads over the whole core below the FIFOs, so that no region is much denser than the average. Signal routing uses M1 to M7.
+The four FIFOs sit along the north edge beside their fabric pins, the read and write ingress FIFOs west of the middle and the issue and completion FIFOs east. The payload SRAMs sit beside their queues in the middle band, the read queue's in the west and the write queue's in the east. The read queue's SRAM stands below the read ingress FIFO with its pins east, so that its write data from that FIFO and its read data to the queue logic both reach its pin edge. Every SRAM's pins (left edge, M4) face the logic that uses them, with a halo for hold buffers. Pass-through stage 1 sits at the west edge and stage 2 at the east edge, and the bus between them runs on M4 and M6 tracks reserved for it in the northern half. The band is a routing reservation, not a placement region: the controller logic, which is most of the cells, spreads over the whole core below the FIFOs, so that no region is much denser than the average. Signal routing uses M1 to M7.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, a macro grid over the SRAMs, and M7 straps as the block's supply pins, where the SoC grid connects. Static IR drop is at most 3% per rail with that feed. The SoC's own grid above adds its drop, so the block keeps its share within that 3%.
 

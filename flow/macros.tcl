@@ -18,14 +18,17 @@ set macro_pitch 2.16
 # pins and the payload SRAMs just below the middle beside their queues. Every SRAM has its pins
 # on its left edge, so MY turns them east and R0 keeps them west, towards the centre where
 # their logic sits. The issued-command FIFO stands east of its fabric ports, so that both its read
-# data to them and its write data from the south meet its west-facing pins. A payload top at 0.5 keeps M4 free in the northern half for the pass-through.
+# data to them and its write data from the south meet its west-facing pins. The read queue's
+# payload SRAM stands below the read-request FIFO, so that its write data from that FIFO and its
+# read data to the centre both arrive at its east-facing pins. A payload top at 0.5 keeps M4 free
+# in the northern half for the pass-through.
 #   unit          master             anchor  x     top   orientation
 set plan {
   u_fifo_rd     fakeregfile_32x46  left   0.10  1.0   MY
   u_fifo_wr     fakeregfile_32x46  left   0.29  1.0   MY
   u_fifo_iss    fakeregfile_32x46  right  0.75  1.0   R0
   u_fifo_cpl    fakeregfile_32x46  right  0.90  1.0   R0
-  u_rdq_payload fakeregfile_64x64  left   0.22  0.5   MY
+  u_rdq_payload fakeregfile_64x64  left   0.10  0.5   MY
   u_wrq_payload fakeregfile_64x64  right  0.78  0.5   R0
 }
 
