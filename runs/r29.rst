@@ -125,4 +125,30 @@ Not run or not checked
   not run beside the detailed routing.
 - ``reset-xcheck`` and its mutant ran on the synthesized netlist of the repaired RTL, not on a
   routed one.
-- The clock pulse, floorplan, clock tree and command window checks have not run on r29.
+- The clock pulse, clock tree and command window checks have not run on r29.
+
+Floorplan check
+---------------
+
+The CI run of commit 614e34b placed the flow without its setup repair and stopped in the
+floorplan check, and ``make check-floorplan`` on r29's own placement gave the same failure:
+
+.. code-block:: text
+
+   check_floorplan: u_rdq_payload.u_macro faces east, middle at x 44.2 um, logic on its pins at x 43.3 um
+   check_floorplan: FAIL u_rdq_payload.u_macro faces east, but its logic centres at x 43.3 um
+
+A short probe session (not kept) took the check's measure for each group of the SRAM's pins. The
+macro spans x 40.0 to 48.4 um with its pins on the east edge:
+
+.. code-block:: text
+
+   rdata_out   45 nets  x 58.8 um
+   wdata_in    42 nets  x 28.1 um
+   raddr_in     6 nets  x 39.3 um
+   waddr_in     5 nets  x 28.3 um
+
+The write data comes from the read-request FIFO in the north-west and is placed west of the macro,
+so 42 nets reach the pin edge around the macro's 28 um height, while the read data goes east.
+The repaired RTL only moved the balance across the middle, and neither orientation at this place
+faces both. r29 was not carried to the ECO, and r30 moves the SRAM (run record r30).

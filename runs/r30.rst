@@ -1,0 +1,46 @@
+r30: the read queue's payload SRAM under the read-request FIFO
+===============================================================
+
+r30 is r29 (the RTL of commit 62d251c, the global route of commit 7d5b116) with one floorplan
+change: ``u_rdq_payload.u_macro`` stands at 0.10 of the core width instead of 0.22, below the
+read-request FIFO, with its pins east as before (commit 0246b9c). The floorplan check had failed
+r29's placement on that SRAM (run record r29). Synthesis was kept from r29, and every stage from
+the floorplan on ran again in ``build/flow``.
+
+Placement
+---------
+
+``make check-floorplan`` on r30's placement, and on the placement of ``make ci-place`` (without the
+setup repair), passes:
+
+.. code-block:: text
+
+   check_floorplan: u_rdq_payload.u_macro faces east, middle at x 23.5 um, logic on its pins at x 37.6 um
+   check_floorplan: u_wrq_payload.u_macro faces west, middle at x 132.2 um, logic on its pins at x 99.9 um
+   check_floorplan: placed utilization 61.0%, core 172.10 x 86.13 um
+   check_floorplan: build/flow/results/asap7/yerres_sched/base/3_place.odb meets the floorplan and scan targets
+
+The setup repair at placement started from -160.7 ps (r29: -171.7 ps) and ended at -41.2 ps with
+93 failing endpoints, where r29's met timing (+0.1 ps). The placement report reads:
+
+.. code-block:: text
+
+   3_place func_hi setup_wns_ps -46.5 setup_tns_ps -3243.1 hold_wns_ps -12.7
+   3_place func_lo setup_wns_ps 52.7 setup_tns_ps 0.0 hold_wns_ps -12.7
+
+The worst paths start at the write queue's payload SRAM and end in its ready bits
+(``u_wrq_payload.u_macro/rdata_out[4]`` to ``u_wrq.high_ready[6]``, 239.8 ps in the SRAM and a chain
+of 26 cells). That SRAM did not move. Its path crosses from its pins at x 128 um to the queue
+logic near x 100 um, as in r29, whose worst paths ended in the other queue.
+
+Clock tree
+----------
+
+The tree stage took 1,994 s (r29: 3,028 s). Its setup repair ended at -35.8 ps on the estimate
+with 147 failing endpoints (r29: -41.2 ps with 295), after 1,996 hold buffers (r29: 2,120). The
+hold chains left 4 pins under their mode's 10 ps target and none under 0:
+
+.. code-block:: text
+
+   final |  6 |  529 |  26 |  4 | 130 | +0.0% | -35.833 | -5465.2 | -1899.3 | 147 | u_wrq.high_ready\[15\]$_SDFF_PP0_/D
+   cts_hold: after the chains, 4 pins under their mode's target in some mode, 0 of them under 0
