@@ -44,3 +44,16 @@ hold chains left 4 pins under their mode's 10 ps target and none under 0:
 
    final |  6 |  529 |  26 |  4 | 130 | +0.0% | -35.833 | -5465.2 | -1899.3 | 147 | u_wrq.high_ready\[15\]$_SDFF_PP0_/D
    cts_hold: after the chains, 4 pins under their mode's target in some mode, 0 of them under 0
+
+Global routing
+--------------
+
+The global route of the committed ``flow/grt_pre.tcl`` took 592 s and has no overflow (M2 at
+65.8%, M4 at 59.7%, M6 at 58.0%). On the router's parasitics it meets setup and hold:
+
+.. code-block:: text
+
+   r29  grt: router's parasitics setup_wns_ps -7.2 setup_tns_ps -25.8 hold_wns_ps 2.6
+   r30  grt: router's parasitics setup_wns_ps 2.9 setup_tns_ps 0.0 hold_wns_ps 0.5
+
+Detailed routing started from it on 14 threads.
