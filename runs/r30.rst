@@ -57,3 +57,28 @@ The global route of the committed ``flow/grt_pre.tcl`` took 592 s and has no ove
    r30  grt: router's parasitics setup_wns_ps 2.9 setup_tns_ps 0.0 hold_wns_ps 0.5
 
 Detailed routing started from it on 14 threads.
+
+Detailed routing
+----------------
+
+Detailed routing on 14 threads ended clean after 14 passes in 6,023 s (r29: 22 passes, 7,459 s),
+and the fill, extraction and GDS took 234 s. Violations after each pass:
+
+.. code-block:: text
+
+   r30  41254 13857 13185 2155 827 359 198 106 58 31 19 18 18 0
+   r29  43744 15792 14676 2875 993 419 276 245 178 113 99 82 54 50 50 46 29 29 4 3 3 0
+
+A short OpenSTA session outside the flow (not kept), as in r29, read the routed netlist with the
+flow's extraction, one corner's Liberty at a time and the mode's SDC:
+
+.. code-block:: text
+
+   base: func_hi SS setup_wns 9.8 setup_tns 0.0 hold_wns 29.7
+   base: func_lo SS setup_wns 68.8 setup_tns 0.0 hold_wns 38.2
+   base: func_hi FF setup_wns 302.8 setup_tns 0.0 hold_wns 1.9
+   r29 base: func_hi SS -44.9, TNS -522.5; hold at FF +6.3
+
+So the base variant meets setup and hold on the flow's extraction before any ECO. The worst
+``func_hi`` endpoints at SS are the bank timers' activate flags and the refresh's activation
+counts (``u_bank_timers.act_ok[15]`` +9.8 ps, ``u_refresh.g_bank[7].activations[4]`` +12.2 ps).
