@@ -423,7 +423,7 @@ their past attempts are in `Run history <history.rst>`__.
      - r27.rst
    * - r28
      - r26's floorplan with the issued-command FIFO's SRAM moved 6.9 um east, pins west (commit 368b02e)
-     - detailed routing and final (routed base variant); ECO not run
+     - detailed routing and final (routed base variant); ECO not run, the floorplan check fails its placement
      - -45.3, -1,541.5 routed, before the ECO (flow's extraction); -34.4, -1,141.2 at global route
      - +38.9 routed, before the ECO
      - -5.3 at FF routed, before the ECO
@@ -456,7 +456,7 @@ their past attempts are in `Run history <history.rst>`__.
      - r28.rst
    * - r29
      - the repaired RTL (commit 62d251c) on r28's floorplan, from an empty build; global route with critical nets first (commit of run record r29)
-     - detailed routing and final (routed base variant); ECO not run
+     - detailed routing and final (routed base variant); ECO not run, the floorplan check fails its placement
      - -44.9, -522.5 routed, before the ECO (flow's extraction); -7.2, -25.8 at global route; -183.1 on the first global route
      - +74.5 routed, before the ECO
      - +6.3 at FF routed, before the ECO
@@ -476,8 +476,19 @@ their past attempts are in `Run history <history.rst>`__.
      -
      -
      - r29.rst
+   * - r30
+     - r29 with the read queue's payload SRAM under the read-request FIFO (commit 0246b9c)
+     - detailed routing and final (routed base variant)
+     - +9.8, 0 routed, before the ECO (flow's extraction); +2.9, 0 at global route; -41.2 after the placement repair
+     - +68.8 routed, before the ECO
+     - +1.9 at FF routed, before the ECO
+     - 0 at global routing
+     - 0 after 14 passes
+     -
+     - 55,276 synthesized
+     - r30.rst
 
-``runs/route.png`` is the routed trim variant of r26 (release 1.3) and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed base variant of r30 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
