@@ -60,7 +60,7 @@ reason = "shadow transfer request and acknowledge, and the reload request after 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.mode_target", "u_register_file.mode_current", "u_register_file.switch_pending", "u_rate_switch.busy", "u_rate_switch.mode_write_toggle", "u_register_file.mode_write_ack_toggle"]
+from = ["u_register_file.mode_target", "u_register_file.mode_current", "u_register_file.switch_request", "u_rate_switch.busy", "u_rate_switch.mode_write_toggle", "u_register_file.mode_write_ack_toggle"]
 reason = "MODE.TARGET, MODE.CURRENT, the switch request and the switch busy flag as levels, and the MODE.CURRENT write and its acknowledge as toggles"
 
 [[crossing]]
