@@ -82,3 +82,29 @@ flow's extraction, one corner's Liberty at a time and the mode's SDC:
 So the base variant meets setup and hold on the flow's extraction before any ECO. The worst
 ``func_hi`` endpoints at SS are the bank timers' activate flags and the refresh's activation
 counts (``u_bank_timers.act_ok[15]`` +9.8 ps, ``u_refresh.g_bank[7].activations[4]`` +12.2 ps).
+
+Sign-off of the base variant
+----------------------------
+
+The sign-off command ran on the base variant beside the ECO (``-D variant=base``, its own output
+folder, 4 jobs), to find what the ECO must mend. It failed four checks:
+
+.. code-block:: text
+
+   FAIL  crossings    14 of 17 items passed
+         fail unlisted/func_hi: 1 crossings with no [[crossing]] entry: u_register_file.switch_request (clk_cfg) to u_rate_switch.u_request_sync.g_stage[0].u_flop (clk_hi)
+   FAIL  electrical   10 of 19 items passed
+         fail slew/func_hi/SS: 98 pins over; worst _100084__clone_1/SE 0.688 ns (at most 0.32)
+   FAIL  slack        50 of 54 items passed
+         fail setup/func_hi/SS: -0.007219 ns (at least 0), u_refresh.ref_urgent[7]$_SDFF_PP0_/QN to u_bank_timers.act_ok[15]$_SDFF_PP0_/D; 8 of 16863 endpoints miss
+         fail hold/func_hi/FF: -0.0046 ns (at least 0), u_fifo_rd.g_write_stage.stage_data[38]$_DFFE_PP_/QN to u_fifo_rd.u_sram.u_macro/wdata_in[38]; 11 of 16787 endpoints miss
+   FAIL  record       16 of 18 items passed
+
+The crossings entry of the switch request named ``switch_pending``, the RTL's internal name,
+where synthesis keeps the register as ``switch_request``. With the entry corrected the
+crossings check passes 17 of 17 on the same database. The 98 slew misses are the scan-enable
+pins of flops that the tree stage's repair cloned. The setup and hold misses are those that the
+ECO's own reading gives (-7.2 ps and -4.6 ps), and its repair passes mend the slew, setup and
+hold on the estimate. The record check compares with the figures recorded at release 1.3, which
+``make signoff`` records anew. Every other check passed, lvs, drc, ir, equiv and gatesim
+included.
