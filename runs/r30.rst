@@ -103,7 +103,8 @@ folder, 4 jobs), to find what the ECO must mend. It failed four checks:
 The crossings entry of the switch request named ``switch_pending``, the RTL's internal name,
 where synthesis keeps the register as ``switch_request``. With the entry corrected the
 crossings check passes 17 of 17 on the same database. The 98 slew misses are the scan-enable
-pins of flops that the tree stage's repair cloned. The setup and hold misses are those that the
+pins of clock gates (``ICGx2`` clones among them) on one net of 134 loads behind a ``BUFx16f``
+buffer (``net18805``). The setup and hold misses are those that the
 ECO's own reading gives (-7.2 ps and -4.6 ps), and its repair passes mend the slew, setup and
 hold on the estimate. The record check compares with the figures recorded at release 1.3, which
 ``make signoff`` records anew. Every other check passed, lvs, drc, ir, equiv and gatesim
