@@ -167,6 +167,11 @@ longer has a reset and is initialized by a ``clk_cfg`` delay line once ``rst_mc_
 ``make rtl-equiv`` against fcdf330 no longer holds and was not run on them. Their logic depth is in
 run record r29, where the first form of the timers' start lost about 230 ps of logic slack.
 
+The first layout of the repaired RTL (r29) routed clean, but its placement failed the floorplan
+check on the read queue's payload SRAM, whose write data from the read-request FIFO was placed
+behind its pin edge. The floorplan then moved that SRAM under the read-request FIFO with its pins
+east (commit 0246b9c), and r30 is that floorplan on the repaired RTL (run records r29 and r30).
+
 The outline that 54% utilization gives at freeze is a core of 172.098 x 86.130 um and a die of
 176.418 x 90.450 um (specification, Sizes), and the floorplan check holds the flow to it.
 
