@@ -109,3 +109,22 @@ ECO's own reading gives (-7.2 ps and -4.6 ps), and its repair passes mend the sl
 hold on the estimate. The record check compares with the figures recorded at release 1.3, which
 ``make signoff`` records anew. Every other check passed, lvs, drc, ir, equiv and gatesim
 included.
+
+ECO
+---
+
+``make eco`` took 6,998 s on 6 threads. Its repair passes (slew and load, three setup passes, hold,
+chains; a fourth setup pass was dropped as worse) took 2,814 s, and its detailed route 3,833 s in
+one attempt: the route query took the wires off 29 nets whose wires landed in a gcell without an
+access point of their pin, and the router ended with 0 violations. Its check, base against eco on
+the flow's extraction:
+
+.. code-block:: text
+
+   mode     corner setup before  setup after   TNS before    TNS after  hold before   hold after
+   func_hi  slow           -7.2          4.0        -29.9          0.0         23.7         28.1
+   func_hi  fast          280.4        280.6          0.0          0.0         -4.6          2.2
+   func_lo  slow           28.1         28.6          0.0          0.0         23.7         28.1
+   mode      slew before   slew after
+   func_hi            98            0
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
