@@ -478,10 +478,10 @@ their past attempts are in `Run history <history.rst>`__.
      - r29.rst
    * - r30
      - r29 with the read queue's payload SRAM under the read-request FIFO (commit 0246b9c)
-     - detailed routing and final (routed base variant)
-     - +9.8, 0 routed, before the ECO (flow's extraction); +2.9, 0 at global route; -41.2 after the placement repair
-     - +68.8 routed, before the ECO
-     - +1.9 at FF routed, before the ECO
+     - ECO (eco variant)
+     - +4.0, 0 after the ECO; -7.2, -29.9 routed before it (sign-off command and ECO reading); +2.9, 0 at global route; -41.2 after the placement repair
+     - +28.6 after the ECO
+     - +2.2 at FF after the ECO; -4.6 before it
      - 0 at global routing
      - 0 after 14 passes
      -
