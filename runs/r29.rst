@@ -112,8 +112,9 @@ extraction (``6_final.spef``), one corner's Liberty at a time and the mode's SDC
    base: func_hi FF setup_wns 304.0 setup_tns 0.0 hold_wns 6.3
    r28 base: func_hi SS -45.3, TNS -1,541.5; hold at FF -5.3
 
-The worst endpoints are the read queue's ready bits (``u_rdq.high_ready[20]`` -44.9 ps). This is
-the margin that the ECO starts from. ``runs/route.png`` is this base variant. The ECO, the trim and
+The worst endpoints are the read queue's ready bits (``u_rdq.high_ready[20]`` -44.9 ps). The same
+kind of session on r30 read its margins better than the ECO and the sign-off command did (run
+record r30), so these figures are an estimate. ``runs/route.png`` was this base variant until r30. The ECO, the trim and
 sign-off have not run on r29.
 
 Not run or not checked
