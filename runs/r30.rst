@@ -132,3 +132,15 @@ the flow's extraction:
    mode      slew before   slew after
    func_hi            98            0
    eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+Trim
+----
+
+``make trim`` took 509 s. It swapped seven cells of the one endpoint under its 5 ps margin to
+SLVT, and its check on the new extraction reads, eco against trim:
+
+.. code-block:: text
+
+   func_hi  slow    4.0   6.2   TNS 0.0   0.0   hold 28.1  28.1
+   func_hi  fast  280.6 280.6   TNS 0.0   0.0   hold  2.2   2.2
+   eco: PASS, no mode and corner lost setup or hold slack below its repair margin
