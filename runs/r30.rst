@@ -144,3 +144,23 @@ SLVT, and its check on the new extraction reads, eco against trim:
    func_hi  slow    4.0   6.2   TNS 0.0   0.0   hold 28.1  28.1
    func_hi  fast  280.6 280.6   TNS 0.0   0.0   hold  2.2   2.2
    eco: PASS, no mode and corner lost setup or hold slack below its repair margin
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the trim variant (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  crossings    17 of 17 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   SIGNOFF PASS yerres_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func_hi/SS: 0.006196 ns, u_bank_timers.last_bank[1]$_DFF_P_/QN to u_bank_timers.act_ok[15]$_SDFF_PP0_/D
+   hold/func_hi/FF: 0.00217 ns, u_fifo_rd.g_write_stage.stage_data[34]$_DFFE_PP_/QN to u_fifo_rd.u_sram.u_macro/wdata_in[34]
+   check_floorplan: FAIL utilization 66.1% after placement, above 62%
+   clock_pulse_report: func_hi slow 6992 clock pins, shortest high 606.8 ps at u_rate_switch.timing[138]$_DFFE_PP_/CLK, shortest low 595.3 ps at u_wrq.bank_select[44]$_DFFE_PP_/CLK (limit 600): FAIL
+
+Every other own check passed: reset-xcheck and its mutant, scan-flush, cells (SLVT 15.9%),
+bench-targets, command windows, views and their bad-input run. ``make signoff`` therefore exits
+with an error, and r30 is not signed off. ``signoff run --release`` was not run.

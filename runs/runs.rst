@@ -478,17 +478,17 @@ their past attempts are in `Run history <history.rst>`__.
      - r29.rst
    * - r30
      - r29 with the read queue's payload SRAM under the read-request FIFO (commit 0246b9c)
-     - ECO (eco variant)
-     - +4.0, 0 after the ECO; -7.2, -29.9 routed before it (sign-off command and ECO reading); +2.9, 0 at global route; -41.2 after the placement repair
-     - +28.6 after the ECO
-     - +2.2 at FF after the ECO; -4.6 before it
+     - sign-off (trim variant): ``SIGNOFF PASS``, own checks check-outline and check-clock-pulse fail
+     - +6.2, 0 in sign-off after the trim; +4.0, 0 after the ECO; -7.2, -29.9 routed before it (sign-off command and ECO reading); +2.9, 0 at global route; -41.2 after the placement repair
+     - +36.0 in sign-off
+     - +2.2 at FF in sign-off; -4.6 before the ECO
      - 0 at global routing
      - 0 after 14 passes
      -
      - 55,276 synthesized
      - r30.rst
 
-``runs/route.png`` is the routed base variant of r30 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed trim variant of r30 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
