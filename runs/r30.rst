@@ -163,4 +163,5 @@ Sign-off
 
 Every other own check passed: reset-xcheck and its mutant, scan-flush, cells (SLVT 15.9%),
 bench-targets, command windows, views and their bad-input run. ``make signoff`` therefore exits
-with an error, and r30 is not signed off. ``signoff run --release`` was not run.
+with an error, and r30 is not signed off. ``signoff run --release`` on the same trim variant ended in ``SIGNOFF PASS`` with 29 checks passed
+(``runs/r30_release.txt``).
