@@ -79,9 +79,9 @@ flow's extraction, one corner's Liberty at a time and the mode's SDC:
    base: func_hi FF setup_wns 302.8 setup_tns 0.0 hold_wns 1.9
    r29 base: func_hi SS -44.9, TNS -522.5; hold at FF +6.3
 
-That session read the SRAMs' Liberty from the platform and the mode's SDC alone. The ECO's own
-reading (both corners in one session, the flow's SDC settings and the project's SRAM views) and
-the sign-off command both read the base variant's hold at FF as -4.6 ps, and setup in ``func_hi``
+That session read the platform's Liberty and the mode's SDC, without the flow's settings for
+wires and propagated clocks that the ECO's probe adds. The ECO's own reading and the sign-off
+command both read the base variant's hold at FF as -4.6 ps, and setup in ``func_hi``
 at SS as -7.2 ps (below), so the session's figures overstate the base variant's margins and were
 not used for any decision. The worst
 ``func_hi`` endpoints at SS are the bank timers' activate flags and the refresh's activation
