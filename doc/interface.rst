@@ -555,7 +555,7 @@ Each domain has its own asynchronous active-low reset. The reset must be held lo
    * - ``rst_mc_n``
      - The ports' ready outputs fall before the controller enters reset. The four FIFOs, both queues, bank state, timers and refresh restart in the retained mode (``MODE.CURRENT``), with the shadows reloaded from the register file before the first command. Every bank timer starts at the largest distance of that mode's set other than tRCD and tRP (tRAS, tRC, tRTP, tRFCpb, tRRD_L, tRRD_S, tFAW, tCCD_L, tCCD_S, tRTW, WL + BL + tWR, WL + BL + tWTR_L and WL + BL + tWTR_S), every bank owes the full eight refreshes and its activation count starts at ``RAA_MMT``, because the DRAM has kept its own state. The first command is ``PREA``, then the urgent refreshes and ``RFM`` commands. The clock mux is not reset, and ``clk_mc_out`` keeps every edge of the selected PLL through the reset. A controller reset that arrives during a rate switch, from ``MODE`` until ``MODE.CURRENT`` has been updated, takes effect only after that update, so the controller restarts in the mode that it announced. A switch whose ``MODE`` has not issued when the reset is asserted, and a ``MODE.TARGET`` written while the controller is in reset, are carried out after the reset, and ``STATUS`` shows the switch busy until it is done.
    * - ``rst_cfg_n``
-     - Registers return to their reset values, except ``MODE.CURRENT``, which keeps the running mode unless ``rst_mc_n`` is asserted too. ``MODE.TARGET`` returns to 0 without starting a switch. The controller keeps its shadow copies until the next ``APPLY`` or rate switch. ``cfg_ack`` stays low during the reset.
+     - Registers return to their reset values, except ``MODE.CURRENT``, which keeps the running mode unless ``rst_mc_n`` is asserted too. ``MODE.TARGET`` returns to 0 without starting a switch. A switch whose ``MODE.TARGET`` write is acknowledged in the ``clk_cfg`` cycle in which ``rst_cfg_n`` falls may be dropped; ``STATUS`` and ``MODE.CURRENT`` then show whether it was carried out. The controller keeps its shadow copies until the next ``APPLY`` or rate switch. ``cfg_ack`` stays low during the reset.
 
 With ``rst_mc_n`` and ``rst_cfg_n`` asserted together, ``MODE.CURRENT`` returns to 0 and ``clk_mc`` moves to ``clk_hi`` once the controller is in reset, with a pause as in a switch. Once both have been low for 35 to 40 ns, the mux select is held at ``clk_hi`` until one of them rises.
 

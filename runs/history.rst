@@ -352,15 +352,6 @@ chains and the ECO (65,929 instances routed, r26).
 Resets
 ~~~~~~
 
-A controller reset in ``func_hi`` after a switch to ``func_lo`` and back can pause ``clk_mc_out``
-for one cycle (a 2.5 ns period seen about 10 ns after ``rst_mc_n`` fell). No pulse is shortened,
-but the cause is not confirmed.
-
-The reset of the clock mux comes from combinational logic of two ``clk_mc`` flops (the deferral
-window), so a change of both on one edge can glitch it while ``rst_mc_n`` is low. The glitch can
-only release the mux reset for about one cycle, which delays the token placement. It is listed in
-the reason of the crossings entry and not changed.
-
 A register-domain reset that lands between the shadow transfer request and its capture in
 ``clk_mc`` can load a mix of old and reset values into the shadows. This is a reset-domain
 crossing, which the crossings check does not judge, and no bench run aims at that window.
@@ -368,19 +359,12 @@ crossing, which the crossings check does not judge, and no bench run aims at tha
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Two mutants of the current draw survive the sign-off bench. The first ties the ``test_mode`` input
-of the root test mux of the ``clk_hi`` synchronizers to 0, so in test mode those synchronizers are
-clocked by ``clk_hi`` and ``scan_clk`` together. They are on no chain, the mux holds both
-functional enables low in test mode and a power-on reset must follow it, so no port shows this
-mutant and it has no test.
-
-The second inverts the ``test_mode`` term of that side's reset synchronizer, so the ``clk_hi`` side
-is reset only in test mode and the power-on placement of the handover token never happens. The
-two-state bench runs start every flop at 0, which is the token's reset placement, so they cannot
-show it. The four-state reset simulation does. ``make reset-xcheck-mutant`` writes this mutant
-into a gate netlist (``scripts/mutate_hi_reset.py``) and passes only if ``reset-xcheck`` fails on
-it. On r14's clock-tree netlist and on r15's routed netlist, ``clk_mc_out`` gave no edge and nine
-outputs stayed unknown.
+Two mutants of the current draw survive the sign-off bench, each only in test mode. The first ties
+the ``test_mode`` input of the root test mux of the clock mux's ``clk_hi`` synchronizers to 0, so in
+test mode those synchronizers are clocked by ``clk_hi`` and ``scan_clk`` together. The second ties
+the inverted ``test_mode`` term of the synchronizer that brings the controller reset into ``clk_cfg`` to 1, so
+that this reset is no longer held off in test mode. Port traces of the ``test_mode`` run with and
+without each were the same, so no bench check catches them and neither has a test.
 
 Benches
 ~~~~~~~
@@ -619,7 +603,7 @@ that the check must reject, and passes only if the check fails.
    * - ``make eco-check-fails``
      - the ECO's final check on a baseline made better than the result, which must fail
    * - ``make signoff``
-     - the whole ``signoff`` run on the routed design (by default ``VARIANT=trim``, which runs the ECO and trim stages first and signs the trim variant; ``VARIANT=eco`` signs the ECO's result), then the own checks: cell flavours (``check-cells``), outline (``check-outline``), clock insertion and skew in both functional modes at both corners (``check-clock-tree``), ``clk_mc`` pulse widths (``check-clock-pulse``), the ``cmd_`` and ``tag_`` window against ``clk_mc_out`` (``check-command-window``), scan flush (``scan-flush``), four-state reset simulation (``reset-xcheck``) and its run on the surviving mutant (``reset-xcheck-mutant``), the latency and rate-switch runs (``bench-targets``), and, after the sign-off command, whose extraction it compares, the hand-off views with the constraint check's run on bad inputs (``check-views``)
+     - the whole ``signoff`` run on the routed design (by default ``VARIANT=trim``, which runs the ECO and trim stages first and signs the trim variant; ``VARIANT=eco`` signs the ECO's result), then the own checks: cell flavours (``check-cells``), outline (``check-outline``), clock insertion and skew in both functional modes at both corners (``check-clock-tree``), ``clk_mc`` pulse widths (``check-clock-pulse``), the ``cmd_`` and ``tag_`` window against ``clk_mc_out`` (``check-command-window``), scan flush (``scan-flush``), four-state reset simulation (``reset-xcheck``) and its run on a mutant that holds off the clock mux initialization (``reset-xcheck-mutant``), the latency and rate-switch runs (``bench-targets``), and, after the sign-off command, whose extraction it compares, the hand-off views with the constraint check's run on bad inputs (``check-views``)
    * - ``make views``
      - the hand-off views of the routed design in ``build/views``, with the check of their constraints in OpenSTA alone (Integration notes, Hand-off views)
    * - ``make views-sdc-bad``
