@@ -135,6 +135,12 @@ module dram_checker;
     return a > b ? a : b;
   endfunction
 
+  function automatic int mmt_low();
+    int a = int'(shadow[newest()][R_RFM][15:8]);
+    int b = int'(shadow[oldest()][R_RFM][15:8]);
+    return a < b ? a : b;
+  endfunction
+
   function automatic int mmt_high();
     int a = int'(shadow[newest()][R_RFM][15:8]);
     int b = int'(shadow[oldest()][R_RFM][15:8]);
@@ -361,7 +367,7 @@ module dram_checker;
         fail("refresh management", {what, " while CTRL.RFM_EN is 0"});
       if (!rfm_owed[bank])
         fail("refresh management", $sformatf("%s that is not owed (RAA %0d, RAA_IMT %0d)", what, raa[bank], imt_low()));
-      rfm_owed[bank] = raa[bank] >= imt_low();
+      rfm_owed[bank] = raa[bank] >= imt_low() || raa[bank] >= mmt_low();
     end
   endfunction
 
@@ -412,7 +418,8 @@ module dram_checker;
         raa[bank]++;
         if (all_rfm_en() && raa[bank] > mmt_high())
           fail("refresh management", $sformatf("%s takes the activation count to %0d, above RAA_MMT %0d", what, raa[bank], mmt_high()));
-        if (raa[bank] >= imt_low())
+        // an RAA_MMT below RAA_IMT makes the RFM owed, and urgent, from RAA_MMT on
+        if (raa[bank] >= imt_low() || raa[bank] >= mmt_low())
           rfm_owed[bank] = 1'b1;
         row_commands_update(t, bank);
         act[bank] = stamp(t);

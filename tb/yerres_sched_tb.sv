@@ -1381,6 +1381,74 @@ module yerres_sched_tb;
     apply();
   endtask
 
+  // refresh management pressure
+  localparam int PRESSURE_TRAFFIC_NS = 20_000;
+
+  // with queues and ingress FIFOs full, these thresholds take 10 to 17 us to drain when no bank
+  // loops on ACT, PRE and RFM. 30 us leaves margin over the seeds and keeps all three phases inside
+  // the watchdog.
+  localparam int PRESSURE_DRAIN_NS = 30_000;
+
+  task automatic pressure_phase(logic [7:0] imt, logic [7:0] mmt, int offer_percent, int banks [$], int rows);
+    string what = $sformatf("RAA_IMT %0d, RAA_MMT %0d", imt, mmt);
+    longint start_ps = now_ps();
+    longint stop_ps;
+    longint activates [2];
+    longint columns [2];
+    longint managements [2];
+    bit late;
+
+    activates[0] = protocol.commands[OP_ACT];
+    columns[0] = protocol.column_commands;
+    managements[0] = protocol.commands[OP_RFM];
+    model[R_RFM] = {16'd0, mmt, imt};
+    reg_write(R_RFM, model[R_RFM]);
+    apply();
+
+    // each channel offers a request in a share of the clk_fab cycles and holds it until taken
+    read_port.gap_percent = 100 - offer_percent;
+    write_port.gap_percent = 100 - offer_percent;
+    stop_ps = now_ps() + longint'(PRESSURE_TRAFFIC_NS) * 1000;
+    while (now_ps() < stop_ps) begin
+      @(negedge clk_fab);
+      for (int channel = 0; channel < 2; channel++)
+        if ((channel ? write_port.backlog() : read_port.backlog()) == 0) begin
+          int bank = banks[$urandom_range(banks.size() - 1)];
+          send(1'(channel), 4'(bank), home_row[bank] + 18'($urandom_range(rows - 1)), 6'($urandom),
+               7'($urandom_range(7)), 1'($urandom));
+        end
+    end
+
+    // drain
+    activates[1] = protocol.commands[OP_ACT];
+    columns[1] = protocol.column_commands;
+    managements[1] = protocol.commands[OP_RFM];
+    while (read_port.backlog() > 0 || write_port.backlog() > 0 || !board.drained()) begin
+      #(10.0);
+      if (now_ps() - stop_ps > longint'(PRESSURE_DRAIN_NS) * 1000) begin
+        late = 1'b1;
+        fail("refresh management", $sformatf("%s: %0d requests outstanding %0d us after the requests stopped, with %0d column commands against %0d ACT and %0d RFM since",
+                                             what, board.outstanding(), PRESSURE_DRAIN_NS / 1000, protocol.column_commands - columns[1],
+                                             protocol.commands[OP_ACT] - activates[1], protocol.commands[OP_RFM] - managements[1]));
+        break;
+      end
+    end
+    if (!late)
+      note($sformatf("%s: %0d column commands against %0d ACT and %0d RFM in %0.3f us, drained %0.3f us after the requests stopped",
+                     what, protocol.column_commands - columns[0],
+                     protocol.commands[OP_ACT] - activates[0], protocol.commands[OP_RFM] - managements[0],
+                     (now_ps() - start_ps) / 1.0e6, (now_ps() - stop_ps) / 1.0e6));
+    read_port.gap_percent = 0;
+    write_port.gap_percent = 0;
+  endtask
+
+  task automatic run_rfm_pressure();
+    settle_after_power_on();
+    pressure_phase(8'd38, 8'd2, 10, '{0, 7, 10, 15}, 3);
+    pressure_phase(8'd2, 8'd96, 10, '{0, 7, 10, 15}, 3);
+    pressure_phase(8'd2, 8'd3, 40, '{1, 7, 11}, 4);
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] pattern_word;
@@ -2158,6 +2226,7 @@ module yerres_sched_tb;
       "reset_cfg": run_reset_cfg();
       "random": run_random();
       "refresh": run_refresh();
+      "rfm_pressure": run_rfm_pressure();
       "registers": run_registers();
       "directed": run_directed();
       "test_mode": run_test_mode();
