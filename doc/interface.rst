@@ -334,7 +334,7 @@ The interval is scaled from ``MR4.OP[2:0]`` as in "LPDDR2 vs LPDDR3", section Te
 
 Derating adds 2 cycles (``TS0``) or 1 cycle (``TS1``) to tRCD, tRP, tRAS, tRC, tRRD_L and tRRD_S. A quarter interval is rounded down and is at least one cycle. A scaled value saturates at 65,535.
 
-Refresh management counts activates per bank (the rolling accumulated activations, RAA). Each ``ACT`` adds one to its bank's count. Each ``REFPB`` or ``RFM`` of the bank subtracts ``RFM.RAA_IMT`` (not below zero). When a bank's count reaches ``RAA_IMT``, an ``RFM`` is owed and is issued when the bank is idle. When it reaches ``RFM.RAA_MMT`` the bank is urgent as for refresh. While ``CTRL.RFM_EN`` is 1, no activate takes a count above ``RAA_MMT``. A count above a newly applied ``RAA_MMT`` is kept, and the bank stays urgent until ``REFPB`` and ``RFM`` commands bring it below. ``RFM_EN`` 0 stops ``RFM`` commands, and the counts, which are still kept, then limit nothing. ``CTRL.REF_EN`` 0 stops new refresh debt, and refreshes already owed are still issued (for test only).
+Refresh management counts activates per bank (the rolling accumulated activations, RAA). Each ``ACT`` adds one to its bank's count. Each ``REFPB`` or ``RFM`` of the bank subtracts ``RFM.RAA_IMT`` (not below zero). When a bank's count reaches ``RAA_IMT``, an ``RFM`` is owed and is issued when the bank is idle. When it reaches ``RFM.RAA_MMT``, an ``RFM`` is owed in any case and the bank is urgent as for refresh. While ``CTRL.RFM_EN`` is 1, no activate takes a count above ``RAA_MMT``. A count above a newly applied ``RAA_MMT`` is kept, and the bank stays urgent until ``REFPB`` and ``RFM`` commands bring it below. ``RFM_EN`` 0 stops ``RFM`` commands, and the counts, which are still kept, then limit nothing. ``CTRL.REF_EN`` 0 stops new refresh debt, and refreshes already owed are still issued (for test only).
 
 Registers
 ---------
@@ -524,7 +524,7 @@ Ordering
    * - a reset against traffic
      - see "Resets"
 
-Two QoS classes are served by age within each class. A request's age is counted in steps of 16 ``clk_mc`` cycles from its entry into its queue, and time in the ingress FIFO does not count. Ages are checked one entry per cycle. A low-class request is served as high class from a cycle between (``CTRL.QOS_AGE`` - 1) x 16 + 1 and ``QOS_AGE`` x 16 + ``QUEUE_DEPTH`` cycles after it entered its queue. A request that misses in an open bank is marked aged between (``CTRL.MISS_AGE`` - 1) x 16 + 1 and ``MISS_AGE`` x 16 + ``QUEUE_DEPTH`` cycles after it entered its queue, and the aged marks are set one per cycle in age order. An aged miss closes that bank once the request that the row was opened for has issued, so no hit stream can starve it. Once such a bank is closed, only a queue with an aged miss to it opens it, the two queues taking turns when both have one, and that queue's activates go first. An aged miss therefore issues after at most one activation by each older request of its own queue, with one activation by the other queue before each of these and before its own. Each urgent refresh or refresh management command of the bank in that time adds up to tRFCpb and two row cycles, because it can close the row before the column command and pass the turn. ``QUEUE_DEPTH`` is the number of entries of each queue (Yerres-SCHED specification, section Units). Writes are preferred while the write queue holds ``DRAIN.WR_HIGH`` or more requests, until it holds ``DRAIN.WR_LOW`` or fewer, and otherwise reads are preferred. The other direction is served when the preferred one has no ready command.
+Two QoS classes are served by age within each class. A request's age is counted in steps of 16 ``clk_mc`` cycles from its entry into its queue, and time in the ingress FIFO does not count. Ages are checked one entry per cycle. A low-class request is served as high class from a cycle between (``CTRL.QOS_AGE`` - 1) x 16 + 1 and ``QOS_AGE`` x 16 + ``QUEUE_DEPTH`` cycles after it entered its queue. A request that misses in an open bank is marked aged between (``CTRL.MISS_AGE`` - 1) x 16 + 1 and ``MISS_AGE`` x 16 + ``QUEUE_DEPTH`` cycles after it entered its queue, and the aged marks are set one per cycle in age order. An aged miss that waits for an older request of its ID (same channel and ID) takes part in the following only once that request has issued, and an aged request is never activated while it waits. An aged miss closes its bank once the request that the row was opened for has issued, so no hit stream can starve it. Once such a bank is closed, only a queue with an aged miss to it opens it, the two queues taking turns when both have one, and that queue's activates go first. An aged miss therefore issues after at most one activation by each older request of its own queue, with one activation by the other queue before each of these and before its own. Each urgent refresh or refresh management command of the bank in that time adds up to tRFCpb and two row cycles, because it can close the row before the column command. The queue that opened that row keeps its turn and activates the bank again after the command. ``QUEUE_DEPTH`` is the number of entries of each queue (Yerres-SCHED specification, section Units). Writes are preferred while the write queue holds ``DRAIN.WR_HIGH`` or more requests, until it holds ``DRAIN.WR_LOW`` or fewer, and otherwise reads are preferred. The other direction is served when the preferred one has no ready command.
 
 Latency and throughput
 ----------------------

@@ -102,11 +102,11 @@ The pick chooses one command per cycle, in this order:
 5. a precharge of an open bank that has no eligible hit and is needed by another row;
 6. a postponable refresh or refresh management command of a closed bank.
 
-Within a class, the preferred direction (writes while draining, otherwise reads) goes first, then the other. Between the two queues' activates, a queue that holds a ready bank goes first. A bank with aged misses is held by their queue, or by the queue that did not open it last when both have them. When both queues hold a ready bank, the banks of the queue not in turn are withheld from both queues' activate candidates until the queue in turn has issued its activate. Each queue offers its oldest candidate per class from its age matrix, and a final stage arbitrates between the two queues. The winner's one-hot drives an AND-OR field mux into the command register and the timer reloads. The bank timers and the refresh do not decode the command's opcode and bank. The pick gives them one bank vector per command type, decoded from each queue's class winners and taken from the class grants ahead of the issue mux.
+Within a class, the preferred direction (writes while draining, otherwise reads) goes first, then the other. Between the two queues' activates, a queue that holds a ready bank goes first. A bank with aged misses is held by their queue, or by the queue that did not open it last when both have them. Only aged misses that wait on no same-ID link count here, and an aged entry that waits on a link is no activate candidate until its link clears. A queue that holds a bank therefore activates it only for an entry that can take the row. A row that is closed while its opener, with no link, still waits for its column command (after an urgent refresh or refresh management command) does not count as opened, and the bank goes back to the queue that opened it. When both queues hold a ready bank, the banks of the queue not in turn are withheld from both queues' activate candidates until the queue in turn has issued its activate. Each queue offers its oldest candidate per class from its age matrix, and a final stage arbitrates between the two queues. The winner's one-hot drives an AND-OR field mux into the command register and the timer reloads. The bank timers and the refresh do not decode the command's opcode and bank. The pick gives them one bank vector per command type, decoded from each queue's class winners and taken from the class grants ahead of the issue mux.
 
 An entry is an eligible hit when it is valid, its row-hit bit is set, its link is clear, and its bank does not block column commands. It is ready for a column command when, in addition, its bank's column-ready bit for its direction is set. A hit that waits only for tCCD or tWTR is still eligible and keeps its bank open. The bank's open-row register and ready bits are the bank table's, which change at the pick edge. A bank takes no command at the two pick edges after an activate, precharge or refresh, and its column-ready bit is set only while it is open.
 
-A bank is marked for closing when its refresh or refresh management turns urgent, or when a miss to it has been marked aged (interface, Ordering). While marked, it blocks column commands, but a mark from an aged miss blocks them only after the entry that the row was opened for has issued, or while that entry waits on a same-ID link. The bank table holds that entry (the opener) for each open bank. The marked bank gets the forced precharge as soon as tRAS, tRTP and tWR allow. Without the opener rule, two aged requests to different rows of one bank would reopen and close the bank for ever, the older one's row being activated and closed again before its column command.
+A bank is marked for closing when its refresh or refresh management turns urgent, or when a miss to it that waits on no link has been marked aged (interface, Ordering). While marked, it blocks column commands, but a mark from an aged miss blocks them only after the entry that the row was opened for has issued, or while that entry waits on a same-ID link. The bank table holds that entry (the opener) for each open bank. The marked bank gets the forced precharge as soon as tRAS, tRTP and tWR allow. Without the opener rule, two aged requests to different rows of one bank would reopen and close the bank for ever, the older one's row being activated and closed again before its column command.
 
 An open bank with no eligible hit is precharged under rule 5 when a queued entry misses on it and no hit that waits on a same-ID link is older than that miss. Hits that wait on a link keep their bank open otherwise, so that a single-ID stream of hits rotating over open banks keeps its rows. A bank with no queued entry is left open.
 

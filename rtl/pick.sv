@@ -174,18 +174,28 @@ module pick
   // activate holds: a bank with aged misses belongs to their queue, or when both queues have them
   // to the queue that did not open it last, so that the two take turns on it
   logic issued_activate;
+  logic issued_precharge;
   logic issued_by_write;
+  logic [NUM_BANKS-1:0] unused_banks;
   logic [NUM_BANKS-1:0] opened_by_write;
   logic [NUM_BANKS-1:0] write_holds;
   logic [NUM_BANKS-1:0] read_holds;
 
   assign issued_activate = issued_valid && issued_op == OP_ACT;
+  assign issued_precharge = issued_valid && (issued_op == OP_PRE || issued_op == OP_PREA);
+
+  // a row closed before its opener's column command (by an urgent refresh or refresh management
+  // command) gives the turn back to the queue that opened it. Otherwise the activate that takes
+  // the activation count to RAA_MMT would lose both its row and its turn every time.
+  assign unused_banks = issued_banks & (read_bank_opener_waiting | write_bank_opener_waiting);
 
   always_ff @(posedge clk) begin
     if (rst)
       opened_by_write <= '0;
     else if (issued_activate)
       opened_by_write <= (opened_by_write & ~issued_banks) | (issued_banks & {NUM_BANKS{issued_by_write}});
+    else if (issued_precharge)
+      opened_by_write <= (opened_by_write & ~unused_banks) | (unused_banks & read_bank_opener_waiting);
   end
 
   assign write_holds = write_bank_aged_miss & (~read_bank_aged_miss | ~opened_by_write);

@@ -384,6 +384,13 @@ module request_queue
     end
   end
 
+  logic [DEPTH-1:0] aged_next;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      aged_next[i] = !insert_here[i] && (aged[i] || (ageing_oldest[i] && ageing_due));
+  end
+
   // entry updates
   logic [DEPTH-1:0] valid_next;
   logic [DEPTH-1:0] hit_next;
@@ -409,6 +416,9 @@ module request_queue
     end
   end
 
+  // an aged entry that waits on a link is not activated. The aged misses of its bank would close
+  // the row again before its column command, and older linked entries would take the activates
+  // that a held bank keeps for its aged misses.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
@@ -419,7 +429,7 @@ module request_queue
       valid <= valid_next;
       high_ready <= valid_next & hit_next & ~linked_next & high_next;
       low_ready <= valid_next & hit_next & ~linked_next & ~high_next;
-      activate_waiting <= valid_next & ~hit_next;
+      activate_waiting <= valid_next & ~hit_next & ~(linked_next & aged_next);
     end
   end
 
@@ -472,22 +482,28 @@ module request_queue
   logic [DEPTH-1:0] live_opener;
   logic [NUM_BANKS-1:0] free_hit_next;
   logic [NUM_BANKS-1:0] miss_next;
-  logic [NUM_BANKS-1:0] aged_next;
+  logic [NUM_BANKS-1:0] aged_miss_next;
   logic [NUM_BANKS-1:0] opener_next;
 
   assign miss = valid & ~hit;
   assign free_hit = valid & hit & ~linked;
   assign live_opener = valid & opener & ~linked;
 
+  // aged misses that wait on a link neither mark nor hold their bank, and activate_waiting is
+  // clear for exactly those
+  logic [DEPTH-1:0] aged_waiting;
+
+  assign aged_waiting = activate_waiting & aged;
+
   always_comb begin
     free_hit_next = '0;
     miss_next = '0;
-    aged_next = '0;
+    aged_miss_next = '0;
     opener_next = '0;
     for (int i = 0; i < DEPTH; i++) begin
       free_hit_next = free_hit_next | (bank_select[i] & {NUM_BANKS{free_hit[i]}});
       miss_next = miss_next | (bank_select[i] & {NUM_BANKS{miss[i]}});
-      aged_next = aged_next | (bank_select[i] & {NUM_BANKS{miss[i] && aged[i]}});
+      aged_miss_next = aged_miss_next | (bank_select[i] & {NUM_BANKS{aged_waiting[i]}});
       opener_next = opener_next | (bank_select[i] & {NUM_BANKS{live_opener[i]}});
     end
   end
@@ -527,7 +543,7 @@ module request_queue
     end else begin
       free_hit_bank <= free_hit_next;
       bank_miss <= miss_next;
-      bank_aged_miss <= aged_next;
+      bank_aged_miss <= aged_miss_next;
       bank_opener_waiting <= opener_next;
     end
   end
