@@ -101,7 +101,6 @@
       "+test=reset_cfg",
       "+test=random",
       "+test=refresh",
-      "+test=rfm_pressure",
       "+test=registers",
       "+test=directed",
       "+test=test_mode"

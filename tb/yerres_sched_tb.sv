@@ -1385,22 +1385,59 @@ module yerres_sched_tb;
   localparam int PRESSURE_TRAFFIC_NS = 20_000;
 
   // with queues and ingress FIFOs full, these thresholds take 10 to 17 us to drain when no bank
-  // loops on ACT, PRE and RFM. 30 us leaves margin over the seeds and keeps all three phases inside
-  // the watchdog.
+  // loops on ACT, PRE and RFM. 30 us leaves margin over the seeds, and with the refresh phase
+  // draining in a few us it keeps all four phases inside the watchdog.
   localparam int PRESSURE_DRAIN_NS = 30_000;
 
+  // REFPB right after a precharge of its bank, and those whose row took no column command
+  bit row_used [16];
+  bit closed [16];
+  bit closed_unused [16];
+  longint closing_refreshes;
+  longint unused_row_refreshes;
+
+  always @(negedge clk_mc_out)
+    if (cmd_valid === 1'b1 && !test_mode) begin
+      int bank = int'(cmd_data[41:38]);
+      case (cmd_data[47:44])
+        OP_ACT: begin
+          row_used[bank] = 1'b0;
+          closed[bank] = 1'b0;
+        end
+        OP_RD, OP_WR: row_used[bank] = 1'b1;
+        OP_PRE: begin
+          closed[bank] = 1'b1;
+          closed_unused[bank] = !row_used[bank];
+        end
+        OP_REFPB: begin
+          if (closed[bank]) begin
+            closing_refreshes++;
+            if (closed_unused[bank])
+              unused_row_refreshes++;
+          end
+          closed[bank] = 1'b0;
+        end
+        OP_RFM: closed[bank] = 1'b0;
+        default: ;
+      endcase
+    end
+
   task automatic pressure_phase(logic [7:0] imt, logic [7:0] mmt, int offer_percent, int banks [$], int rows);
-    string what = $sformatf("RAA_IMT %0d, RAA_MMT %0d", imt, mmt);
+    string what = $sformatf("RAA_IMT %0d, RAA_MMT %0d, REFI %0d", imt, mmt, model[R_TS0 + 5]);
     longint start_ps = now_ps();
     longint stop_ps;
     longint activates [2];
     longint columns [2];
     longint managements [2];
+    longint refreshes [2];
+    longint closing = closing_refreshes;
+    longint unused = unused_row_refreshes;
     bit late;
 
     activates[0] = protocol.commands[OP_ACT];
     columns[0] = protocol.column_commands;
     managements[0] = protocol.commands[OP_RFM];
+    refreshes[0] = protocol.commands[OP_REFPB];
     model[R_RFM] = {16'd0, mmt, imt};
     reg_write(R_RFM, model[R_RFM]);
     apply();
@@ -1423,30 +1460,47 @@ module yerres_sched_tb;
     activates[1] = protocol.commands[OP_ACT];
     columns[1] = protocol.column_commands;
     managements[1] = protocol.commands[OP_RFM];
+    refreshes[1] = protocol.commands[OP_REFPB];
     while (read_port.backlog() > 0 || write_port.backlog() > 0 || !board.drained()) begin
       #(10.0);
       if (now_ps() - stop_ps > longint'(PRESSURE_DRAIN_NS) * 1000) begin
         late = 1'b1;
-        fail("refresh management", $sformatf("%s: %0d requests outstanding %0d us after the requests stopped, with %0d column commands against %0d ACT and %0d RFM since",
+        fail("refresh management", $sformatf("%s: %0d requests outstanding %0d us after the requests stopped, with %0d column commands against %0d ACT, %0d RFM and %0d REFPB since",
                                              what, board.outstanding(), PRESSURE_DRAIN_NS / 1000, protocol.column_commands - columns[1],
-                                             protocol.commands[OP_ACT] - activates[1], protocol.commands[OP_RFM] - managements[1]));
+                                             protocol.commands[OP_ACT] - activates[1], protocol.commands[OP_RFM] - managements[1],
+                                             protocol.commands[OP_REFPB] - refreshes[1]));
         break;
       end
     end
     if (!late)
-      note($sformatf("%s: %0d column commands against %0d ACT and %0d RFM in %0.3f us, drained %0.3f us after the requests stopped",
+      note($sformatf("%s: %0d column commands against %0d ACT, %0d RFM and %0d REFPB (%0d right after a PRE of the bank, %0d of them closing a row that took no column command) in %0.3f us, drained %0.3f us after the requests stopped",
                      what, protocol.column_commands - columns[0],
                      protocol.commands[OP_ACT] - activates[0], protocol.commands[OP_RFM] - managements[0],
+                     protocol.commands[OP_REFPB] - refreshes[0], closing_refreshes - closing, unused_row_refreshes - unused,
                      (now_ps() - start_ps) / 1.0e6, (now_ps() - stop_ps) / 1.0e6));
     read_port.gap_percent = 0;
     write_port.gap_percent = 0;
   endtask
 
   task automatic run_rfm_pressure();
+    longint closing;
     settle_after_power_on();
     pressure_phase(8'd38, 8'd2, 10, '{0, 7, 10, 15}, 3);
     pressure_phase(8'd2, 8'd96, 10, '{0, 7, 10, 15}, 3);
     pressure_phase(8'd2, 8'd3, 40, '{1, 7, 11}, 4);
+
+    // refresh urgency at the reset RFM thresholds
+    // REFI 16 owes each bank a refresh every 256 cycles, about twice tRFCpb and tRP, so a bank
+    // under traffic turns urgent every 320 ns and still keeps half its time for rows.
+    model[R_TS0 + 5] = 32'd16;
+    reg_write(R_TS0 + 5, model[R_TS0 + 5]);
+    closing = closing_refreshes;
+    pressure_phase(8'd32, 8'd96, 10, '{0, 7, 10, 15}, 3);
+    if (closing_refreshes == closing)
+      fail("refresh", "REFI 16: no REFPB right after a PRE of its bank, so no bank under traffic turned urgent");
+    model[R_TS0 + 5] = reset_value(R_TS0 + 5);
+    reg_write(R_TS0 + 5, model[R_TS0 + 5]);
+    apply();
   endtask
 
   task automatic run_registers();
@@ -2205,7 +2259,8 @@ module yerres_sched_tb;
       void'($urandom(seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     trace = $test$plusargs("trace");
-    watchdog_ns = 200_000;
+    // the refresh run carries the refresh management pressure phases after its own checks
+    watchdog_ns = test_name == "refresh" ? 400_000 : 200_000;
     fork
       begin
         #(watchdog_ns * 1.0);
@@ -2225,8 +2280,10 @@ module yerres_sched_tb;
       "reset_mc": run_reset_mc();
       "reset_cfg": run_reset_cfg();
       "random": run_random();
-      "refresh": run_refresh();
-      "rfm_pressure": run_rfm_pressure();
+      "refresh": begin
+        run_refresh();
+        run_rfm_pressure();
+      end
       "registers": run_registers();
       "directed": run_directed();
       "test_mode": run_test_mode();
