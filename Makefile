@@ -37,14 +37,27 @@ FLOW_LIBRARY := flow/config.mk flow/lib.tcl flow/wire_rc.tcl
 ORFS_BACKEND = $(call orfs,flow/backend.mk)
 ORFS_ROUTE = $(call orfs,flow/backend.mk,$(ROUTE_CORES))
 
-.PHONY: all model place synth scan floorplan pdn cts grt route final eco trim place-report ci ci-place check-place check-floorplan signoff-early clean-flow
+.PHONY: all model place synth reference scan floorplan pdn cts grt route final eco trim logic place-report ci ci-place check-place check-floorplan signoff-early clean-flow
 all: place
 
 # design stages
+# The routed layout is built from the RTL of commit LAYOUT_RTL, and the logic ECO (make logic)
+# brings it to the RTL of the checkout. LAYOUT_RTL= builds the layout from the checkout's RTL.
+LAYOUT_RTL ?= 62d251c
+LAYOUT_SOURCE := $(BUILD)/layout_rtl
+SYNTH_FILES := $(if $(LAYOUT_RTL),$(addprefix $(LAYOUT_SOURCE)/,$(RTL_FILES)),$(RTL_FILES))
 synth:
-	@$(STAGE) synth $(BUILD)/stamps "$(RTL_FILES) flow/config.mk flow/synth.tcl" \
+	@$(if $(LAYOUT_RTL),rm -rf $(LAYOUT_SOURCE) && mkdir -p $(LAYOUT_SOURCE) && git archive $(LAYOUT_RTL) rtl | tar -x -C $(LAYOUT_SOURCE))
+	@$(STAGE) synth $(BUILD)/stamps "$(SYNTH_FILES) flow/config.mk flow/synth.tcl" \
 		"$(RESULTS)/1_2_yosys.v" \
-		$(ORFS) do-yosys-canonicalize do-yosys
+		$(ORFS) RTL_FILES="$(SYNTH_FILES)" do-yosys-canonicalize do-yosys
+
+# synthesis of the checkout's RTL, the netlist that the logic ECO is judged against
+REFERENCE_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/reference
+reference:
+	@$(STAGE) reference $(BUILD)/stamps "$(RTL_FILES) flow/config.mk flow/synth.tcl" \
+		"$(REFERENCE_RESULTS)/1_2_yosys.v" \
+		$(ORFS) FLOW_VARIANT=reference do-yosys-canonicalize do-yosys
 
 scan: synth
 	@$(STAGE) scan $(BUILD)/stamps "$(RESULTS)/1_2_yosys.v $(OBJECTS)/scan_exclude.txt $(CONSTRAINTS) $(FLOW_LIBRARY) flow/scan_insert.tcl" \
@@ -126,6 +139,22 @@ trim: eco
 		$(ORFS_ECO) FLOW_VARIANT=trim do-6_report do-gds && \
 		$(ORFS_ECO) FLOW_VARIANT=trim run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=trim_check'
 
+# logic ECO on the routed trim variant: the cells that the checkout's RTL changes against
+# LAYOUT_RTL, written as the logic variant's fill database (flow/eco_logic.tcl). eco_check.tcl then
+# judges the extracted logic variant against the trim variant in every mode at both corners, and
+# sign-off proves its netlist equal to the reference synthesis.
+LOGIC_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/logic
+LOGIC_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/logic
+LOGIC_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/logic
+LOGIC_FILES := flow/eco_logic.tcl flow/eco_logic_patch.py flow/eco_logic_synth.tcl flow/eco_logic_edit.tcl flow/eco_route.tcl flow/eco_lib.tcl flow/eco_probe.tcl flow/eco_check.tcl flow/shift_view.tcl
+logic: trim reference
+	@STAGE_KEY="$(STAGE_TEXT) ECO_CORES=$(ECO_CORES)" flow/stage.sh logic $(BUILD)/stamps "$(TRIM_RESULTS)/6_final.odb $(TRIM_RESULTS)/6_final.v $(TRIM_RESULTS)/6_final.sdc $(TRIM_RESULTS)/eco_probe_final_func_hi.txt $(TRIM_RESULTS)/eco_probe_final_func_lo.txt $(TRIM_RESULTS)/eco_probe_final_shift.txt $(REFERENCE_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(LOGIC_FILES)" \
+		"$(LOGIC_RESULTS)/6_final.odb $(LOGIC_RESULTS)/6_final.gds $(LOGIC_REPORTS)/eco_timing.txt" \
+		sh -c 'rm -rf $(LOGIC_RESULTS) $(LOGIC_REPORTS) $(LOGIC_LOGS) && mkdir -p $(LOGIC_RESULTS) && \
+		ECO_BASE_DIR=$(TRIM_RESULTS) $(ORFS_ECO) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_logic.tcl RUN_LOG_NAME_STEM=eco_logic && \
+		$(ORFS_ECO) FLOW_VARIANT=logic do-6_report do-gds && \
+		$(ORFS_ECO) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=logic_check'
+
 # eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
 # and a baseline whose func_hi setup at the slow corner is raised to 0 ps and whose func_lo slew
 # count is lowered to 0. A hold baseline would not serve, since a slack above the 10 ps hold
@@ -152,9 +181,12 @@ eco-check-fails: eco
 # behind the clock gates on the eco variant, and on r19 the stage's own check failed on
 # clk_mc_out's shift output hold, which is a generated clock in shift from r21 on. On r26 the
 # eco variant read func_hi at SS -4.9 ps in sign-off, and the trim variant +5.6 ps in its check.
-VARIANT ?= trim
+VARIANT ?= logic
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
-SIGNED_STAGE := $(if $(filter eco trim,$(VARIANT)),$(VARIANT),final)
+SIGNED_STAGE := $(if $(filter eco trim logic,$(VARIANT)),$(VARIANT),final)
+# the logic variant is proved equal to the synthesis of the checkout's RTL, the others to the
+# layout's synthesis
+SIGNED_NETLIST := $(if $(filter logic,$(VARIANT)),reference,base)
 # the sign-off configuration reads the build area that AREA names, and another area than the
 # flow's keeps its own output
 SIGNOFF_OUT := $(if $(filter flow,$(AREA)),build/signoff/yerres_sched,$(BUILD)/signoff)
@@ -185,7 +217,7 @@ signoff: $(SIGNED_STAGE)
 	exit $$status
 
 signoff-run: $(SIGNED_STAGE)
-	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) -D area=$(AREA) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_FLAGS)
+	signoff run signoff/yerres_sched.toml -D variant=$(VARIANT) -D netlist=$(SIGNED_NETLIST) -D area=$(AREA) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 
@@ -388,13 +420,14 @@ check-floorplan: $(PLACE_DEP)
 
 # CI places without the setup repair (flow/place_quick.tcl)
 CI_FLOW_ARGS := POST_DETAIL_PLACE_TCL=flow/place_quick.tcl
+# and from the checkout's RTL
 ci-place:
-	@$(MAKE) --no-print-directory place FLOW_ARGS="$(CI_FLOW_ARGS)"
-	@$(MAKE) --no-print-directory -j2 check-place check-floorplan PLACE_DEP= FLOW_ARGS="$(CI_FLOW_ARGS)"
+	@$(MAKE) --no-print-directory place FLOW_ARGS="$(CI_FLOW_ARGS)" LAYOUT_RTL=
+	@$(MAKE) --no-print-directory -j2 check-place check-floorplan PLACE_DEP= FLOW_ARGS="$(CI_FLOW_ARGS)" LAYOUT_RTL=
 
 # constraints and taps of the placed design against the locked limits
 signoff-early: $(PLACE_DEP)
-	signoff run signoff/yerres_sched.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/early -j $(NUM_CORES)
+	signoff run signoff/yerres_sched.toml --early $(RESULTS)/3_place.odb -D netlist=base --out $(BUILD)/early -j $(NUM_CORES)
 
 ci: 
 	@$(MAKE) --no-print-directory -j2 ci-function ci-place

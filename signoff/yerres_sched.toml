@@ -6,16 +6,19 @@ design = "design.json"
 patience = 3
 
 # stage = "3_place" judges an earlier database while the layout is being built,
-# variant = "trim" the routed database after the timing ECO and its threshold-voltage trim
-# (make trim), "eco" the one after the timing ECO alone (make eco), and area another build
-# area than the flow's (make ... AREA=name)
+# variant = "logic" the routed database after the logic ECO (make logic), "trim" the one after
+# the timing ECO and its threshold-voltage trim (make trim), "eco" the one after the timing ECO
+# alone (make eco), netlist = "reference" the synthesis of the checkout's RTL that the logic
+# variant is proved equal to, "base" the layout's own, and area another build area than the
+# flow's (make ... AREA=name)
 [vars]
 stage = "6_final"
-variant = "trim"
+variant = "logic"
+netlist = "reference"
 area = "flow"
 
 [files]
-synth = "build/$area/results/asap7/yerres_sched/base/1_2_yosys.v"
+synth = "build/$area/results/asap7/yerres_sched/$netlist/1_2_yosys.v"
 odb = "build/$area/results/asap7/yerres_sched/$variant/$stage.odb"
 gds = "build/$area/results/asap7/yerres_sched/$variant/6_final.gds"
 
