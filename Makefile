@@ -147,13 +147,15 @@ LOGIC_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/logic
 LOGIC_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/logic
 LOGIC_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/logic
 LOGIC_FILES := flow/eco_logic.tcl flow/eco_logic_patch.py flow/eco_logic_synth.tcl flow/eco_logic_edit.tcl flow/eco_route.tcl flow/eco_lib.tcl flow/eco_probe.tcl flow/eco_check.tcl flow/shift_view.tcl
+# its detailed route redoes the whole block's first passes, so it runs on the route's thread count
+ORFS_LOGIC = $(call orfs,flow/backend.mk,$(ROUTE_CORES))
 logic: trim reference
-	@STAGE_KEY="$(STAGE_TEXT) ECO_CORES=$(ECO_CORES)" flow/stage.sh logic $(BUILD)/stamps "$(TRIM_RESULTS)/6_final.odb $(TRIM_RESULTS)/6_final.v $(TRIM_RESULTS)/6_final.sdc $(TRIM_RESULTS)/eco_probe_final_func_hi.txt $(TRIM_RESULTS)/eco_probe_final_func_lo.txt $(TRIM_RESULTS)/eco_probe_final_shift.txt $(REFERENCE_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(LOGIC_FILES)" \
+	@STAGE_KEY="$(STAGE_TEXT) LOGIC_CORES=$(ROUTE_CORES)" flow/stage.sh logic $(BUILD)/stamps "$(TRIM_RESULTS)/6_final.odb $(TRIM_RESULTS)/6_final.v $(TRIM_RESULTS)/6_final.def $(TRIM_RESULTS)/6_final.sdc $(TRIM_RESULTS)/eco_probe_final_func_hi.txt $(TRIM_RESULTS)/eco_probe_final_func_lo.txt $(TRIM_RESULTS)/eco_probe_final_shift.txt $(REFERENCE_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(LOGIC_FILES)" \
 		"$(LOGIC_RESULTS)/6_final.odb $(LOGIC_RESULTS)/6_final.gds $(LOGIC_REPORTS)/eco_timing.txt" \
 		sh -c 'rm -rf $(LOGIC_RESULTS) $(LOGIC_REPORTS) $(LOGIC_LOGS) && mkdir -p $(LOGIC_RESULTS) && \
-		ECO_BASE_DIR=$(TRIM_RESULTS) $(ORFS_ECO) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_logic.tcl RUN_LOG_NAME_STEM=eco_logic && \
-		$(ORFS_ECO) FLOW_VARIANT=logic do-6_report do-gds && \
-		$(ORFS_ECO) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=logic_check'
+		ECO_BASE_DIR=$(TRIM_RESULTS) $(ORFS_LOGIC) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_logic.tcl RUN_LOG_NAME_STEM=eco_logic && \
+		$(ORFS_LOGIC) FLOW_VARIANT=logic do-6_report do-gds && \
+		$(ORFS_LOGIC) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=logic_check'
 
 # eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
 # and a baseline whose func_hi setup at the slow corner is raised to 0 ps and whose func_lo slew

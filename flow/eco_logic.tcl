@@ -9,7 +9,7 @@ set threads $::env(NUM_CORES)
 set start [clock seconds]
 
 # patch from the routed netlist, and its cells from synthesis
-exec python3 flow/eco_logic_patch.py $base/6_final.v $::env(PLATFORM_DIR)/lib/NLDM \
+exec python3 flow/eco_logic_patch.py $base/6_final.v $base/6_final.def $::env(PLATFORM_DIR)/lib/NLDM \
   $work/eco_logic_patch.v $work/eco_logic_connections.txt >@ stdout
 exec env PATCH_V=$work/eco_logic_patch.v PATCH_CELLS=$work/eco_logic_cells.v \
   yosys -q -l $logs/eco_logic_synth.log -c flow/eco_logic_synth.tcl >@ stdout

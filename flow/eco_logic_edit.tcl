@@ -22,9 +22,11 @@ proc yerres::logic_find {kind name} {
   error "eco_logic_edit: no $kind $name"
 }
 
-# port connections
+# port connections and starting places
 set port_net [dict create]
 set port_pins [dict create]
+set port_driven [dict create]
+set near [dict create]
 set stream [open [yerres::env ECO_CONNECTIONS]]
 foreach line [split [string trim [read $stream]] "\n"] {
   set fields [split $line]
@@ -39,6 +41,12 @@ foreach line [split [string trim [read $stream]] "\n"] {
         error "eco_logic_edit: no pin [lindex $fields 3] on [lindex $fields 2]"
       }
       dict lappend port_pins [lindex $fields 1] $iterm
+    }
+    driver {
+      dict set port_driven [lindex $fields 1] [yerres::logic_find net [lindex $fields 2]]
+    }
+    near {
+      dict set near [lindex $fields 1] [[yerres::logic_find inst [lindex $fields 2]] getLocation]
     }
     default {
       error "eco_logic_edit: unparsed line $line"
@@ -68,7 +76,8 @@ foreach {match master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\?[^\s(]+)
 if { [regexp {\n\s*assign\s} $text] } {
   error "eco_logic_edit: the patch holds an assignment"
 }
-puts "eco_logic_edit: [llength $cells] patch cells, [dict size $port_net] inputs, [dict size $port_pins] outputs"
+puts "eco_logic_edit: [llength $cells] patch cells, [dict size $port_net] inputs, [dict size $port_pins] outputs to pins,\
+  [dict size $port_driven] to nets whose driver they replace"
 
 # nets of the patch: inputs are routed nets, outputs and inner wires new ones
 set touched [dict create]
@@ -88,8 +97,34 @@ proc yerres::logic_net {name} {
   return [dict get $nets $name]
 }
 
-# each output pin leaves its old net for the patch
+# each output pin leaves its old net for the patch, and each driven net its old driver, whose
+# inputs then lose a load
 set losing [dict create]
+set replaced 0
+dict for {port net} $port_driven {
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || [[$driver getMaster] isSequential] } {
+    error "eco_logic_edit: [$net getName] has no combinational driver to replace"
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if { $input != "NULL" && ![$input isSpecial] && [$iterm isInputSignal] } {
+      dict set losing [$input getName] $input
+      dict set touched [$input getName] 1
+    }
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $driver
+  incr replaced
+  dict set nets $port $net
+  dict set touched [$net getName] 1
+}
+
 dict for {port iterms} $port_pins {
   set net [yerres::logic_net $port]
   foreach iterm $iterms {
@@ -105,10 +140,16 @@ dict for {port iterms} $port_pins {
 
 set added {}
 set new [dict create]
-set index 0
 foreach cell $cells {
   lassign $cell name master pins
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_logic_[incr index]"]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_logic_$name"]
+  if { $inst == "NULL" } {
+    error "eco_logic_edit: cell eco_logic_$name exists"
+  }
+  if { [dict exists $near $name] } {
+    $inst setLocation {*}[dict get $near $name]
+    $inst setPlacementStatus PLACED
+  }
   lappend added $inst
   dict set new $inst 1
   foreach {pin name} $pins {
@@ -162,10 +203,11 @@ while { [llength $pending] > 0 } {
   }
   set pending [dict keys $next]
 }
-puts "eco_logic_edit: $removed cells removed"
+puts "eco_logic_edit: $replaced drivers replaced, $removed cells left unread removed"
 
-# placement: each new cell starts at the centre of the routed cells that it connects to, the
-# others at the centre of their placed neighbours, and legalization moves only the new cells
+# placement: a cell that the patch places starts where it says, each other new cell at the centre
+# of the routed cells that it connects to or else of its placed neighbours, and legalization moves
+# only the new cells
 proc yerres::logic_centre {inst placed} {
   set x 0
   set y 0
@@ -193,7 +235,12 @@ foreach inst [$block getInsts] {
     dict set placed $inst [$inst getLocation]
   }
 }
-set waiting $added
+set waiting {}
+foreach inst $added {
+  if { [$inst getPlacementStatus] != "PLACED" } {
+    lappend waiting $inst
+  }
+}
 while { [llength $waiting] > 0 } {
   set still {}
   foreach inst $waiting {

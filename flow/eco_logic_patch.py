@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Write the logic patch that brings the routed netlist of the layout's RTL to the current RTL.
 
-usage: eco_logic_patch.py NETLIST LIBERTY_DIR PATCH_V CONNECTIONS
+usage: eco_logic_patch.py NETLIST DEF LIBERTY_DIR PATCH_V CONNECTIONS
 
-The patch is a Verilog module of plain assignments, which synthesis maps to cells, and
-CONNECTIONS names the routed net or pin behind each of its ports:
+The patch is a Verilog module of assignments and placed cells, which synthesis maps to cells, and
+CONNECTIONS names the routed net or pin behind each of its ports and where its cells start:
   input PORT NET            the port reads an existing net
   pin PORT INSTANCE PIN     the port drives the pin, which leaves its old net
+  driver PORT NET           the port drives the net in place of its driver, which is removed
+  near CELL INSTANCE        the patch cell starts at the place of the routed instance
 Combinational cells whose outputs are left without loads are removed.
 """
 import glob
@@ -19,6 +21,8 @@ QUEUES = ("u_rdq", "u_wrq")
 NUM_BANKS = 16
 OP_PRE = 4
 OP_PREA = 5
+# a next-state net further than this from the gate that reads it is tapped through a buffer
+FAR_UM = 12.0
 
 
 def fail(message):
@@ -74,6 +78,22 @@ def read_netlist(path, cells):
             else:
                 loads.setdefault(net, []).append((name, pin))
     return instances, driver, loads
+
+
+def read_locations(path):
+    location = {}
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    location[match.group(1).replace("\\", "")] = (int(match.group(2)) / 1000, int(match.group(3)) / 1000)
+    return location
 
 
 def sequential(cell):
@@ -153,13 +173,16 @@ class Netlist:
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: eco_logic_patch.py NETLIST LIBERTY_DIR PATCH_V CONNECTIONS")
-    netlist_path, liberty, patch_path, connections_path = sys.argv[1:]
+    if len(sys.argv) != 6:
+        fail("usage: eco_logic_patch.py NETLIST DEF LIBERTY_DIR PATCH_V CONNECTIONS")
+    netlist_path, def_path, liberty, patch_path, connections_path = sys.argv[1:]
     netlist = Netlist(netlist_path, liberty)
+    location = read_locations(def_path)
     inputs = {}
     connections = []
     lines = []
+    outputs = []
+    taps = {}
 
     def read(net):
         if net not in inputs:
@@ -167,9 +190,29 @@ def main():
             connections.append(f"input {inputs[net]} {net}")
         return inputs[net]
 
-    # queue entries: activate_waiting drops aged entries that wait on a link, and the aged-miss
-    # summary takes activate_waiting and aged instead of valid, hit and aged
-    outputs = []
+    def cell(master, name, pins, near):
+        lines.append(f"  {master} {name} (" + ", ".join(f".{pin}({net})" for pin, net in pins.items()) + ");")
+        connections.append(f"near {name} {near}")
+
+    # a flop output or a far net is read through a buffer of its own beside its driver, so that
+    # the patch adds one small pin and no wire to the net
+    def tap(net, master="BUFx2_ASAP7_75t_R"):
+        if (net, master) not in taps:
+            name = f"tap_{len(taps)}"
+            lines.append(f"  wire {name};")
+            cell(master, f"{name}_cell", {"A": read(net), "Y": name}, netlist.driver[net][0])
+            taps[(net, master)] = name
+        return taps[(net, master)]
+
+    def distance(first, second):
+        return abs(location[first][0] - location[second][0]) + abs(location[first][1] - location[second][1])
+
+    # the driver of a net is replaced by a patch cell at its place
+    def replace(net, port):
+        outputs.append(port)
+        connections.append(f"driver {port} {net}")
+
+    # queue entries
     for queue in QUEUES:
         depth = len([name for name in netlist.instances if name.startswith(f"{queue}.activate_waiting[")])
         if depth == 0:
@@ -184,67 +227,85 @@ def main():
             aged = find_flop(netlist.instances, f"{queue}.aged[{entry}]")
             valid = find_flop(netlist.instances, f"{queue}.valid[{entry}]")
             hit = find_flop(netlist.instances, f"{queue}.hit[{entry}]")
+            tag = f"{queue[2:]}_{entry}"
 
-            # the old next state comes late from the column issue, so it passes a single fast gate
-            port = f"waiting_{queue[2:]}_{entry}"
-            keep = f"keep_{queue[2:]}_{entry}"
-            lines.append(f"  wire {keep};")
-            lines.append(f"  NAND2x1_ASAP7_75t_R {keep}_nand (.A({read(netlist.pin_net(linked, 'D'))}),"
-                         f" .B({read(netlist.pin_net(aged, 'D'))}), .Y({keep}));")
-            lines.append(f"  AND2x2_ASAP7_75t_SL {port}_and (.A({read(netlist.pin_net(waiting, 'D'))}),"
-                         f" .B({keep}), .Y({port}));")
-            outputs.append(port)
-            connections.append(f"pin {port} {waiting} D")
+            # activate_waiting: its NOR2 of the old next state becomes an AOI211 that also takes
+            # linked and aged next, so the late old next state passes no extra gate
+            waiting_d = netlist.pin_net(waiting, "D")
+            nor, nor_pin = netlist.driver[waiting_d]
+            nor_cell, nor_pins = netlist.instances[nor]
+            if not nor_cell.startswith("NOR2") or netlist.loads[waiting_d] != [(waiting, "D")]:
+                fail(f"{waiting}: D is not a NOR2 that drives the flop alone")
+            terms = {}
+            for name, flop in (("linked", linked), ("aged", aged)):
+                net = netlist.pin_net(flop, "D")
+                far = distance(netlist.driver[net][0], nor) > FAR_UM
+                terms[name] = tap(net, "BUFx4_ASAP7_75t_SL") if far else read(net)
+            port = f"waiting_{tag}"
+            cell("AOI211x1_ASAP7_75t_SL", f"{port}_cell",
+                 {"A1": terms["linked"], "A2": terms["aged"], "B": read(nor_pins["A"]), "C": read(nor_pins["B"]),
+                  "Y": port}, nor)
+            replace(waiting_d, port)
 
             # the summary's own term of the entry: nets of the summary cones that depend on
-            # valid, hit and aged of this entry alone, at the edge of that group
+            # valid, hit and aged of this entry alone. Its root's driver is replaced, and the
+            # buffers behind it stay.
             group = frozenset([valid, hit, aged])
             members = [net for net in summary_nets if netlist.support(net) == group]
-            edge = []
             for net in members:
                 for load, pin in netlist.loads.get(net, []):
-                    cell, pins = netlist.instances[load]
-                    out_nets = [n for p, n in pins.items() if netlist.cells[cell].get(p, ("input",))[0] == "output"]
-                    if not any(n in members for n in out_nets):
-                        edge.append(net)
-                        break
-            if len(edge) == 0:
-                fail(f"{queue} entry {entry}: no summary term of valid, hit and aged")
-            port = f"summary_{queue[2:]}_{entry}"
-            polarities = set()
-            for net in sorted(edge):
-                outside = [(load, pin) for load, pin in netlist.loads[net]
-                           if not any(n in members for p, n in netlist.instances[load][1].items()
-                                      if netlist.cells[netlist.instances[load][0]].get(p, ("input",))[0] == "output")]
-                for load, pin in outside:
-                    cell, pins = netlist.instances[load]
-                    if not any(n in summary_nets for p, n in pins.items() if netlist.cells[cell].get(p, ("input",))[0] == "output"):
+                    cell_name, pins = netlist.instances[load]
+                    outs = [n for p, n in pins.items() if netlist.cells[cell_name].get(p, ("input",))[0] == "output"]
+                    if not any(n in members or n in summary_nets for n in outs):
                         fail(f"{queue} entry {entry}: {net} also feeds {load}/{pin} outside the summary")
-                miss_aged = {values: (not values[0]) and values[1] and (not values[2])
-                             for values in itertools.product([False, True], repeat=3)}
-                results = {values: netlist.value(net, dict(zip((valid, hit, aged), values)))
-                           for values in miss_aged}
-                if results == miss_aged:
-                    positive = True
-                elif all(results[values] != miss_aged[values] for values in miss_aged):
-                    positive = False
-                else:
-                    fail(f"{queue} entry {entry}: {net} is neither the aged miss term nor its inverse")
-                polarities.add(positive)
-                for load, pin in outside:
-                    connections.append(f"pin {port} {load} {pin}")
-            if len(polarities) != 1:
-                fail(f"{queue} entry {entry}: the summary reads the term in both polarities")
-            term = f"(~{read(netlist.pin_net(waiting, 'QN'))} & ~{read(netlist.pin_net(aged, 'QN'))})"
-            lines.append(f"  assign {port} = {term if polarities.pop() else '~' + term};")
-            outputs.append(port)
+            roots = []
+            for net in members:
+                source, source_pin = netlist.driver[net]
+                source_cell, source_pins = netlist.instances[source]
+                source_inputs = [n for p, n in source_pins.items()
+                                 if netlist.cells[source_cell].get(p, ("output",))[0] == "input" and n]
+                if not any(n in members for n in source_inputs):
+                    roots.append((net, source, source_inputs))
+            if len(roots) != 1:
+                fail(f"{queue} entry {entry}: {len(roots)} roots of the summary term")
+            root, source, source_inputs = roots[0]
+            miss_aged = {values: (not values[0]) and values[1] and (not values[2])
+                         for values in itertools.product([False, True], repeat=3)}
+            results = {values: netlist.value(root, dict(zip((valid, hit, aged), values))) for values in miss_aged}
+            if results == miss_aged:
+                positive = True
+            elif all(results[values] != miss_aged[values] for values in miss_aged):
+                positive = False
+            else:
+                fail(f"{queue} entry {entry}: {root} is neither the aged miss term nor its inverse")
+
+            # aged as the old term read it
+            aged_nets = [n for n in source_inputs if netlist.support(n) == frozenset([aged])]
+            if not aged_nets:
+                fail(f"{queue} entry {entry}: the summary term reads no net of aged alone")
+            aged_net = aged_nets[0]
+            aged_inverted = netlist.value(aged_net, {aged: True})
+            waiting_qn = netlist.pin_net(waiting, "QN")
+            port = f"summary_{tag}"
+            # QN of activate_waiting through a buffer is its inverse, through an inverter its value
+            if aged_inverted:
+                master = "NOR2x1_ASAP7_75t_R" if positive else "OR2x2_ASAP7_75t_R"
+                term = tap(waiting_qn)
+            else:
+                master = "AND2x2_ASAP7_75t_R" if positive else "NAND2x1_ASAP7_75t_R"
+                term = tap(waiting_qn, "INVx1_ASAP7_75t_R")
+            cell(master, f"{port}_cell", {"A": term, "B": read(aged_net), "Y": port}, source)
+            replace(root, port)
 
     # pick: a precharge of a bank whose opener has not issued gives the turn back to the opener's queue
-    valid_qn = read(netlist.pin_net(find_flop(netlist.instances, "u_pick.issued_valid"), "QN"))
-    op_qn = [read(netlist.pin_net(find_flop(netlist.instances, f"u_pick.issued_op[{bit}]"), "QN")) for bit in range(4)]
+    def flop_tap(prefix):
+        return tap(netlist.pin_net(find_flop(netlist.instances, prefix), "QN"))
+
+    valid_qn = flop_tap("u_pick.issued_valid")
+    op_qn = [flop_tap(f"u_pick.issued_op[{bit}]") for bit in range(4)]
     bank_flops = [name for name in netlist.instances if re.match(r"u_pick\.issued_bank\[\d\]\$", name)]
     bank_prefix = "u_pick.issued_bank" if bank_flops else "u_bank_timers.last_bank"
-    bank_qn = [read(netlist.pin_net(find_flop(netlist.instances, f"{bank_prefix}[{bit}]"), "QN")) for bit in range(4)]
+    bank_qn = [flop_tap(f"{bank_prefix}[{bit}]") for bit in range(4)]
     reset_flop = find_flop(netlist.instances, "u_reset_control.mc_rst")
 
     def code(value, bits):
@@ -254,8 +315,8 @@ def main():
     lines.append(f"  wire precharge_all = ~{valid_qn} & {code(OP_PREA, op_qn)};")
     for bank in range(NUM_BANKS):
         flop = find_flop(netlist.instances, f"u_pick.opened_by_write[{bank}]")
-        read_waiting = read(netlist.pin_net(find_flop(netlist.instances, f"u_rdq.bank_opener_waiting[{bank}]"), "QN"))
-        write_waiting = read(netlist.pin_net(find_flop(netlist.instances, f"u_wrq.bank_opener_waiting[{bank}]"), "QN"))
+        read_waiting = flop_tap(f"u_rdq.bank_opener_waiting[{bank}]")
+        write_waiting = flop_tap(f"u_wrq.bank_opener_waiting[{bank}]")
         # the controller reset as a net of the flop's own cone, which is a buffer of the reset flop's QN
         old = netlist.pin_net(flop, "D")
         cone = set()
@@ -279,7 +340,7 @@ def main():
         stream.write("\n".join(lines) + "\nendmodule\n")
     with open(connections_path, "w") as stream:
         stream.write("\n".join(connections) + "\n")
-    print(f"eco_logic_patch: {len(inputs)} inputs, {len(outputs)} outputs")
+    print(f"eco_logic_patch: {len(inputs)} inputs, {len(outputs)} outputs, {len(taps)} taps")
 
 
 if __name__ == "__main__":
