@@ -8,7 +8,6 @@ if { ![grt::have_routes] } {
   error "eco_logic_edit: [yerres::env ECO_DB] has no global routes"
 }
 source flow/grt_pre.tcl
-global_route -start_incremental
 
 # names as the Verilog writer gives them, with odb's escapes on brackets where it keeps them
 proc yerres::logic_find {kind name} {
@@ -115,7 +114,6 @@ dict for {port net} $port_driven {
     set input [$iterm getNet]
     if { $input != "NULL" && ![$input isSpecial] && [$iterm isInputSignal] } {
       dict set losing [$input getName] $input
-      dict set touched [$input getName] 1
     }
     $iterm disconnect
   }
@@ -125,21 +123,30 @@ dict for {port net} $port_driven {
   dict set touched [$net getName] 1
 }
 
+set moved {}
 dict for {port iterms} $port_pins {
-  set net [yerres::logic_net $port]
   foreach iterm $iterms {
     set old [$iterm getNet]
     if { $old != "NULL" } {
       dict set losing [$old getName] $old
-      dict set touched [$old getName] 1
     }
     $iterm disconnect
-    $iterm connect $net
+    lappend moved $port $iterm
   }
 }
 
+# the global router reroutes every net whose pins change from here on and takes its wires, so
+# pins leave their nets before it starts. A net that only lost a pin keeps its wires, with a stub
+# where the pin was: in r32 two queue entries' valid outputs routed again from 5 to 22 fF of wire.
+global_route -start_incremental
+
 set added {}
 set new [dict create]
+foreach {port iterm} $moved {
+  set net [yerres::logic_net $port]
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
 foreach cell $cells {
   lassign $cell name master pins
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_logic_$name"]

@@ -313,6 +313,17 @@ def main():
 
     lines.append(f"  wire precharge_one = ~{valid_qn} & {code(OP_PRE, op_qn)};")
     lines.append(f"  wire precharge_all = ~{valid_qn} & {code(OP_PREA, op_qn)};")
+
+    # the decoded precharge and the bank reach the 16 banks through one buffer for every four,
+    # since synthesis left single gates with 32 loads (r32)
+    def spread(net, group):
+        name = f"{net}_{group}"
+        lines.append(f"  wire {name};")
+        lines.append(f"  BUFx2_ASAP7_75t_R {name}_cell (.A({net}), .Y({name}));")
+        return name
+
+    groups = [{"one": spread("precharge_one", group), "all": spread("precharge_all", group),
+               "bank": [spread(bank_qn[bit], group) for bit in range(4)]} for group in range(NUM_BANKS // 4)]
     for bank in range(NUM_BANKS):
         flop = find_flop(netlist.instances, f"u_pick.opened_by_write[{bank}]")
         read_waiting = flop_tap(f"u_rdq.bank_opener_waiting[{bank}]")
@@ -327,7 +338,8 @@ def main():
             fail(f"opened_by_write[{bank}]: no controller reset net in its cone")
         reset_n = read(sorted(resets)[0])
         port = f"opened_{bank}"
-        lines.append(f"  wire unused_{bank} = (precharge_all | precharge_one & {code(bank, bank_qn)})"
+        group = groups[bank // 4]
+        lines.append(f"  wire unused_{bank} = ({group['all']} | {group['one']} & {code(bank, group['bank'])})"
                      f" & (~{read_waiting} | ~{write_waiting});")
         lines.append(f"  assign {port} = unused_{bank} ? (~{read_waiting} & {reset_n}) : {read(old)};")
         outputs.append(port)

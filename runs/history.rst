@@ -172,6 +172,16 @@ check on the read queue's payload SRAM, whose write data from the read-request F
 behind its pin edge. The floorplan then moved that SRAM under the read-request FIFO with its pins
 east (commit 0246b9c), and r30 is that floorplan on the repaired RTL (run records r29 and r30).
 
+A fourth change, at commit 3cfa380, mends a hang that the aged-miss turns of 62d251c brought in:
+with RFM thresholds down to 2, banks repeated activates that no column command used and the block
+stopped serving requests. The bench's refresh run now ends with four phases of full queues at small
+RFM thresholds and at a short refresh interval, and fails on 62d251c. The layout was not built
+again. The flow keeps synthesizing the RTL of 62d251c for it (``LAYOUT_RTL``), and a logic ECO
+(``make logic``) brings r30's routed trim variant to the checkout's RTL, whose synthesis
+(``make reference``) the sign-off command proves it equal to. The first patch, r31, hung long wires
+on flop outputs and failed timing, and the second, r32, reads them through buffers of their own
+(run records r31 and r32).
+
 The outline that 54% utilization gives at freeze is a core of 172.098 x 86.130 um and a die of
 176.418 x 90.450 um (specification, Sizes), and the floorplan check holds the flow to it.
 
