@@ -21,7 +21,8 @@ QUEUES = ("u_rdq", "u_wrq")
 NUM_BANKS = 16
 OP_PRE = 4
 OP_PREA = 5
-# a next-state net further than this from the gate that reads it is tapped through a buffer
+# a next-state net further than this from the gate that reads it is tapped through a strong buffer,
+# since a BUFx4 left 72 ps of slew at the AOI211 57 um away (r33)
 FAR_UM = 12.0
 
 
@@ -240,7 +241,7 @@ def main():
             for name, flop in (("linked", linked), ("aged", aged)):
                 net = netlist.pin_net(flop, "D")
                 far = distance(netlist.driver[net][0], nor) > FAR_UM
-                terms[name] = tap(net, "BUFx4_ASAP7_75t_SL") if far else read(net)
+                terms[name] = tap(net, "BUFx8_ASAP7_75t_SL") if far else read(net)
             port = f"waiting_{tag}"
             cell("AOI211x1_ASAP7_75t_SL", f"{port}_cell",
                  {"A1": terms["linked"], "A2": terms["aged"], "B": read(nor_pins["A"]), "C": read(nor_pins["B"]),
@@ -279,22 +280,13 @@ def main():
             else:
                 fail(f"{queue} entry {entry}: {root} is neither the aged miss term nor its inverse")
 
-            # aged as the old term read it
-            aged_nets = [n for n in source_inputs if netlist.support(n) == frozenset([aged])]
-            if not aged_nets:
-                fail(f"{queue} entry {entry}: the summary term reads no net of aged alone")
-            aged_net = aged_nets[0]
-            aged_inverted = netlist.value(aged_net, {aged: True})
-            waiting_qn = netlist.pin_net(waiting, "QN")
+            # both flops are read through taps of their own, so that the buffered aged net that
+            # the old term read only loses a pin and keeps its wires (r33 routed it again to 49 fF)
+            waiting_tap = tap(netlist.pin_net(waiting, "QN"))
+            aged_tap = tap(netlist.pin_net(aged, "QN"))
             port = f"summary_{tag}"
-            # QN of activate_waiting through a buffer is its inverse, through an inverter its value
-            if aged_inverted:
-                master = "NOR2x1_ASAP7_75t_R" if positive else "OR2x2_ASAP7_75t_R"
-                term = tap(waiting_qn)
-            else:
-                master = "AND2x2_ASAP7_75t_R" if positive else "NAND2x1_ASAP7_75t_R"
-                term = tap(waiting_qn, "INVx1_ASAP7_75t_R")
-            cell(master, f"{port}_cell", {"A": term, "B": read(aged_net), "Y": port}, source)
+            master = "NOR2x1_ASAP7_75t_R" if positive else "OR2x2_ASAP7_75t_R"
+            cell(master, f"{port}_cell", {"A": waiting_tap, "B": aged_tap, "Y": port}, source)
             replace(root, port)
 
     # pick: a precharge of a bank whose opener has not issued gives the turn back to the opener's queue

@@ -178,9 +178,11 @@ stopped serving requests. The bench's refresh run now ends with four phases of f
 RFM thresholds and at a short refresh interval, and fails on 62d251c. The layout was not built
 again. The flow keeps synthesizing the RTL of 62d251c for it (``LAYOUT_RTL``), and a logic ECO
 (``make logic``) brings r30's routed trim variant to the checkout's RTL, whose synthesis
-(``make reference``) the sign-off command proves it equal to. The first patch, r31, hung long wires
-on flop outputs and failed timing, and the second, r32, reads them through buffers of their own
-(run records r31 and r32).
+(``make reference``) the sign-off command proves it equal to. Three patches routed clean and
+failed the stage's timing check, each on nets that the incremental global route took again: r31 on
+flop outputs that it read directly (-238.6 ps in ``func_hi`` at SS), r32 on outputs that lost the
+old term as a load (-153.7 ps), and r33 on a buffered ``aged`` net that gained the new term
+(-100.2 ps, run records r31 to r33).
 
 The outline that 54% utilization gives at freeze is a core of 172.098 x 86.130 um and a die of
 176.418 x 90.450 um (specification, Sizes), and the floorplan check holds the flow to it.

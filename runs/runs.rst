@@ -487,6 +487,39 @@ their past attempts are in `Run history <history.rst>`__.
      -
      - 55,276 synthesized
      - r30.rst
+   * - r31
+     - r30's trim variant with the first logic ECO to the RTL of commit 3cfa380 (commit 5bccc43)
+     - logic ECO routed; the stage's timing check fails, 295 slew misses
+     - -238.6, -14326.0 routed (flow's extraction)
+     - +28.6
+     - +2.2 at FF
+     -
+     - 0 after 14 passes
+     -
+     - 239 patch cells, 109 removed
+     - r31.rst
+   * - r32
+     - r31 with the patch reading flop outputs through buffers and replacing the old drivers in place (commit b6969bb)
+     - logic ECO routed; the stage's timing check fails, 48 slew misses
+     - -153.7, -3558.4 routed (flow's extraction)
+     - +28.6
+     - +2.2 at FF
+     -
+     - 0 after 9 passes
+     -
+     - 336 patch cells, 96 replaced
+     - r32.rst
+   * - r33
+     - r32 with pins taken off their nets before the incremental global route and the pick's decode spread by buffers (commit f95f579)
+     - logic ECO routed; the stage's timing check fails, 20 slew misses
+     - -100.2, -1089.7 routed (flow's extraction)
+     - +28.5
+     - +2.2 at FF
+     -
+     - 0 after 14 passes
+     -
+     - 381 patch cells, 96 replaced
+     - r33.rst
 
 ``runs/route.png`` is the routed trim variant of r30 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
