@@ -182,7 +182,8 @@ again. The flow keeps synthesizing the RTL of 62d251c for it (``LAYOUT_RTL``), a
 failed the stage's timing check, each on nets that the incremental global route took again: r31 on
 flop outputs that it read directly (-238.6 ps in ``func_hi`` at SS), r32 on outputs that lost the
 old term as a load (-153.7 ps), and r33 on a buffered ``aged`` net that gained the new term
-(-100.2 ps, run records r31 to r33).
+(-100.2 ps). r34 has no slew miss and reads -30.9 ps, where the new term itself costs more than
+the ageing compare leaves (run records r31 to r34).
 
 The outline that 54% utilization gives at freeze is a core of 172.098 x 86.130 um and a die of
 176.418 x 90.450 um (specification, Sizes), and the floorplan check holds the flow to it.

@@ -520,6 +520,17 @@ their past attempts are in `Run history <history.rst>`__.
      -
      - 381 patch cells, 96 replaced
      - r33.rst
+   * - r34
+     - r33 with aged read through a tap of its own and far next-state nets tapped with a BUFx8 (commit 12762c5)
+     - logic ECO routed; the stage's timing check fails, no slew miss
+     - -30.9, -259.4 routed (flow's extraction)
+     - +28.5
+     - +2.2 at FF
+     -
+     - 0 after 9 passes
+     -
+     - 429 patch cells, 96 replaced
+     - r34.rst
 
 ``runs/route.png`` is the routed trim variant of r30 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
