@@ -1422,9 +1422,34 @@ module yerres_sched_tb;
       endcase
     end
 
+  // each phase starts with the activation counts paid down, as after power-on. The block gives a
+  // due RFM to an idle bank, so 1 us without an RFM leaves every count under RAA_IMT. Counts left
+  // at up to RAA_MMT 96 would take a bank 47 urgent RFMs at RAA_MMT 3, about 6.6 us in which the
+  // queues can fill with that bank's requests and no column command issues.
+  localparam int PRESSURE_QUIET_NS = 1_000;
+  localparam int PRESSURE_SETTLE_NS = 40_000;
+
+  task automatic pressure_settle(string what);
+    longint start_ps = now_ps();
+    longint quiet_ps = now_ps();
+    longint managements = protocol.commands[OP_RFM];
+    while (now_ps() - quiet_ps < longint'(PRESSURE_QUIET_NS) * 1000) begin
+      #(10.0);
+      if (protocol.commands[OP_RFM] != managements) begin
+        managements = protocol.commands[OP_RFM];
+        quiet_ps = now_ps();
+      end
+      if (now_ps() - start_ps > longint'(PRESSURE_SETTLE_NS) * 1000) begin
+        fail("refresh management", $sformatf("before %s: RFM still issuing %0d us after the last phase drained",
+                                             what, PRESSURE_SETTLE_NS / 1000));
+        return;
+      end
+    end
+  endtask
+
   task automatic pressure_phase(logic [7:0] imt, logic [7:0] mmt, int offer_percent, int banks [$], int rows);
     string what = $sformatf("RAA_IMT %0d, RAA_MMT %0d, REFI %0d", imt, mmt, model[R_TS0 + 5]);
-    longint start_ps = now_ps();
+    longint start_ps;
     longint stop_ps;
     longint activates [2];
     longint columns [2];
@@ -1434,6 +1459,8 @@ module yerres_sched_tb;
     longint unused = unused_row_refreshes;
     bit late;
 
+    pressure_settle(what);
+    start_ps = now_ps();
     activates[0] = protocol.commands[OP_ACT];
     columns[0] = protocol.column_commands;
     managements[0] = protocol.commands[OP_RFM];
