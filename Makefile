@@ -37,7 +37,7 @@ FLOW_LIBRARY := flow/config.mk flow/lib.tcl flow/wire_rc.tcl
 ORFS_BACKEND = $(call orfs,flow/backend.mk)
 ORFS_ROUTE = $(call orfs,flow/backend.mk,$(ROUTE_CORES))
 
-.PHONY: all model place synth reference scan floorplan pdn cts grt route final eco trim logic place-report ci ci-place check-place check-floorplan signoff-early clean-flow
+.PHONY: all model place synth reference scan floorplan pdn cts grt route final eco trim patch logic place-report ci ci-place check-place check-floorplan signoff-early clean-flow
 all: place
 
 # design stages
@@ -140,22 +140,41 @@ trim: eco
 		$(ORFS_ECO) FLOW_VARIANT=trim run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=trim_check'
 
 # logic ECO on the routed trim variant: the cells that the checkout's RTL changes against
-# LAYOUT_RTL, written as the logic variant's fill database (flow/eco_logic.tcl). eco_check.tcl then
-# judges the extracted logic variant against the trim variant in every mode at both corners, and
-# sign-off proves its netlist equal to the reference synthesis.
+# LAYOUT_RTL, placed and routed incrementally and extracted as the patch variant
+# (flow/eco_logic.tcl). The patch variant is not judged on its own: its new activate_waiting
+# terms read the ageing compare of entries up to 57 um away and miss setup in func_hi at SS until
+# the logic stage trims them (run records r34 and r35).
+PATCH_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/patch
+PATCH_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/patch
+PATCH_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/patch
+PATCH_FILES := flow/eco_logic.tcl flow/eco_logic_patch.py flow/eco_logic_synth.tcl flow/eco_logic_edit.tcl flow/eco_route.tcl flow/eco_lib.tcl
+# its detailed route redoes the whole block's first passes, so it runs on the route's thread count
+ORFS_LOGIC = $(call orfs,flow/backend.mk,$(ROUTE_CORES))
+patch: trim reference
+	@STAGE_KEY="$(STAGE_TEXT) LOGIC_CORES=$(ROUTE_CORES)" flow/stage.sh patch $(BUILD)/stamps "$(TRIM_RESULTS)/6_final.odb $(TRIM_RESULTS)/6_final.v $(TRIM_RESULTS)/6_final.def $(TRIM_RESULTS)/6_final.sdc $(REFERENCE_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(PATCH_FILES)" \
+		"$(PATCH_RESULTS)/6_final.odb $(PATCH_RESULTS)/6_final.spef $(PATCH_RESULTS)/6_final.sdc" \
+		sh -c 'rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) $(PATCH_LOGS) && mkdir -p $(PATCH_RESULTS) && \
+		ECO_BASE_DIR=$(TRIM_RESULTS) $(ORFS_LOGIC) FLOW_VARIANT=patch run RUN_SCRIPT=flow/eco_logic.tcl RUN_LOG_NAME_STEM=eco_logic && \
+		$(ORFS_LOGIC) FLOW_VARIANT=patch do-6_report'
+
+# threshold-voltage trim of the routed patch variant (flow/eco_logic_trim.tcl runs trim.tcl on it),
+# written as the logic variant; no cell moves and no wire changes. The nets that flow/eco_fix.txt
+# lists are then routed again, each with a keepout off the wire it broke a rule with
+# (flow/eco_logic_fix.tcl, whose detailed route passes over the whole block and so runs on the
+# route's thread count). The final report extracts the variant again, eco_check.tcl judges it
+# against the trim variant in every mode at both corners, and sign-off proves its netlist equal to
+# the reference synthesis.
 LOGIC_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/logic
 LOGIC_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/logic
 LOGIC_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/logic
-LOGIC_FILES := flow/eco_logic.tcl flow/eco_logic_patch.py flow/eco_logic_synth.tcl flow/eco_logic_edit.tcl flow/eco_route.tcl flow/eco_lib.tcl flow/eco_probe.tcl flow/eco_check.tcl flow/shift_view.tcl
-# its detailed route redoes the whole block's first passes, so it runs on the route's thread count
-ORFS_LOGIC = $(call orfs,flow/backend.mk,$(ROUTE_CORES))
-logic: trim reference
-	@STAGE_KEY="$(STAGE_TEXT) LOGIC_CORES=$(ROUTE_CORES)" flow/stage.sh logic $(BUILD)/stamps "$(TRIM_RESULTS)/6_final.odb $(TRIM_RESULTS)/6_final.v $(TRIM_RESULTS)/6_final.def $(TRIM_RESULTS)/6_final.sdc $(TRIM_RESULTS)/eco_probe_final_func_hi.txt $(TRIM_RESULTS)/eco_probe_final_func_lo.txt $(TRIM_RESULTS)/eco_probe_final_shift.txt $(REFERENCE_RESULTS)/1_2_yosys.v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(LOGIC_FILES)" \
+logic: patch
+	@STAGE_KEY="$(STAGE_TEXT) ECO_CORES=$(ECO_CORES) LOGIC_CORES=$(ROUTE_CORES)" flow/stage.sh logic $(BUILD)/stamps "$(PATCH_RESULTS)/6_final.odb $(PATCH_RESULTS)/6_final.spef $(PATCH_RESULTS)/6_final.sdc $(TRIM_RESULTS)/eco_probe_final_func_hi.txt $(TRIM_RESULTS)/eco_probe_final_func_lo.txt $(TRIM_RESULTS)/eco_probe_final_shift.txt $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/eco_logic_trim.tcl flow/trim.tcl flow/eco_logic_fix.tcl flow/eco_fix_edit.tcl flow/eco_fix.txt $(ECO_FILES)" \
 		"$(LOGIC_RESULTS)/6_final.odb $(LOGIC_RESULTS)/6_final.gds $(LOGIC_REPORTS)/eco_timing.txt" \
 		sh -c 'rm -rf $(LOGIC_RESULTS) $(LOGIC_REPORTS) $(LOGIC_LOGS) && mkdir -p $(LOGIC_RESULTS) && \
-		ECO_BASE_DIR=$(TRIM_RESULTS) $(ORFS_LOGIC) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_logic.tcl RUN_LOG_NAME_STEM=eco_logic && \
-		$(ORFS_LOGIC) FLOW_VARIANT=logic do-6_report do-gds && \
-		$(ORFS_LOGIC) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=logic_check'
+		ECO_PATCH_DIR=$(PATCH_RESULTS) ECO_PROBE_DIR=$(TRIM_RESULTS) $(ORFS_ECO) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_logic_trim.tcl RUN_LOG_NAME_STEM=trim && \
+		$(ORFS_LOGIC) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_logic_fix.tcl RUN_LOG_NAME_STEM=fix && \
+		$(ORFS_ECO) FLOW_VARIANT=logic do-6_report do-gds && \
+		$(ORFS_ECO) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=logic_check'
 
 # eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
 # and a baseline whose func_hi setup at the slow corner is raised to 0 ps and whose func_lo slew
@@ -176,8 +195,9 @@ eco-check-fails: eco
 # sign-off of the routed design
 # make signoff runs the sign-off command and every own check, and fails if any of them fails.
 # Each own check writes build/checks/NAME.log and ends on a PASS or FAIL line.
-# VARIANT names the routed database that is judged: trim (make trim, the threshold-voltage trim
-# of the eco variant), the default from r26 on, eco (make eco, the timing ECO on base, whose own
+# VARIANT names the routed database that is judged: logic (make logic, the logic ECO to the
+# checkout's RTL and its threshold-voltage trim), the default from r35 on, trim (make trim, the
+# threshold-voltage trim of the eco variant), the default from r26 to r30, eco (make eco, the timing ECO on base, whose own
 # check fails if any mode and corner got worse), the default from r23 to r25, or base (make
 # final). Up to r19 base was the default: on r18 sign-off found shift hold up to 1.3 ps worse
 # behind the clock gates on the eco variant, and on r19 the stage's own check failed on
@@ -185,10 +205,10 @@ eco-check-fails: eco
 # eco variant read func_hi at SS -4.9 ps in sign-off, and the trim variant +5.6 ps in its check.
 VARIANT ?= logic
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
-SIGNED_STAGE := $(if $(filter eco trim logic,$(VARIANT)),$(VARIANT),final)
-# the logic variant is proved equal to the synthesis of the checkout's RTL, the others to the
-# layout's synthesis
-SIGNED_NETLIST := $(if $(filter logic,$(VARIANT)),reference,base)
+SIGNED_STAGE := $(if $(filter eco trim patch logic,$(VARIANT)),$(VARIANT),final)
+# the patch and logic variants are proved equal to the synthesis of the checkout's RTL, the others
+# to the layout's synthesis
+SIGNED_NETLIST := $(if $(filter patch logic,$(VARIANT)),reference,base)
 # the sign-off configuration reads the build area that AREA names, and another area than the
 # flow's keeps its own output
 SIGNOFF_OUT := $(if $(filter flow,$(AREA)),build/signoff/yerres_sched,$(BUILD)/signoff)

@@ -1,4 +1,5 @@
-# logic ECO on the routed database: the patch that brings the layout's netlist to the current RTL
+# logic ECO on the routed database: the patch that brings the layout's netlist to the current RTL,
+# written as the patch variant's fill database. The logic stage trims and judges it (eco_logic_trim.tcl).
 source flow/lib.tcl
 source flow/eco_lib.tcl
 
@@ -56,8 +57,4 @@ if { [lindex $counts end] > 0 } {
 
 file copy -force $base/6_final.sdc $work/6_1_fill.sdc
 file copy -force $base/6_final.sdc $work/6_final.sdc
-# the check's baseline is the trim variant's own routed and extracted timing
-foreach mode $yerres::eco_modes {
-  file copy -force $base/eco_probe_final_$mode.txt $work/eco_probe_0_$mode.txt
-}
 puts "eco_logic: done in [expr { [clock seconds] - $start }] s"

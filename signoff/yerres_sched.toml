@@ -6,7 +6,8 @@ design = "design.json"
 patience = 3
 
 # stage = "3_place" judges an earlier database while the layout is being built,
-# variant = "logic" the routed database after the logic ECO (make logic), "trim" the one after
+# variant = "logic" the routed database after the logic ECO and its threshold-voltage trim
+# (make logic), "patch" the logic ECO before that trim (make patch), "trim" the one after
 # the timing ECO and its threshold-voltage trim (make trim), "eco" the one after the timing ECO
 # alone (make eco), netlist = "reference" the synthesis of the checkout's RTL that the logic
 # variant is proved equal to, "base" the layout's own, and area another build area than the
