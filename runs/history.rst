@@ -177,13 +177,18 @@ with RFM thresholds down to 2, banks repeated activates that no column command u
 stopped serving requests. The bench's refresh run now ends with four phases of full queues at small
 RFM thresholds and at a short refresh interval, and fails on 62d251c. The layout was not built
 again. The flow keeps synthesizing the RTL of 62d251c for it (``LAYOUT_RTL``), and a logic ECO
-(``make logic``) brings r30's routed trim variant to the checkout's RTL, whose synthesis
+(``make patch``) brings r30's routed trim variant to the checkout's RTL, whose synthesis
 (``make reference``) the sign-off command proves it equal to. Three patches routed clean and
 failed the stage's timing check, each on nets that the incremental global route took again: r31 on
 flop outputs that it read directly (-238.6 ps in ``func_hi`` at SS), r32 on outputs that lost the
 old term as a load (-153.7 ps), and r33 on a buffered ``aged`` net that gained the new term
-(-100.2 ps). r34 has no slew miss and reads -30.9 ps, where the new term itself costs more than
-the ageing compare leaves (run records r31 to r34).
+(-100.2 ps). r34 had no slew miss and read -30.9 ps at 24 endpoints, where the new term itself
+costs more than the ageing compare leaves (run records r31 to r34). r35 is r34's patch with the
+trim stage's threshold-voltage swap on the paths under the setup margin (``make logic``, 83 cells
+to SLVT, +5.7 ps) and one net routed again off an M5 corner-spacing break that sign-off's routing
+check found on the patch. Sign-off's gate-level runs of the refresh run also failed in its third
+phase, which began with the activation counts that the second left; the phases now start with the
+counts paid down (run record r35).
 
 The outline that 54% utilization gives at freeze is a core of 172.098 x 86.130 um and a die of
 176.418 x 90.450 um (specification, Sizes), and the floorplan check holds the flow to it.
@@ -191,8 +196,9 @@ The outline that 54% utilization gives at freeze is a core of 172.098 x 86.130 u
 Figures of earlier runs
 -----------------------
 
-The README gives the figures of r26. The same targets read as follows on the earlier releases and
-on r26 before the trim, all from the sign-off command except where a row names an own check.
+The README gives the figures of r35, run record r30 those of r30, and Targets of release 1.3 in
+full those of r26. The same targets read as follows on the earlier releases and on r26 before the
+trim, all from the sign-off command except where a row names an own check.
 
 .. list-table::
    :header-rows: 1
@@ -613,10 +619,12 @@ that the check must reject, and passes only if the check fails.
      - timing repair on the routed database in passes that no mode and corner may lose slack by, with incremental routing, written as the ``eco`` variant and judged against the base variant on its own extraction (run record ECO stage)
    * - ``make trim``
      - the threshold-voltage trim of the routed eco variant: each LVT or RVT logic cell on the worst path of a ``func_hi`` endpoint under the 5 ps setup margin at SS gets its SLVT twin, with no cell or wire moved, written as the ``trim`` variant and judged against the eco variant by the ECO's check (``flow/trim.tcl``, run record ECO stage, Run r26)
+   * - ``make reference``, ``make patch``, ``make logic``
+     - the synthesis of the checkout's RTL; the logic ECO that brings the routed trim variant (RTL of ``LAYOUT_RTL``) to it, placed, routed incrementally and extracted as the ``patch`` variant (``flow/eco_logic.tcl``); and the trim of that variant with ``flow/trim.tcl``, the reroutes of ``flow/eco_fix.txt`` and the ECO's check against the trim variant, written as the ``logic`` variant (run record r35)
    * - ``make eco-check-fails``
      - the ECO's final check on a baseline made better than the result, which must fail
    * - ``make signoff``
-     - the whole ``signoff`` run on the routed design (by default ``VARIANT=trim``, which runs the ECO and trim stages first and signs the trim variant; ``VARIANT=eco`` signs the ECO's result), then the own checks: cell flavours (``check-cells``), outline (``check-outline``), clock insertion and skew in both functional modes at both corners (``check-clock-tree``), ``clk_mc`` pulse widths (``check-clock-pulse``), the ``cmd_`` and ``tag_`` window against ``clk_mc_out`` (``check-command-window``), scan flush (``scan-flush``), four-state reset simulation (``reset-xcheck``) and its run on a mutant that holds off the clock mux initialization (``reset-xcheck-mutant``), the latency and rate-switch runs (``bench-targets``), and, after the sign-off command, whose extraction it compares, the hand-off views with the constraint check's run on bad inputs (``check-views``)
+     - the whole ``signoff`` run on the routed design (by default ``VARIANT=logic``, which runs every stage through the logic stage first and signs the logic variant against the synthesis of the checkout's RTL; ``VARIANT=trim`` or ``eco`` signs those variants against the layout's own synthesis), then the own checks: cell flavours (``check-cells``), outline (``check-outline``), clock insertion and skew in both functional modes at both corners (``check-clock-tree``), ``clk_mc`` pulse widths (``check-clock-pulse``), the ``cmd_`` and ``tag_`` window against ``clk_mc_out`` (``check-command-window``), scan flush (``scan-flush``), four-state reset simulation (``reset-xcheck``) and its run on a mutant that holds off the clock mux initialization (``reset-xcheck-mutant``), the latency and rate-switch runs (``bench-targets``), and, after the sign-off command, whose extraction it compares, the hand-off views with the constraint check's run on bad inputs (``check-views``)
    * - ``make views``
      - the hand-off views of the routed design in ``build/views``, with the check of their constraints in OpenSTA alone (Integration notes, Hand-off views)
    * - ``make views-sdc-bad``

@@ -30,7 +30,9 @@ The slew misses are gone, but the stage's check still fails on setup in ``func_h
    shift    slow          868.8        869.0          0.0          0.0         28.1         28.4
    worse: func_hi slow setup 6.2 -> -30.9
 
-A short OpenSTA session outside the flow (not kept) found 3 failing endpoints. The worst runs from
+A short OpenSTA session outside the flow (not kept) listed the worst 3 paths, and a second one on
+the same extraction (run record r35) counted 24 failing endpoints: 21 ``activate_waiting`` flops,
+``u_rdq.high_ready[2]``, ``u_rdq.low_ready[2]`` and ``u_bank_timers.act_ok[15]``. The worst runs from
 ``u_rdq.valid[2]`` through the ageing compare to ``u_rdq.activate_waiting[18]``. The ``aged`` next
 of that entry arrives at 1,392.3 ps, and the patch then adds 94 ps: 40.6 ps in the BUFx8 tap
 (10.4 fF of wire), 50.6 ps in the AOI211, whose output reaches the flop over 5.4 fF with 90 ps of
