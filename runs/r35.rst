@@ -58,6 +58,11 @@ stage now routes net14151 again with a keepout on its old M5 track during the ro
 gcells without an access point of their pins, and the route ended clean after 6 passes (129, 13,
 8, 2, 2, 0 violations). net14151's M5 wires now lie at x 146.988, 147.852 and 148.044 um.
 
+The reroute's own checks were run once on bad inputs, outside the stage: ``flow/eco_fix_edit.tcl``
+stops on a list that names a pin that does not exist (``place14152/Q``) and on a line of four
+fields, and ``flow/eco_logic_fix.tcl`` stops on a route cut off after two passes
+(``DETAILED_ROUTE_END_ITERATION=1`` on the patch variant: "13 routing violations are left").
+
 The stage's check, on the new extraction against the trim variant of r30:
 
 .. code-block:: text
