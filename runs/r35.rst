@@ -21,7 +21,8 @@ after 9 passes with 577,218 um of wire and the same violation counts per pass:
 
 On the extraction of the patch variant, the trim script's first line reads ``func_hi`` at SS
 -30.9 ps and TNS -259.4 ps, with 37 endpoints under the 5.0 ps margin. A short OpenSTA session
-outside the flow (not kept) on r34's extraction, which is the same, counted 24 failing endpoints:
+outside the flow (not kept) on r34's extraction, whose worst slack and TNS are the same, counted
+24 failing endpoints:
 21 ``activate_waiting`` flops, ``u_rdq.high_ready[2]``, ``u_rdq.low_ready[2]`` and
 ``u_bank_timers.act_ok[15]``.
 
