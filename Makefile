@@ -37,7 +37,7 @@ FLOW_LIBRARY := flow/config.mk flow/lib.tcl flow/wire_rc.tcl
 ORFS_BACKEND = $(call orfs,flow/backend.mk)
 ORFS_ROUTE = $(call orfs,flow/backend.mk,$(ROUTE_CORES))
 
-.PHONY: all model place synth reference scan floorplan pdn cts grt route final eco trim patch logic place-report ci ci-place check-place check-floorplan signoff-early clean-flow
+.PHONY: all model place synth reference scan floorplan pdn cts grt route final eco trim patch logic pulse place-report ci ci-place check-place check-floorplan signoff-early clean-flow
 all: place
 
 # design stages
@@ -176,6 +176,23 @@ logic: patch
 		$(ORFS_ECO) FLOW_VARIANT=logic do-6_report do-gds && \
 		$(ORFS_ECO) FLOW_VARIANT=logic run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=logic_check'
 
+# clk_mc pulse ECO on the routed logic variant: the cells of the clk_mc root that flow/eco_pulse.txt
+# lists take other cells, legalization moves only them, and their nets are routed again
+# (flow/eco_pulse.tcl, on the route's thread count, since the detailed route passes over the whole
+# block). The final report extracts the variant, and eco_check.tcl judges it against the logic
+# variant in every mode at both corners.
+PULSE_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/pulse
+PULSE_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/pulse
+PULSE_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/pulse
+PULSE_FILES := flow/eco_pulse.tcl flow/eco_pulse_edit.tcl flow/eco_pulse.txt flow/eco_pulse_pins.txt flow/eco_route.tcl flow/eco_check.tcl flow/eco_probe.tcl flow/eco_lib.tcl flow/shift_view.tcl
+pulse: logic
+	@STAGE_KEY="$(STAGE_TEXT) ECO_CORES=$(ECO_CORES) PULSE_CORES=$(ROUTE_CORES)" flow/stage.sh pulse $(BUILD)/stamps "$(LOGIC_RESULTS)/6_final.odb $(LOGIC_RESULTS)/6_final.sdc $(LOGIC_RESULTS)/eco_probe_final_func_hi.txt $(LOGIC_RESULTS)/eco_probe_final_func_lo.txt $(LOGIC_RESULTS)/eco_probe_final_shift.txt $(CONSTRAINTS) $(FLOW_LIBRARY) flow/backend.mk flow/grt_pre.tcl $(PULSE_FILES)" \
+		"$(PULSE_RESULTS)/6_final.odb $(PULSE_RESULTS)/6_final.gds $(PULSE_REPORTS)/eco_timing.txt" \
+		sh -c 'rm -rf $(PULSE_RESULTS) $(PULSE_REPORTS) $(PULSE_LOGS) && mkdir -p $(PULSE_RESULTS) && \
+		ECO_BASE_DIR=$(LOGIC_RESULTS) $(ORFS_LOGIC) FLOW_VARIANT=pulse run RUN_SCRIPT=flow/eco_pulse.tcl RUN_LOG_NAME_STEM=eco_pulse && \
+		$(ORFS_ECO) FLOW_VARIANT=pulse do-6_report do-gds && \
+		$(ORFS_ECO) FLOW_VARIANT=pulse run RUN_SCRIPT=flow/eco_check.tcl RUN_LOG_NAME_STEM=pulse_check'
+
 # eco_check.tcl must fail on a worse result: a scratch variant holds the eco variant's database
 # and a baseline whose func_hi setup at the slow corner is raised to 0 ps and whose func_lo slew
 # count is lowered to 0. A hold baseline would not serve, since a slack above the 10 ps hold
@@ -195,20 +212,21 @@ eco-check-fails: eco
 # sign-off of the routed design
 # make signoff runs the sign-off command and every own check, and fails if any of them fails.
 # Each own check writes build/checks/NAME.log and ends on a PASS or FAIL line.
-# VARIANT names the routed database that is judged: logic (make logic, the logic ECO to the
-# checkout's RTL and its threshold-voltage trim), the default from r35 on, trim (make trim, the
+# VARIANT names the routed database that is judged: pulse (make pulse, the clk_mc root cells of
+# flow/eco_pulse.txt changed on the logic variant), the default from r36 on, logic (make logic, the
+# logic ECO to the checkout's RTL and its threshold-voltage trim), the default in r35, trim (make trim, the
 # threshold-voltage trim of the eco variant), the default from r26 to r30, eco (make eco, the timing ECO on base, whose own
 # check fails if any mode and corner got worse), the default from r23 to r25, or base (make
 # final). Up to r19 base was the default: on r18 sign-off found shift hold up to 1.3 ps worse
 # behind the clock gates on the eco variant, and on r19 the stage's own check failed on
 # clk_mc_out's shift output hold, which is a generated clock in shift from r21 on. On r26 the
 # eco variant read func_hi at SS -4.9 ps in sign-off, and the trim variant +5.6 ps in its check.
-VARIANT ?= logic
+VARIANT ?= pulse
 SIGNED_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
-SIGNED_STAGE := $(if $(filter eco trim patch logic,$(VARIANT)),$(VARIANT),final)
-# the patch and logic variants are proved equal to the synthesis of the checkout's RTL, the others
-# to the layout's synthesis
-SIGNED_NETLIST := $(if $(filter patch logic,$(VARIANT)),reference,base)
+SIGNED_STAGE := $(if $(filter eco trim patch logic pulse,$(VARIANT)),$(VARIANT),final)
+# the patch, logic and pulse variants are proved equal to the synthesis of the checkout's RTL, the
+# others to the layout's synthesis
+SIGNED_NETLIST := $(if $(filter patch logic pulse,$(VARIANT)),reference,base)
 # the sign-off configuration reads the build area that AREA names, and another area than the
 # flow's keeps its own output
 SIGNOFF_OUT := $(if $(filter flow,$(AREA)),build/signoff/yerres_sched,$(BUILD)/signoff)

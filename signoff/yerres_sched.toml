@@ -6,15 +6,16 @@ design = "design.json"
 patience = 3
 
 # stage = "3_place" judges an earlier database while the layout is being built,
-# variant = "logic" the routed database after the logic ECO and its threshold-voltage trim
+# variant = "pulse" the routed database after the clk_mc root cell changes on the logic variant
+# (make pulse), "logic" the one after the logic ECO and its threshold-voltage trim
 # (make logic), "patch" the logic ECO before that trim (make patch), "trim" the one after
 # the timing ECO and its threshold-voltage trim (make trim), "eco" the one after the timing ECO
 # alone (make eco), netlist = "reference" the synthesis of the checkout's RTL that the logic
-# variant is proved equal to, "base" the layout's own, and area another build area than the
-# flow's (make ... AREA=name)
+# and pulse variants are proved equal to, "base" the layout's own, and area another build area
+# than the flow's (make ... AREA=name)
 [vars]
 stage = "6_final"
-variant = "logic"
+variant = "pulse"
 netlist = "reference"
 area = "flow"
 
