@@ -46,11 +46,13 @@ all: place
 LAYOUT_RTL ?= 62d251c
 LAYOUT_SOURCE := $(BUILD)/layout_rtl
 SYNTH_FILES := $(if $(LAYOUT_RTL),$(addprefix $(LAYOUT_SOURCE)/,$(RTL_FILES)),$(RTL_FILES))
+# make signoff runs makes side by side that all pass through this stage, so the RTL is taken out
+# and the stage judged under a lock: without it one make emptied LAYOUT_SOURCE while another read it
 synth:
-	@$(if $(LAYOUT_RTL),rm -rf $(LAYOUT_SOURCE) && mkdir -p $(LAYOUT_SOURCE) && git archive $(LAYOUT_RTL) rtl | tar -x -C $(LAYOUT_SOURCE))
-	@$(STAGE) synth $(BUILD)/stamps "$(SYNTH_FILES) flow/config.mk flow/synth.tcl" \
+	@mkdir -p $(BUILD) && flock $(BUILD)/synth.lock sh -c '$(if $(LAYOUT_RTL),rm -rf $(LAYOUT_SOURCE) && mkdir -p $(LAYOUT_SOURCE) && git archive $(LAYOUT_RTL) rtl | tar -x -C $(LAYOUT_SOURCE) && )\
+		$(STAGE) synth $(BUILD)/stamps "$(SYNTH_FILES) flow/config.mk flow/synth.tcl" \
 		"$(RESULTS)/1_2_yosys.v" \
-		$(ORFS) RTL_FILES="$(SYNTH_FILES)" do-yosys-canonicalize do-yosys
+		$(ORFS) RTL_FILES="$(SYNTH_FILES)" do-yosys-canonicalize do-yosys'
 
 # synthesis of the checkout's RTL, the netlist that the logic ECO is judged against
 REFERENCE_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/reference
