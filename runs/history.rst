@@ -190,13 +190,22 @@ check found on the patch. Sign-off's gate-level runs of the refresh run also fai
 phase, which began with the activation counts that the second left; the phases now start with the
 counts paid down (run record r35).
 
+r30 and r35 read the shortest ``clk_mc`` pulse 1.2 ps shorter than release 1.3 (595.3 ps low in
+``func_hi`` at SS, against 596.5 ps high on r26). Traced edge by edge, the fall reached the mux
+output 4.0 ps ahead of the rise (6.9 ps on r26), and each tree buffer below it took the fall 1.4
+to 2.5 ps later again, so that every clock pin's low pulse was shorter than its high. r36 changes
+four cells of the ``clk_mc`` root on the routed logic variant (``make pulse``): the ``clk_hi`` port
+buffer to BUFx6f, the mux's ``clk_hi`` inverter to INVx6 on SLVT and one buffer near the top of each
+tree branch to BUFx12f. The mux output's fall now comes 9.9 ps ahead of its rise, and the pulse
+check reads 601.5 ps high and 601.3 ps low (run record r36).
+
 The outline that 54% utilization gives at freeze is a core of 172.098 x 86.130 um and a die of
 176.418 x 90.450 um (specification, Sizes), and the floorplan check holds the flow to it.
 
 Figures of earlier runs
 -----------------------
 
-The README gives the figures of r35, run record r30 those of r30, and Targets of release 1.3 in
+The README gives the figures of r36, run record r35 those of r35, run record r30 those of r30, and Targets of release 1.3 in
 full those of r26. The same targets read as follows on the earlier releases and on r26 before the
 trim, all from the sign-off command except where a row names an own check.
 
@@ -280,19 +289,22 @@ shift).
 Shortest clk_mc pulse
 ~~~~~~~~~~~~~~~~~~~~~
 
-In ``func_hi`` at SS the shortest ``clk_mc`` pulses at the register clock pins are 596.5 ps high
-and 598.7 ps low on r19 against the specification's 600 ps, while the mux output gives 609.7 and
-622.6 ps and ``clk_mc_out`` 609.0 and 606.4 ps. The figures are the same on r25 and r26. FF and
-``func_lo`` pass (611.3 ps at least at FF). The half period of ``clk_hi`` leaves 25 ps for the mux
-and the tree. The tree's buffers delay the fall about 2 ps a level and the clock gates delay the
-rise, and the tree distorts the pulse by up to 13.2 ps. r18 with the OR3 output reached 544.5 ps
-low. With the mux cells and the gate trim on SLVT, the trial tree_t1 read 602.7 ps high and
-599.3 ps low on the estimate, but r20 built from it lost 71.7 ps of setup at global routing (run
-record Clock insertion). On r28's placement, every clk_mc gate on ``ICGx5_SL`` with the mux output
-stage on SLVT and the tree's buffers on ``BUFx12f_SL`` read 596.9 to 601.1 ps high and 601.6 to
-603.6 ps low on the estimate, the two pulses at the worst pins adding up to no more than 1,202.7 ps,
-and the early clones cost 31.6 ps of setup at global routing (run record r28). The zero-delay simulations of the RTL and the routed netlist see 625 ps,
-and the handover with delays is checked by neither (specification, Rate switch).
+r36 is the first layout whose ``clk_mc`` pulses meet the specification's 600 ps at every clock
+pin: 601.5 ps high and 601.3 ps low in ``func_hi`` at SS, with four cells of the ``clk_mc`` root
+changed on the routed logic variant (run record r36). Up to r35 the check failed in ``func_hi`` at
+SS: 596.5 ps high and 598.7 ps low on r19, r25 and r26 (release 1.3), 606.7 and 595.3 ps on r30 and
+r35. FF and ``func_lo`` passed on all of them. The half period of ``clk_hi`` leaves 25 ps for the mux
+and the tree. Below its first buffer each BUFx12 level delays the fall 1.4 to 2.5 ps more than the rise, the
+clock gates delay the rise more, and the early and late arrivals at one pin part by about 20 ps on
+each edge, so the two pulses at a pin add up to 1,205.0 to 1,215.8 ps on r36 and the margin is 1.3
+ps. r18 with the OR3 output reached 544.5 ps low. With the mux cells and the gate trim on SLVT, the
+trial tree_t1 read 602.7 ps high and 599.3 ps low on the estimate, but r20 built from it lost
+71.7 ps of setup at global routing (run record Clock insertion). On r28's placement, every clk_mc
+gate on ``ICGx5_SL`` with the mux output stage on SLVT and the tree's buffers on ``BUFx12f_SL`` read
+596.9 to 601.1 ps high and 601.6 to 603.6 ps low on the estimate, and the early clones cost 31.6 ps
+of setup at global routing (run record r28). The zero-delay simulations of the RTL and the routed
+netlist see 625 ps, and the handover with delays is checked by neither (specification, Rate
+switch).
 
 Electrical rules
 ~~~~~~~~~~~~~~~~
@@ -621,10 +633,12 @@ that the check must reject, and passes only if the check fails.
      - the threshold-voltage trim of the routed eco variant: each LVT or RVT logic cell on the worst path of a ``func_hi`` endpoint under the 5 ps setup margin at SS gets its SLVT twin, with no cell or wire moved, written as the ``trim`` variant and judged against the eco variant by the ECO's check (``flow/trim.tcl``, run record ECO stage, Run r26)
    * - ``make reference``, ``make patch``, ``make logic``
      - the synthesis of the checkout's RTL; the logic ECO that brings the routed trim variant (RTL of ``LAYOUT_RTL``) to it, placed, routed incrementally and extracted as the ``patch`` variant (``flow/eco_logic.tcl``); and the trim of that variant with ``flow/trim.tcl``, the reroutes of ``flow/eco_fix.txt`` and the ECO's check against the trim variant, written as the ``logic`` variant (run record r35)
+   * - ``make pulse``
+     - the ``clk_mc`` pulse ECO on the routed logic variant: the cells of ``flow/eco_pulse.txt`` take their new cells, legalization moves only them, their nets are routed again, and the result is extracted and judged against the logic variant by the ECO's check, written as the ``pulse`` variant (``flow/eco_pulse.tcl``, run record r36)
    * - ``make eco-check-fails``
      - the ECO's final check on a baseline made better than the result, which must fail
    * - ``make signoff``
-     - the whole ``signoff`` run on the routed design (by default ``VARIANT=logic``, which runs every stage through the logic stage first and signs the logic variant against the synthesis of the checkout's RTL; ``VARIANT=trim`` or ``eco`` signs those variants against the layout's own synthesis), then the own checks: cell flavours (``check-cells``), outline (``check-outline``), clock insertion and skew in both functional modes at both corners (``check-clock-tree``), ``clk_mc`` pulse widths (``check-clock-pulse``), the ``cmd_`` and ``tag_`` window against ``clk_mc_out`` (``check-command-window``), scan flush (``scan-flush``), four-state reset simulation (``reset-xcheck``) and its run on a mutant that holds off the clock mux initialization (``reset-xcheck-mutant``), the latency and rate-switch runs (``bench-targets``), and, after the sign-off command, whose extraction it compares, the hand-off views with the constraint check's run on bad inputs (``check-views``)
+     - the whole ``signoff`` run on the routed design (by default ``VARIANT=pulse``, which runs every stage through the pulse stage first and signs the pulse variant against the synthesis of the checkout's RTL, as ``VARIANT=logic`` does the logic variant; ``VARIANT=trim`` or ``eco`` signs those variants against the layout's own synthesis), then the own checks: cell flavours (``check-cells``), outline (``check-outline``), clock insertion and skew in both functional modes at both corners (``check-clock-tree``), ``clk_mc`` pulse widths (``check-clock-pulse``), the ``cmd_`` and ``tag_`` window against ``clk_mc_out`` (``check-command-window``), scan flush (``scan-flush``), four-state reset simulation (``reset-xcheck``) and its run on a mutant that holds off the clock mux initialization (``reset-xcheck-mutant``), the latency and rate-switch runs (``bench-targets``), and, after the sign-off command, whose extraction it compares, the hand-off views with the constraint check's run on bad inputs (``check-views``)
    * - ``make views``
      - the hand-off views of the routed design in ``build/views``, with the check of their constraints in OpenSTA alone (Integration notes, Hand-off views)
    * - ``make views-sdc-bad``

@@ -542,8 +542,19 @@ their past attempts are in `Run history <history.rst>`__.
      - 8,886.4
      - 55,259 synthesized, 429 patch cells, 83 swapped to SLVT
      - r35.rst
+   * - r36
+     - r35 with four ``clk_mc`` root cells changed in place and their eight nets routed again (commit 7c64a9c, RTL of commit 3cfa380)
+     - sign-off (pulse variant): ``SIGNOFF PASS``, own check check-outline fails; ``clk_mc`` pulse 601.5 ps high, 601.3 ps low
+     - +5.9, 0 in sign-off; +5.9 in the stage's check
+     - +35.9 in sign-off
+     - +2.2 at FF in sign-off
+     -
+     - 0 after 4 passes
+     - 8,886.4
+     - 4 cells changed
+     - r36.rst
 
-``runs/route.png`` is the routed logic variant of r35 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
+``runs/route.png`` is the routed pulse variant of r36 and ``runs/place.png`` the placement of r15, at the frozen RTL (r12 to r14 had the payload SRAMs 1.89 um higher). r10 is recorded in its own file. r09 was the last at ``QUEUE_DEPTH`` 32. Its synthesis gave 61,187 cells and
 8,981 um2, and the core at 54% is 185.4 x 92.9 um. After placement the utilization is 58.7%,
 SLVT cells are 12.9% of the instances, and the 8.4 um density bins average 55% with a peak of
 77%. The scan chains hold 575 or 576 flops each, with four lockup latches. The project's
