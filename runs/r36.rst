@@ -44,14 +44,15 @@ the rising one, against the pin ``clk_hi``, where the two half periods are 625 p
      - 
      - +1.7
 
-Below the first buffer the tree takes the fall 1.4 to 2.5 ps later at every level, and the leaf gates move it by -2.8 ps (ICGx1) to
-+1.7 ps (ICGx8DC). Besides the lag, each pulse loses the spread between the timer's early and late
-arrival of its two edges at a pin, which grows from 9.4 ps (rise) and 8.4 ps (fall) at the mux
-output to 21.6 and 20.0 ps at ``u_wrq.bank_select[44]`` (run record clk_mc pulse budget: the
-Liberty input capacitance ranges). So the high and low pulses at a pin add up to 1,205.9 to
-1,217.6 ps, and at every one of the 6,992 clock pins the low pulse was shorter than the high: all were under
-605 ps low, 5,055 under 600 ps, while the least high pulse was 606.7 ps. Half of the least sum
-over the pins is 602.95 ps, the best that a shift of the lag alone could give at every pin.
+Below the first buffer the tree takes the fall 1.4 to 2.5 ps later at every level, and the leaf
+gates move it by -2.8 ps (ICGx1) to +1.7 ps (ICGx8DC). Besides the lag, each pulse loses the spread
+between the timer's early and late arrival of its two edges at a pin, which grows from 9.4 ps (rise)
+and 8.4 ps (fall) at the mux output to 21.6 and 20.0 ps at ``u_wrq.bank_select[44]`` (run record
+clk_mc pulse budget: the Liberty input capacitance ranges). So the high and low pulses at a pin add
+up to 1,205.9 to 1,217.6 ps, and at every one of the 6,992 clock pins the low pulse was shorter than
+the high: all were under 605 ps low, 5,055 under 600 ps, while the least high pulse was 606.7 ps.
+Half of the least sum over the pins is 602.95 ps, the best that a shift of the lag alone could give
+at every pin.
 
 Against release 1.3, r26's record gives the mux output at 609.7 ps high and 622.6 ps low (lag
 -6.9 ps) and the tree adding -1.2 to +13.2 ps; r35 reads 612.6 and 619.6 ps (lag -4.0 ps) at the
