@@ -24,6 +24,12 @@ bench-bad:
 	if [ "$$failed" = 3 ]; then echo "bench-bad: PASS, random, directed and reset_fab fail on $(BAD_RTL)"; \
 	else echo "bench-bad: FAIL, $$failed of 3 runs fail on $(BAD_RTL)"; exit 1; fi
 
+# the bench on copies of the RTL with one fault each (tests/cases/bench_faults), which passes only
+# if every run that a fault names fails on it
+.PHONY: bench-faults
+bench-faults:
+	@scripts/bench_faults.sh
+
 # unit bench of the FIFO in the block's two configurations, and the same bench on copies of the
 # FIFO with one fault each (tests/cases/fifo_faults), which passes only if every run fails on every copy
 FIFO_SEEDS ?= 1 2 3 4 5 6 7 8

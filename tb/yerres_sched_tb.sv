@@ -671,7 +671,9 @@ module yerres_sched_tb;
     repeat (count) @(posedge clk_mc_out);
   endtask
 
-  // records owed to the egress ports never exceed the FIFO and what is in flight
+  // records owed to the egress ports never exceed what each FIFO holds: 32 words in the SRAM and
+  // the output and skid registers. A record is written into its FIFO at the edge that loads its
+  // command into cmd_, so the commands counted at the port are the records written.
   longint column_base;
   longint write_base;
   longint issue_base;
@@ -686,10 +688,10 @@ module yerres_sched_tb;
 
   always @(posedge clk_fab) begin
     if (egress_bound_on) begin
-      if ((protocol.column_commands - column_base) - (issue_sink.received - issue_base) > 36)
+      if ((protocol.column_commands - column_base) - (issue_sink.received - issue_base) > 34)
         fail("egress", $sformatf("%0d column commands issued beyond the issue records taken",
                                  (protocol.column_commands - column_base) - (issue_sink.received - issue_base)));
-      if ((protocol.commands[OP_WR] - write_base) - (completion_sink.received - completion_base) > 36)
+      if ((protocol.commands[OP_WR] - write_base) - (completion_sink.received - completion_base) > 34)
         fail("egress", "write commands issued beyond the completions taken");
     end
   end
@@ -1916,6 +1918,54 @@ module yerres_sched_tb;
     expect_first(1'b0, -1, "4 queued writes against younger reads");
   endtask
 
+  // With one record port's ready held low from an empty FIFO, row hits over the four bank groups
+  // of func_hi issue column commands at the rate that tCCD_S allows (one every two cycles at its
+  // reset value, one every cycle at 1 cycle) until the pick sees too few free words in the FIFO.
+  // The commands picked before the pick sees the free count must still find room, so at most 34
+  // column commands issue, the FIFO's 32 words and the two registers outside the SRAM, and every
+  // record comes out in order once ready rises.
+  task automatic egress_stall_at_rate(bit completion);
+    longint columns;
+    longint taken;
+    longint count;
+    string port = pick(completion, "completion port", "issue-record port");
+    string commands = pick(completion, "write commands", "column commands");
+    wait_drained(20000);
+    if (protocol.mode != 1'b0)
+      fail("directed", "the egress stall at the column rate needs func_hi's bank groups");
+    columns = completion ? protocol.commands[OP_WR] : protocol.column_commands;
+    taken = completion ? completion_sink.received : issue_sink.received;
+    if (completion)
+      completion_sink.ready_percent = 0;
+    else
+      issue_sink.ready_percent = 0;
+    monitor.start_window();
+    for (int n = 0; n < 48; n++) begin
+      int bank = (n % 4) * 4 + (n / 4) % 4;
+      send(completion, 4'(bank), home_row[bank], 6'(n), 7'(n), 1'b0);
+    end
+    do begin
+      count = protocol.column_commands;
+      mc_cycles(100);
+    end while (protocol.column_commands != count);
+    monitor.counting = 1'b0;
+    count = (completion ? protocol.commands[OP_WR] : protocol.column_commands) - columns
+          - ((completion ? completion_sink.received : issue_sink.received) - taken);
+    note($sformatf("%s stalled from empty: %0d %s issued, %0d column commands in %0d clk_mc cycles from the first to the last, %0d other commands",
+                   port, count, commands, monitor.window_columns,
+                   (monitor.window_last_ps - monitor.window_first_ps) / mode_period_ps(protocol.mode), monitor.window_others));
+    if (count > 34)
+      fail("directed", $sformatf("%0d %s issued into the stalled %s, whose FIFO holds 34 records", count, commands, port));
+    if (completion) begin
+      completion_sink.expect_run(count > 34 ? 34 : int'(count));
+      completion_sink.ready_percent = 100;
+    end else begin
+      issue_sink.expect_run(count > 34 ? 34 : int'(count));
+      issue_sink.ready_percent = 100;
+    end
+    wait_drained(20000);
+  endtask
+
   // A queued request whose bank no other request uses must get its own activate after a switch.
   // The stalled requests sit in bank 12, which is bank 13 under the other map, and row bits 3:0
   // are zero so that the hash moves no bank.
@@ -2065,6 +2115,19 @@ module yerres_sched_tb;
       fail("directed", "single-ID stream of hits slower than one column command per two cycles");
     model[R_CTRL][0] = 1'b1;
     reg_write(R_CTRL, model[R_CTRL]);
+    apply();
+
+    // each egress FIFO stalled from empty under hits at the column rate, with tCCD_L and tCCD_S
+    // at their reset values (4 and 2 cycles) and at 1 cycle, the least that the registers take
+    egress_stall_at_rate(1'b0);
+    egress_stall_at_rate(1'b1);
+    model[R_TS0 + 2][15:0] = 16'h0101;
+    reg_write(R_TS0 + 2, model[R_TS0 + 2]);
+    apply();
+    egress_stall_at_rate(1'b0);
+    egress_stall_at_rate(1'b1);
+    model[R_TS0 + 2] = reset_value(R_TS0 + 2);
+    reg_write(R_TS0 + 2, model[R_TS0 + 2]);
     apply();
 
     // hot row against an urgent refresh and an aged miss
