@@ -2,11 +2,15 @@ FIFO bench: the egress FIFOs' pointer faults
 ============================================
 
 The block bench sees each FIFO only as the pick and the fabric use it. The pick issues a column
-command only while both egress FIFOs show more than two free slots, so an egress FIFO never fills,
-and a write side that sees one slot too many never reuses the slot of a waiting record. A copy of
-the FIFO whose Gray read pointer counts a word as soon as it is read passed all twelve block bench
-runs (run record Port stage, Bench additions). The FIFO bench drives ``cdc_fifo`` alone, so its
-write side fills the FIFO whenever ``wr_ready`` is high.
+command only while both egress FIFOs show more than two free words. The ``directed`` run stalls
+each egress port from an empty FIFO under row hits: at the reset timing, one column command every
+two cycles, the FIFO ends the stall with 33 records, and only with tCCD_L and tCCD_S at 1 cycle,
+one column command every cycle, does it fill, with 34 (its 32 words and both registers; run record
+Bench faults). Before
+that stall was added, a copy of the FIFO whose Gray read pointer counts a word as soon as it is
+read passed all twelve block bench runs (run record Port stage, Bench additions); the faulty
+copies have not been run against the block bench since. The FIFO bench drives ``cdc_fifo`` alone,
+so its write side fills the FIFO whenever ``wr_ready`` is high.
 
 Bench
 -----

@@ -397,6 +397,12 @@ the inverted ``test_mode`` term of the synchronizer that brings the controller r
 that this reset is no longer held off in test mode. Port traces of the ``test_mode`` run with and
 without each were the same, so no bench check catches them and neither has a test.
 
+A fault of one line outside the draw, the pick's egress reserve taken as greater or equal, passed
+every bench run: the bench's bound on the records owed was 36, above the FIFO's 34, and no stall
+ran at one column command every cycle. The ``directed`` run now stalls each egress port under row
+hits at the column rate, with tCCD_L and tCCD_S at 1 cycle too, and the bound is 34. The fault fails it, and
+``make bench-faults`` keeps it as a case (run record Bench faults).
+
 Benches
 ~~~~~~~
 
@@ -651,6 +657,8 @@ that the check must reject, and passes only if the check fails.
      - the FIFO's own bench (``tb/cdc_fifo_tb.sv``) on a request FIFO and a record FIFO, 32 runs at four clock ratios, about 20 seconds with the build
    * - ``make fifo-bench-bad``
      - the FIFO bench on nine copies of the FIFO, each with one fault from ``tests/cases/fifo_faults``, which passes only if every run fails on every copy (about 90 seconds)
+   * - ``make bench-faults``
+     - the bench on copies of the RTL with one fault each from ``tests/cases/bench_faults``, whose header names the file and the runs that must fail; passes only if every named run fails on every copy, and fails on a fault that no longer applies or names no file or run (about 2.5 minutes a fault, with the build)
    * - ``make rtl-equiv``
      - equivalence of the RTL with the frozen RTL of commit fcdf330 at every register and port outside the FIFOs and the reset control, which are cut out (``scripts/rtl_equiv.sh``, about 10 minutes)
    * - ``make logic-timing``
@@ -685,7 +693,7 @@ Layout of the repository
    * - ``tb/``
      - the self-checking top-level testbench with its reference model and DRAM protocol checker, and the FIFO's own bench
    * - ``tests/``
-     - test inputs, those that the project writes in ``tests/cases/`` (the FIFO faults) and files taken from elsewhere in ``tests/fixtures/``, which holds none yet
+     - test inputs, those that the project writes in ``tests/cases/`` (the FIFO faults and the block bench faults) and files taken from elsewhere in ``tests/fixtures/``, which holds none yet
    * - ``model/``
      - Murphi models of the request and bank protocol and of the pick pipeline
    * - ``constraints/``
