@@ -130,6 +130,3 @@ Weaknesses
 
 - ``scripts/bench_faults.sh`` repeats the shape of the closing verdict of
   ``scripts/fifo_bench_bad.sh`` (nine lines, found by the duplicates tool).
-- The bound of 34 and the stall count commands at ``cmd_`` and records at the fabric ports. A
-  record that the FIFO takes while another is lost would keep the count but fail the scoreboard's
-  order check, and that case was not made by a fault.
